@@ -1,0 +1,361 @@
+.. ===========================================================================
+.. specification.rst
+.. SUNDRESS-TPD block specification
+.. ===========================================================================
+
+===================================
+SUNDRESS-TPD Specification
+===================================
+
+SUNDRESS-TPD is a soft-decision decoder for a three-dimensional product code
+of 16 x 16 x 16 positions. Rows along x are extended Hamming (16,11) codes and
+rows along y and z are single-parity-check (16,15) codes, so a frame carries
+2,475 information bits. Two frames are decoded in lockstep for four
+iterations, and each iteration updates the x, y and z rows in turn with exact
+min-sum. The block sits between the demodulator's LLR quantizer (west) and the
+deframer (east) of an optical inter-satellite modem. It is implemented flat as
+the level ``sundress_tpd`` on IHP SG13G2 with ten two-port 512 x 32 SRAM
+macros, and the core clock is 118 MHz (8.47 ns) at the slow corner.
+
+1. Function
+===========
+
+1.1 Code
+--------
+
+Position (x, y, z) has the raster index x + 16y + 256z. Every row along x,
+y or z holds 16 code bits.
+
+An x row is a codeword of the extended Hamming code whose parity-check matrix
+has, for position x, the column {1, x[3], x[2], x[1], x[0]}. A row c is
+therefore a codeword when its weight is even and the XOR of the indices x of
+its ones is zero. The transmitter's encoder must use this position order.
+The parity positions are x = 0, 1, 2, 4 and 8, and the information positions
+are the other eleven.
+
+The four sections of an x row are x = 4s to 4s + 3, for s = 0 to 3. Let p(s)
+be the parity of section s and l(s) the XOR of x[1:0] over the ones of section
+s. The row is a codeword exactly when p(0) = p(1) = p(2) = p(3) and l(0) XOR
+l(1) XOR l(2) XOR l(3) = 0. This is the 8-state trellis of section 3.3.
+
+A y row or a z row is a codeword when its weight is even. Parity is placed at
+y = 15 and at z = 15.
+
+The information bits of a frame sit at x in {3, 5, 6, 7, 9, 10, 11, 12, 13,
+14, 15}, y < 15 and z < 15, taken in raster order.
+
+1.2 LLR convention
+------------------
+
+Every LLR is two's complement. A positive value means that bit 0 is more
+likely, and a hard decision is 1 only for a negative value. Channel LLRs are
+4 bits (-8 to +7). Stored extrinsics are 4 bits and are saturated to the
+symmetric range -7 to +7.
+
+2. Data formats
+===============
+
+2.1 Input beat
+--------------
+
+An input beat carries eight channel LLRs of one frame in raster order. The
+beat index b within a frame is {z, y, x[3]} (0 to 511), and LLR x = 8 x[3] + i
+lies in bits 4i + 3 to 4i of ``llr_in_data``. A pair is 1,024 beats, frame 0
+first. ``llr_in_first`` is high on beat 0 of frame 0 and low on every other
+beat.
+
+2.2 Input buffer word
+---------------------
+
+Frame f of the pair being received is written to ``u_llr_ram_f`` at word b,
+in the bit order of the beat.
+
+2.3 Cube bank word
+------------------
+
+Position (x, y, z) lives in bank (x + y + z) mod 8 at word {z, y, x[3]}. The
+fields of a bank word are given in the table below.
+
+=======  ==========  ===============================
+Bits     Field       Contents
+=======  ==========  ===============================
+3:0      ch          channel LLR, frame 0
+7:4      ex          x extrinsic, frame 0
+11:8     ey          y extrinsic, frame 0
+15:12    ez          z extrinsic, frame 0
+31:16    as 15:0     the same fields for frame 1
+=======  ==========  ===============================
+
+2.4 Output beat
+---------------
+
+An output beat carries the hard decisions of one z row of one frame. The
+fields are given in the table below.
+
+=======  ==========  ===============================================
+Bits     Field       Contents
+=======  ==========  ===============================================
+15:0     decision    bit z is the decision of position z
+16       frame       0 or 1
+20:17    x           x of the row
+24:21    y           y of the row
+25       flag        0 in the base revision (section 2.5)
+31:26    spare       0
+=======  ==========  ===============================================
+
+2.5 Uncorrected-frame flag
+--------------------------
+
+Bit 25 is reserved for the final revision's uncorrected-frame flag. That flag
+is known only once all rows of the frame are decided, so it is defined only on
+the last beat of each frame (x = 15, y = 15) and is 0 on every other beat, in
+both revisions. In the base revision it is 0 on every beat.
+
+3. Decoding
+===========
+
+3.1 Schedule
+------------
+
+A pair is decoded in twelve passes: x, y, z, x, y, z, x, y, z, x, y, z. A pass
+updates one field (ex, ey or ez) of every position of both frames. Passes of
+the x type use the Hamming SISO and passes of the y and z types the parity
+SISO.
+
+3.2 A-priori value
+------------------
+
+The a-priori value of position i of a row is
+
+  lambda(i) = ch(i) + e1(i) + e2(i)
+
+where e1 and e2 are the stored extrinsics of the two other axes (ey and ez in
+an x pass, ex and ez in a y pass, ex and ey in a z pass). All extrinsics are
+zero at the start of a pair, so lambda = ch in pass 1. lambda lies in -22 to
++21 and is held in 6 bits.
+
+3.3 Hamming SISO
+----------------
+
+The cost of bit value v at position i is |lambda(i)| when v differs from the
+hard decision h(i) of lambda(i), and 0 otherwise. The cost of a codeword is
+the sum over its positions. For each position i and value v, M(i, v) is the
+least cost of any codeword with bit i equal to v. The raw extrinsic is
+
+  e(i) = M(i, 1) - M(i, 0) - lambda(i)
+
+which equals exact min-sum (max-log-MAP) on the trellis of section 1.1. In
+that trellis the state after section s is (q, L), with q the common section
+parity and L the XOR of l over the sections so far. Section s moves state
+(q, L) to (q, L XOR l) over a branch class (q, l). Each class holds two
+patterns of four bits that are complements of each other, so a branch class
+metric is the smaller of the pattern's cost and the section's total cost less
+it. Forward metrics start at state (q, 0) with cost 0 for both q, and the end
+state must be (q, 0). Path metrics are unsigned and never exceed 16 x 22 = 352,
+so they fit in 9 bits with no normalization. e(i) lies within -66 to +66.
+
+3.4 Parity SISO
+---------------
+
+For a y or z row the raw extrinsic is
+
+  e(i) = s(i) x min over j /= i of |lambda(j)|
+
+where s(i) is -1 when the XOR of h(j) over j /= i is 1, and +1 otherwise.
+This is exact min-sum for the single-parity-check code.
+
+3.5 Extrinsic update
+--------------------
+
+The stored extrinsic is the raw extrinsic scaled by 3/4 with rounding of the
+magnitude and saturated:
+
+  m = min(7, (3 |e| + 2) >> 2),   stored = m with the sign of e
+
+so e = 1 gives 1, e = 3 gives 2 and e = 10 gives 7.
+
+3.6 Hard decision
+-----------------
+
+Pass 12 writes no extrinsic. For every position it outputs the decision 1
+when lambda(i) + e(i) < 0 with the raw, unscaled z extrinsic e(i), and 0
+otherwise.
+
+4. Architecture
+===============
+
+4.1 Units
+---------
+
+The units and their instances are given in the table below.
+
+=====================================  ======================  ==========================================
+Unit                                   Instance                Contents
+=====================================  ======================  ==========================================
+Input buffer                           ``u_input_buffer``      beat register, ``u_llr_ram_0``, ``u_llr_ram_1``
+Cube store                             ``u_cube_store``        ``u_bank_0`` to ``u_bank_7``, address, write and capture registers
+Access crossbar                        ``u_access_crossbar``   read, write and channel rotators
+Component SISO                         ``u_component_siso``    a-priori adders, Hamming SISO, parity SISO
+Extrinsic update and output            ``u_extrinsic_update``  scaling, saturation, write format, output beat
+Sequencer                              ``u_sequencer``         pass, row and half counters, start window
+Register ring                          ``u_register_ring``     ring stage and registers in ``ring_clk``
+=====================================  ======================  ==========================================
+
+Library parts stand behind the wrappers ``sram_2p_512x32``
+(RM_IHPSG13_2P_512x32_c2_bm_bist), ``clock_gate`` (sg13g2_slgcp_1),
+``sync_2ff`` and ``reset_sync``.
+
+4.2 Pass timing
+---------------
+
+A pass reads 256 rows of both frames as 512 half-rows, one a cycle. The row
+order is z then y outermost for x passes, z then x for y passes, and y then x
+for z passes, with the half index innermost. A half-row is one word of each of
+the eight banks, and the crossbar rotates it by (y + z) mod 8, (x + z) mod 8 or
+(x + y) mod 8 for the three pass types. Frame 0's row enters the SISO when the
+second half arrives, and frame 1's row follows a cycle later.
+
+Every half-row is written back at a fixed delay L after its read, counted from
+the edge at which the bank samples the read address to the edge at which it
+samples the write. L must be at most 20 cycles. Each row carries a valid bit
+and its pass tag down the pipeline, and every enable and select after the
+bank read is decoded from the tags in flight.
+
+The next pass starts its reads in the cycle after the previous pass's last
+write. Pass 12 writes nothing, and pass 1 of the next pair reads the input
+buffer, so it can start in the cycle after pass 12's last read. In pass 1 the
+banks' port A writes the channel LLR with zero extrinsics a few cycles after
+the input buffer is read, and port B writes ex at delay L as in every x pass.
+
+4.3 Input flow control
+----------------------
+
+The input buffer holds one pair. The next pair is written behind the read
+pointer of the current pair's pass 1, so input and decoding overlap. The rules
+for ``llr_in_ready`` are the following:
+
+* Ready is low while the core is in reset.
+* After a core reset, beats are accepted and dropped until a beat with
+  ``llr_in_first`` high arrives. That beat is taken as beat 0 of frame 0.
+* Beat b of either frame is accepted only when pass 1 of the pair held in the
+  buffer has already read word b, in an earlier cycle, or when no pair is held.
+* The last beat of a pair (beat 511 of frame 1) is accepted only when the
+  decoder can start that pair exactly D cycles later. D is a constant, so the
+  latency from a pair's last beat to its last decision is fixed.
+* From the acceptance of a pair's last beat until its pass 1 has read word 0,
+  ready is low.
+* A beat with ``llr_in_first`` high in the middle of a pair drops the partial
+  pair, counts it in DROP_COUNT and is taken as beat 0 of a new pair.
+
+4.4 Output
+----------
+
+During pass 12 the block sends one output beat in every cycle, for 512
+cycles: for each (y, x) in that order, frame 0's z row and then frame 1's.
+``hd_out_valid`` marks each beat and has no back-pressure.
+
+5. Register ring
+================
+
+5.1 Packets
+-----------
+
+The ring carries one 32-bit packet with a valid bit per ``ring_clk`` cycle.
+The node passes every packet through one register stage. The packet fields are
+given in the table below.
+
+=======  ==========  ======================================================
+Bits     Field       Contents
+=======  ==========  ======================================================
+31:28    node        node that the request is for
+27       response    0 request, 1 answered
+26       write       1 write, 0 read
+25:24    zero        0
+23:16    address     register address
+15:0     data        write data, or the register's value in a response
+=======  ==========  ======================================================
+
+The node identity of SUNDRESS-TPD is 4'h6. A valid request (response = 0)
+whose node field is 6 is answered in the same stage: the node performs the
+write, if any, and sends the packet on with response = 1 and the register's
+value after the write in the data field. Every other packet, and every packet
+while the ring domain is in reset, is forwarded unchanged. The forwarding
+register takes no reset.
+
+5.2 Registers
+-------------
+
+The registers are 16 bits wide and are given in the table below.
+
+=======  ===============  ======  ========  ==============================================
+Address  Name             Access  Reset     Contents
+=======  ===============  ======  ========  ==============================================
+0x00     IDENT            RO      0x7D01    block code 0x7D, revision 0x01
+0x01     CONTROL          RW      0x0000    bit 0 CLEAR: write 1 to clear the two counters
+0x02     PAIR_COUNT       RO      0x0000    pairs whose last decision was sent, mod 65536
+0x03     DROP_COUNT       RO      0x0000    partial pairs dropped, mod 65536
+0x04     SCRATCH          RW      0x0000    no function
+0x10     CORRECTED_BITS   RO      0x0000    reserved for the final revision
+0x11     FAILED_FRAMES    RO      0x0000    reserved for the final revision
+=======  ===============  ======  ========  ==============================================
+
+Other addresses read 0 and ignore writes. Writes to RO registers are ignored.
+CLEAR reads 1 from the write until the core has cleared the counters, and then
+returns to 0 by itself. Writing 0 to CLEAR has no effect. PAIR_COUNT and
+DROP_COUNT are copies of core counters, refreshed continuously, and lag the
+core by at most 1 us.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The clocks and modes are given in the table below.
+
+=======  =========================  =========  ===================
+Mode     ``scan_en``, ``test_mode``  ``clk``    ``ring_clk``
+=======  =========================  =========  ===================
+func     0, 0                        8.47 ns    50 ns, asynchronous
+shift    1, 1                        20 ns      20 ns
+=======  =========================  =========  ===================
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock.
+
+6.2 Crossings
+-------------
+
+The clocks cross only in the register ring, through ``sync_2ff`` and two
+four-phase request and acknowledge handshakes with held data:
+
+* Core to ring: the core captures {DROP_COUNT, PAIR_COUNT} into a held
+  register and raises a request. The ring side loads the held value on the
+  synchronized request and raises an acknowledge.
+* Ring to core: CLEAR is a held request. The core clears its counters on the
+  synchronized request and raises an acknowledge, after which CLEAR drops.
+
+The held data of a crossing takes no reset, and the core captures new data
+only when its request and the synchronized acknowledge are both low and the
+core is out of reset.
+
+6.3 Resets
+----------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low, and ``reset_sync`` synchronizes both their assertion and their
+release to the domain's own clock, so the clock must run during reset. Ports
+therefore change only at clock edges, and no port accepts a transfer while the
+logic behind it is in reset. In ``test_mode`` the synchronizers are bypassed.
+Each reset must be held low for at least 500 ns (10 ``ring_clk`` periods and
+60 ``clk`` periods), which covers the synchronizers and a full request and
+acknowledge round trip.
+
+A core reset alone aborts the pair being decoded and the pair being received.
+``llr_in_ready`` and ``hd_out_valid`` are low while it lasts, and afterwards
+input framing waits for a marked beat. The ring keeps forwarding and
+answering. PAIR_COUNT and DROP_COUNT read 0 after the next refresh, and a
+pending CLEAR is completed.
+
+A ring reset alone returns the ring registers to their reset values. Packets
+keep moving through the forwarding register unchanged, and the node answers
+no request while in reset. Decoding goes on.
