@@ -1,0 +1,137 @@
+.. ===========================================================================
+.. design_review.rst
+.. Faults found in the plan and their cover
+.. ===========================================================================
+
+===============================
+SUNDRESS-TPD Design Review
+===============================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements before design work. Each
+fault below came with a case that fails on the plan as first written. The plan was then fixed, and every fault is
+covered by a testbench run, an assertion or a layout run. Cases 11 to 13 came
+from a second reading of the plan and the requirements, in which nothing was
+run.
+
+2. Findings
+===========
+
+The findings, their fixes and their cover are given in the table below. Run
+names are those of the top-level testbench (``+test=NAME``) or of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Path clock gating and the last pass's selects followed the sequencer's
+       current pass. At the change from pass 12 to the next pair's pass 1 the
+       parity path stopped with the last z rows inside it, and they left about
+       532 cycles late.
+     - high
+     - Each row carries a valid bit and a pass tag, and every enable and
+       select after the bank read is decoded from the tags in flight.
+     - ``workload`` and ``linerate`` (back-to-back pairs and an idle gap,
+       every beat compared, latency spread 0)
+   * - 2
+     - ``llr_in_ready`` was high between a pair's last beat and its first
+       read, so a backlogged source overwrote word 0 before it was read.
+     - high
+     - Ready is low from the last beat until pass 1 has read word 0, and a
+       beat is then accepted only if its word has been read.
+     - ``workload`` (beat ready every cycle) and the input buffer's assertion
+   * - 3
+     - The first pass wrote {ch, ex, 0, 0} from the top nibble down, so the
+       channel value landed in the ez field.
+     - medium
+     - The bank word is stated once in the specification (section 2.3), and
+       pass 1 writes ch with zero extrinsics.
+     - every run compares each decision with the reference model
+   * - 4
+     - Frames were counted from a core reset, so a reset in mid-pair shifted
+       every later pair.
+     - high
+     - ``llr_in_first`` marks beat 0 of each pair. After a core reset beats
+       are dropped until a marked beat, and a marked beat in mid-pair drops
+       the partial pair.
+     - ``core_reset`` and ``midpair``
+   * - 5
+     - A ring reset cleared the forwarding register while it held a packet
+       for another node.
+     - medium
+     - The forwarding register takes no reset, and a node in reset only
+       stops answering.
+     - ``ring_reset``
+   * - 6
+     - A sender's reset cleared held crossing data under a pending capture,
+       so the receiver loaded a mix of old and reset bits.
+     - medium
+     - Held data takes no reset and is captured only out of reset with the
+       handshake idle. Each reset lasts at least one round trip.
+     - ``reset_sweep`` (a reset in each cycle of a transfer)
+   * - 7
+     - The Hamming SISO was counted at about half its size, putting the base
+       near 37,000 cells against an estimate of 18,000 for the SISO.
+     - high
+     - The Hamming path was synthesized alone first and the planned size was
+       corrected to the measured count (specification section 8).
+     - trial synthesis, cells per unit
+   * - 8
+     - The centre between the macro pairs (0.34 mm2) could not hold the SISO
+       and crossbar (0.41 to 0.47 mm2 of cells).
+     - medium
+     - The SISO and crossbar take one region from the north row's pin strips
+       to the south row's, about 0.8 mm2.
+     - placement density map and global-route overflow of the first floorplan
+   * - 9
+     - A second input-buffer read in pass 1 blocked the input for about 525
+       cycles of each pair, so a source at the line rate stretched the pair
+       period to about 6,925 cycles.
+     - medium
+     - Pass 1 writes ch through the banks' idle port A, so the input buffer's
+       write port takes input throughout.
+     - ``linerate`` (one beat in 6.25 cycles, one pair per 6,400 cycles)
+   * - 10
+     - Macro input hold was understated (up to 1.38 ns on addresses at the
+       slow corner), with no budget for delay cells.
+     - medium
+     - One hold delay cell is budgeted for each of about 800 driven macro
+       inputs, and the macro clock advance is constrained and checked at both
+       corners.
+     - hold report at both corners after the clock tree (not run yet)
+   * - 11
+     - The Hamming code's position order was not defined. With parity in the
+       last five positions an x-order trellis needs 16 states, so a decoder
+       that passes every test could fail on the real transmitter's frames.
+     - high
+     - The parity-check matrix is given by x position (specification section
+       1.1). It gives the 8-state trellis in x order, and the transmitter's
+       encoder must use this order.
+     - every run (the model's encoder uses the stated matrix); confirmation
+       against the transmitter's encoder is open
+   * - 12
+     - An asynchronous reset assertion changed ``llr_in_ready``,
+       ``hd_out_valid`` and the ring outputs inside a running neighbour's
+       setup window.
+     - medium
+     - Assertion and release of each reset are synchronized to the domain's
+       clock, which must run during reset, and the clear paths are timed as
+       recovery and removal.
+     - ``core_reset``, ``ring_reset`` and the recovery and removal checks of
+       sign-off timing
+   * - 13
+     - The uncorrected-frame flag of output bit 25 had no defined valid beat,
+       and it is known only at a frame's last row.
+     - medium
+     - Bit 25 is defined only on each frame's last beat (x = 15, y = 15) and
+       is 0 on every other beat, in both revisions.
+     - every run checks bit 25 as part of the beat; the final revision's flag
+       is not built yet
