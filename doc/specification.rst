@@ -359,3 +359,53 @@ pending CLEAR is completed.
 A ring reset alone returns the ring registers to their reset values. Packets
 keep moving through the forwarding register unchanged, and the node answers
 no request while in reset. Decoding goes on.
+
+6.4 Scan
+--------
+
+Scan is full, with eight chains on ``clk`` (``scan_in[7:0]`` to
+``scan_out[7:0]``) and one on ``ring_clk`` (``scan_in[8]`` to
+``scan_out[8]``). Flip-flops are replaced by scan flip-flops after the
+floorplan and stitched by location after a first global placement. No chain
+ends on the first stage of a synchronizer. ``test_mode`` enables every clock
+gate and bypasses the reset synchronizers, and the macro enables are held low
+while ``scan_en`` is high. In the RTL ``scan_out`` is tied low and ``scan_in``
+is unread.
+
+7. Floorplan
+============
+
+7.1 Macros
+----------
+
+A macro (RM_IHPSG13_2P_512x32_c2_bm_bist) is 685.49 um by 219.77 um, with its
+pins on one long edge on Metal2, and it blocks Metal1 to Metal4. The ten
+macros take 1.507 mm2. They are placed as given in the table below, none
+rotated, with the pin edge facing the logic.
+
+=====================================  ==================================  =========
+Place                                  Macros, west to east                Pins face
+=====================================  ==================================  =========
+North edge row                         ``u_bank_0``, ``u_bank_1``,         south
+                                       ``u_bank_2``
+South edge row                         ``u_bank_3``, ``u_bank_4``,         north
+                                       ``u_bank_5``
+Middle band, west edge                 ``u_llr_ram_0`` over                north,
+                                       ``u_llr_ram_1``                     south
+Middle band, east edge                 ``u_bank_6`` over ``u_bank_7``      north,
+                                       south
+=====================================  ==================================  =========
+
+The SISO and the crossbar take one region in the centre, from the north row's
+pin strips to the south row's. The capture, address and write registers of
+each macro stand along its pin edge. Input logic is placed at the west, the
+output stage at the east, the ring logic in a gap of the north row and the
+clock entry in a gap of the south row.
+
+7.2 Layers and power
+--------------------
+
+Signals route on Metal1 to Metal5. The power grid uses Metal5 and TopMetal1,
+with Metal5 straps crossing the macros' Metal4 supply pins and ``VDDARRAY``
+joined to ``VDD``. The block's supply pins are on TopMetal1, and TopMetal2 is
+left to the chip.
