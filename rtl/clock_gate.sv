@@ -1,0 +1,20 @@
+// ===========================================================================
+// clock_gate.sv
+// Latch-based clock gate on the library cell
+// ===========================================================================
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_gate (
+    .GCLK (gated_clk),
+    .GATE (enable),
+    .CLK  (clk),
+    .SCE  (test_mode)
+  );
+
+endmodule
