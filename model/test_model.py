@@ -3,7 +3,7 @@
 # Self-test of the decoder reference model
 # =============================================================================
 
-import itertools
+import pathlib
 
 import numpy as np
 
@@ -130,6 +130,29 @@ def test_beat_formats():
     decision[1, 15, 2, 3] = 1
     words = model.output_beats(decision)
     assert words[2 * (2 * 16 + 3) + 1] == (1 << 15) | (1 << 16) | (3 << 17) | (2 << 21)
+
+
+def test_committed_cases():
+    cases = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+    words = [int(line, 16) for line in (cases / "pairs_in.hex").read_text().split()]
+    expected = [int(line, 16) for line in (cases / "pairs_out.hex").read_text().split()]
+    assert len(words) % 1024 == 0
+    assert len(expected) == len(words) // 2
+    for pair in range(len(words) // 1024):
+        beats = words[1024 * pair:1024 * (pair + 1)]
+        nibbles = [(word >> (4 * i)) & 0xF for word in beats for i in range(8)]
+        channel = np.array([n - 16 if n & 8 else n for n in nibbles]).reshape(2, SIZE, SIZE, SIZE)
+        decision = model.decode(channel)
+        for y in range(SIZE):
+            for x in range(SIZE):
+                for frame in range(2):
+                    word = expected[512 * pair + 2 * (16 * y + x) + frame]
+                    assert word >> 25 == 0
+                    assert (word >> 16) & 1 == frame
+                    assert (word >> 17) & 0xF == x
+                    assert (word >> 21) & 0xF == y
+                    bits = [(word >> z) & 1 for z in range(SIZE)]
+                    assert bits == list(decision[frame, :, y, x]), (pair, frame, x, y)
 
 
 if __name__ == "__main__":
