@@ -152,7 +152,13 @@ patterns of four bits that are complements of each other, so a branch class
 metric is the smaller of the pattern's cost and the section's total cost less
 it. Forward metrics start at state (q, 0) with cost 0 for both q, and the end
 state must be (q, 0). Path metrics are unsigned and never exceed 16 x 22 = 352,
-so they fit in 9 bits with no normalization. e(i) lies within -66 to +66.
+so they fit in 9 bits with no normalization. The plan asked for normalized
+metrics, but with four sections the bound above makes normalization
+unnecessary, and the result is the same. e(i) lies within -66 to +66, because
+every position lies on a codeword of weight 4, and adding that codeword to the
+best codeword for one value of bit i gives a codeword for the other value at
+an extra cost of at most three magnitudes of 22. The raw extrinsic is carried
+in 8 bits.
 
 3.4 Parity SISO
 ---------------
@@ -162,7 +168,8 @@ For a y or z row the raw extrinsic is
   e(i) = s(i) x min over j /= i of |lambda(j)|
 
 where s(i) is -1 when the XOR of h(j) over j /= i is 1, and +1 otherwise.
-This is exact min-sum for the single-parity-check code.
+This is exact min-sum for the single-parity-check code. e(i) lies within -22
+to +22.
 
 3.5 Extrinsic update
 --------------------
@@ -179,7 +186,7 @@ so e = 1 gives 1, e = 3 gives 2 and e = 10 gives 7.
 
 Pass 12 writes no extrinsic. For every position it outputs the decision 1
 when lambda(i) + e(i) < 0 with the raw, unscaled z extrinsic e(i), and 0
-otherwise.
+otherwise. In a z pass lambda + e lies within -44 to +43.
 
 4. Architecture
 ===============
