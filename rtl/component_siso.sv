@@ -23,7 +23,7 @@ module component_siso #(
 
   // Edges from sampling a row to its result on the outputs. The a-priori
   // register and the output register count in both.
-  localparam int HAMMING_LATENCY = 9;
+  localparam int HAMMING_LATENCY = 7;
   localparam int PARITY_LATENCY  = 3;
 
   // -------------------------------------------------------------------------

@@ -24,7 +24,7 @@ module hamming_siso #(
   // as q XOR ph(s), and the end state becomes Lh, the syndrome of the hard
   // decisions. Every per-section metric below is indexed by (q, l).
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 6;
 
   function automatic logic [7:0] lesser(input logic [7:0] a, input logic [7:0] b);
     return (b < a) ? b : a;
@@ -125,7 +125,6 @@ module hamming_siso #(
   logic [5:0] branch      [4][2][4];
   logic [3:0] hard_parity_2;
   logic [1:0] hard_syndrome_2;
-  logic [1:0] hard_syndrome_3;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -152,32 +151,40 @@ module hamming_siso #(
     end
     hard_parity_2 <= hard_parity;
     hard_syndrome_2 <= hard_syndrome;
-    hard_syndrome_3 <= hard_syndrome_2;
   end
 
   // -------------------------------------------------------------------------
-  // Stages 3 and 4: metrics of section pairs 0-1 and 2-3
+  // Stage 3: metrics of section pairs 0-1 and 2-3
   // -------------------------------------------------------------------------
 
-  // pair_metric[0] is sections 0 and 1, pair_metric[1] sections 2 and 3,
-  // both re-indexed by Lh on the way out so the second level needs no
+  // pair_metric[0] covers sections 0 and 1, pair_metric[1] sections 2 and 3.
+  // Both are re-indexed by Lh on the way out, so the next stage needs no
   // end-state term.
-  logic [5:0] branch_3    [4][2][4];
-  logic [5:0] branch_4    [4][2][4];
-  logic [6:0] pair_half   [2][2][4][2];
-  logic [6:0] pair_metric [2][2][4];
+  logic [7:0] pair_sum    [2][2][4][4];
   logic [6:0] pair_joined [2][2][4];
+  logic [6:0] pair_metric [2][2][4];
+  logic [5:0] branch_3    [4][2][4];
   logic [3:0] hard_parity_3;
-  logic [3:0] hard_parity_4;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int q = 0; q < 2; q++) begin
+        for (int state = 0; state < 4; state++) begin
+          for (int l = 0; l < 4; l++) begin
+            pair_sum[h][q][state][l] = 8'(branch[2*h][q][state ^ l]) + 8'(branch[2*h+1][q][l]);
+          end
+          pair_joined[h][q][state] = 7'(lesser(lesser(pair_sum[h][q][state][0], pair_sum[h][q][state][1]),
+                                               lesser(pair_sum[h][q][state][2], pair_sum[h][q][state][3])));
+        end
+      end
+    end
+  end
 
   always_ff @(posedge path_clk) begin
     for (int h = 0; h < 2; h++) begin
       for (int q = 0; q < 2; q++) begin
         for (int state = 0; state < 4; state++) begin
-          pair_half[h][q][state][0] <= 7'(lesser(8'(branch[2*h][q][state]) + 8'(branch[2*h+1][q][0]),
-                                                 8'(branch[2*h][q][state ^ 1]) + 8'(branch[2*h+1][q][1])));
-          pair_half[h][q][state][1] <= 7'(lesser(8'(branch[2*h][q][state ^ 2]) + 8'(branch[2*h+1][q][2]),
-                                                 8'(branch[2*h][q][state ^ 3]) + 8'(branch[2*h+1][q][3])));
+          pair_metric[h][q][state] <= pair_joined[h][q][2'(state) ^ hard_syndrome_2];
         end
       end
     end
@@ -185,41 +192,18 @@ module hamming_siso #(
     hard_parity_3 <= hard_parity_2;
   end
 
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      for (int q = 0; q < 2; q++) begin
-        for (int state = 0; state < 4; state++) begin
-          pair_joined[h][q][state] = 7'(lesser(8'(pair_half[h][q][state][0]), 8'(pair_half[h][q][state][1])));
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge path_clk) begin
-    for (int h = 0; h < 2; h++) begin
-      for (int q = 0; q < 2; q++) begin
-        for (int state = 0; state < 4; state++) begin
-          pair_metric[h][q][state] <= pair_joined[h][q][2'(state) ^ hard_syndrome_3];
-        end
-      end
-    end
-    branch_4 <= branch_3;
-    hard_parity_4 <= hard_parity_3;
-  end
-
   // -------------------------------------------------------------------------
-  // Stages 5 and 6: metric of the other three sections
+  // Stage 4: metric of the other three sections
   // -------------------------------------------------------------------------
 
   // Section s sees the other sections as one pair metric and one branch
   // metric: 0 takes (2-3, 1), 1 takes (2-3, 0), 2 takes (0-1, 3) and 3
   // takes (0-1, 2).
-  logic [7:0] through_half   [4][2][4][2];
-  logic [7:0] through_joined [4][2][4];
-  logic [7:0] through        [4][2][4];
   logic [6:0] outer          [4][2][4];
   logic [5:0] inner          [4][2][4];
-  logic [3:0] hard_parity_5;
+  logic [7:0] through_sum    [4][2][4][4];
+  logic [7:0] through_joined [4][2][4];
+  logic [7:0] through        [4][2][4];
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin
@@ -227,32 +211,19 @@ module hamming_siso #(
       outer[1][q] = pair_metric[1][q];
       outer[2][q] = pair_metric[0][q];
       outer[3][q] = pair_metric[0][q];
-      inner[0][q] = branch_4[1][q];
-      inner[1][q] = branch_4[0][q];
-      inner[2][q] = branch_4[3][q];
-      inner[3][q] = branch_4[2][q];
+      inner[0][q] = branch_3[1][q];
+      inner[1][q] = branch_3[0][q];
+      inner[2][q] = branch_3[3][q];
+      inner[3][q] = branch_3[2][q];
     end
-  end
-
-  always_ff @(posedge path_clk) begin
     for (int s = 0; s < 4; s++) begin
       for (int q = 0; q < 2; q++) begin
         for (int l = 0; l < 4; l++) begin
-          through_half[s][q][l][0] <= lesser(8'(outer[s][q][l]) + 8'(inner[s][q][0]),
-                                             8'(outer[s][q][l ^ 1]) + 8'(inner[s][q][1]));
-          through_half[s][q][l][1] <= lesser(8'(outer[s][q][l ^ 2]) + 8'(inner[s][q][2]),
-                                             8'(outer[s][q][l ^ 3]) + 8'(inner[s][q][3]));
-        end
-      end
-    end
-    hard_parity_5 <= hard_parity_4;
-  end
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      for (int q = 0; q < 2; q++) begin
-        for (int l = 0; l < 4; l++) begin
-          through_joined[s][q][l] = lesser(through_half[s][q][l][0], through_half[s][q][l][1]);
+          for (int m = 0; m < 4; m++) begin
+            through_sum[s][q][l][m] = 8'(outer[s][q][l ^ m]) + 8'(inner[s][q][m]);
+          end
+          through_joined[s][q][l] = lesser(lesser(through_sum[s][q][l][0], through_sum[s][q][l][1]),
+                                           lesser(through_sum[s][q][l][2], through_sum[s][q][l][3]));
         end
       end
     end
@@ -262,53 +233,56 @@ module hamming_siso #(
   always_ff @(posedge path_clk) begin
     for (int s = 0; s < 4; s++) begin
       for (int l = 0; l < 4; l++) begin
-        through[s][0][l] <= through_joined[s][hard_parity_5[s]][l];
-        through[s][1][l] <= through_joined[s][!hard_parity_5[s]][l];
+        through[s][0][l] <= through_joined[s][hard_parity_3[s]][l];
+        through[s][1][l] <= through_joined[s][!hard_parity_3[s]][l];
       end
     end
   end
 
   // -------------------------------------------------------------------------
-  // Stages 5 and 6: subset sums of magnitudes
+  // Stages 3 and 4: subset sums of magnitudes
   // -------------------------------------------------------------------------
 
-  // Sum of a section's low bits (d[1:0]) and of its high bits (d[3:2]),
-  // entry 0 being zero.
-  logic [5:0] low_sum  [4][4];
-  logic [5:0] high_sum [4][4];
-  logic [6:0] subset   [4][16];
+  // Sums of a section's low bits (d[1:0]) and high bits (d[3:2]). The empty
+  // subset is the constant 0 and has no register.
+  logic [5:0] low_sum  [4][1:3];
+  logic [5:0] high_sum [4][1:3];
+  logic [6:0] subset   [4][1:15];
 
   always_ff @(posedge path_clk) begin
     for (int s = 0; s < 4; s++) begin
-      low_sum[s][0] <= '0;
-      low_sum[s][1] <= 6'(magnitude[4][4*s]);
-      low_sum[s][2] <= 6'(magnitude[4][4*s+1]);
-      low_sum[s][3] <= 6'(magnitude[4][4*s]) + 6'(magnitude[4][4*s+1]);
-      high_sum[s][0] <= '0;
-      high_sum[s][1] <= 6'(magnitude[4][4*s+2]);
-      high_sum[s][2] <= 6'(magnitude[4][4*s+3]);
-      high_sum[s][3] <= 6'(magnitude[4][4*s+2]) + 6'(magnitude[4][4*s+3]);
+      low_sum[s][1] <= 6'(magnitude[2][4*s]);
+      low_sum[s][2] <= 6'(magnitude[2][4*s+1]);
+      low_sum[s][3] <= 6'(magnitude[2][4*s]) + 6'(magnitude[2][4*s+1]);
+      high_sum[s][1] <= 6'(magnitude[2][4*s+2]);
+      high_sum[s][2] <= 6'(magnitude[2][4*s+3]);
+      high_sum[s][3] <= 6'(magnitude[2][4*s+2]) + 6'(magnitude[2][4*s+3]);
     end
   end
 
   always_ff @(posedge path_clk) begin
     for (int s = 0; s < 4; s++) begin
-      for (int d = 0; d < 16; d++) begin
-        subset[s][d] <= 7'(low_sum[s][d[1:0]]) + 7'(high_sum[s][d[3:2]]);
+      for (int d = 1; d < 16; d++) begin
+        if (d[1:0] == 0) begin
+          subset[s][d] <= 7'(high_sum[s][d[3:2]]);
+        end else if (d[3:2] == 0) begin
+          subset[s][d] <= 7'(low_sum[s][d[1:0]]);
+        end else begin
+          subset[s][d] <= 7'(low_sum[s][d[1:0]]) + 7'(high_sum[s][d[3:2]]);
+        end
       end
     end
   end
 
   // -------------------------------------------------------------------------
-  // Stages 7 and 8: per-bit minima
+  // Stages 5 and 6: per-bit minima
   // -------------------------------------------------------------------------
 
   // Pattern d of section s costs through[s][parity(d)][l(d)] + subset(d).
-  // The 16 costs feed two shared trees: minimum_high pairs d over bit 0 for
-  // bits 3 and 2, minimum_low pairs d over bit 3 for bits 1 and 0.
+  // The 16 costs feed two shared trees: group_high[s][{d3, d2}] is the least
+  // over d1 and d0 for bits 3 and 2, group_low[s][{d1, d0}] the least over
+  // d3 and d2 for bits 1 and 0.
   logic [7:0] pattern_cost  [4][16];
-  logic [7:0] minimum_high  [4][8];
-  logic [7:0] minimum_low   [4][8];
   logic [7:0] group_high    [4][4];
   logic [7:0] group_low     [4][4];
   logic [7:0] minimum_same  [16];
@@ -316,7 +290,8 @@ module hamming_siso #(
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      for (int d = 0; d < 16; d++) begin
+      pattern_cost[s][0] = through[s][0][0];
+      for (int d = 1; d < 16; d++) begin
         pattern_cost[s][d] = through[s][d[0] ^ d[1] ^ d[2] ^ d[3]][{d[2] ^ d[3], d[1] ^ d[3]}]
                            + 8'(subset[s][d]);
       end
@@ -325,19 +300,11 @@ module hamming_siso #(
 
   always_ff @(posedge path_clk) begin
     for (int s = 0; s < 4; s++) begin
-      for (int j = 0; j < 8; j++) begin
-        minimum_high[s][j] <= lesser(pattern_cost[s][2*j], pattern_cost[s][2*j+1]);
-        minimum_low[s][j] <= lesser(pattern_cost[s][j], pattern_cost[s][j+8]);
-      end
-    end
-  end
-
-  // group_high[s][{d3, d2}] and group_low[s][{d1, d0}]
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
       for (int g = 0; g < 4; g++) begin
-        group_high[s][g] = lesser(minimum_high[s][2*g], minimum_high[s][2*g+1]);
-        group_low[s][g] = lesser(minimum_low[s][g], minimum_low[s][g+4]);
+        group_high[s][g] <= lesser(lesser(pattern_cost[s][4*g], pattern_cost[s][4*g+1]),
+                                   lesser(pattern_cost[s][4*g+2], pattern_cost[s][4*g+3]));
+        group_low[s][g] <= lesser(lesser(pattern_cost[s][g], pattern_cost[s][g+4]),
+                                  lesser(pattern_cost[s][g+8], pattern_cost[s][g+12]));
       end
     end
   end

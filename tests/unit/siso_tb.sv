@@ -7,7 +7,7 @@
 
 module siso_tb;
 
-  localparam int HAMMING_LATENCY = 9;
+  localparam int HAMMING_LATENCY = 7;
   localparam int PARITY_LATENCY  = 3;
   localparam int TAG_BITS        = 16;
   localparam int ROW_BITS        = 444;
