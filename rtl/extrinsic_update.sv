@@ -1,0 +1,124 @@
+// ============================================================================
+// extrinsic_update.sv
+// Extrinsic scaling, write-back format and decision output
+// ============================================================================
+
+module extrinsic_update
+  import sundress_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic                siso_valid,
+  input  logic [TAG_BITS-1:0] siso_tag,
+  input  logic [127:0]        siso_extrinsic,
+  input  logic [95:0]         siso_apriori,
+
+  output logic                update_valid,
+  output logic [1:0]          update_axis,
+  output logic [7:0]          update_row,
+  output logic                update_half,
+  output logic [7:0][7:0]     update_position_data,
+
+  output logic                hd_out_valid,
+  output logic [31:0]         hd_out_data,
+  output logic                pair_done
+);
+
+  row_tag_t tag;
+
+  assign tag = row_tag_t'(siso_tag);
+
+  // ------------------------------------------------------------------------
+  // Scaling by 3/4 and saturation
+  // ------------------------------------------------------------------------
+
+  logic [15:0][3:0] scaled;
+  logic [15:0]      decision;
+
+  always_comb begin
+    for (int position = 0; position < 16; position++) begin
+      logic signed [7:0] extrinsic;
+      logic signed [5:0] apriori;
+      logic signed [8:0] total;
+      logic [7:0]        magnitude;
+      logic [9:0]        product;
+      logic [2:0]        level;
+
+      extrinsic = siso_extrinsic[8 * position +: 8];
+      apriori   = siso_apriori[6 * position +: 6];
+
+      magnitude = extrinsic[7] ? 8'(-extrinsic) : 8'(extrinsic);
+      product   = (10'(magnitude) * 10'd3 + 10'd2) >> 2;
+      level     = product > 10'd7 ? 3'd7 : product[2:0];
+      scaled[position] = extrinsic[7] ? 4'(-{1'b0, level}) : {1'b0, level};
+
+      total = 9'(apriori) + 9'(extrinsic);
+      decision[position] = total[8];
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Frame realignment and half-row writes
+  // ------------------------------------------------------------------------
+
+  logic [15:0][3:0] frame0_q;
+  logic [15:0][3:0] frame1_q;
+  logic [7:0][3:0]  frame0_half1_q;
+  logic             write_row;
+
+  assign write_row = siso_valid && !tag.last && tag.frame;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+      update_half  <= 1'b0;
+    end else begin
+      update_valid <= write_row || (update_valid && !update_half);
+      update_half  <= !write_row && update_valid && !update_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (siso_valid && !tag.last && !tag.frame) begin
+      frame0_q <= scaled;
+    end
+    if (write_row) begin
+      frame1_q    <= scaled;
+      update_axis <= tag.axis;
+      update_row  <= tag.row;
+    end
+    if (update_valid && !update_half) begin
+      frame0_half1_q <= frame0_q[15:8];
+    end
+  end
+
+  always_comb begin
+    for (int position = 0; position < 8; position++) begin
+      if (update_half) begin
+        update_position_data[position] = {frame1_q[8 + position], frame0_half1_q[position]};
+      end else begin
+        update_position_data[position] = {frame1_q[position], frame0_q[position]};
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Decision beats, last pass
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hd_out_valid <= 1'b0;
+      hd_out_data  <= '0;
+      pair_done    <= 1'b0;
+    end else begin
+      hd_out_valid <= siso_valid && tag.last;
+      pair_done    <= siso_valid && tag.last && tag.frame && tag.row == 8'hff;
+      if (siso_valid && tag.last) begin
+        hd_out_data <= {6'd0, 1'b0, tag.row, tag.frame, decision};
+      end
+    end
+  end
+
+endmodule

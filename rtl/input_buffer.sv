@@ -1,0 +1,212 @@
+// ============================================================================
+// input_buffer.sv
+// Input framing, flow control and the pair buffer
+// ============================================================================
+
+module input_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        llr_in_valid,
+  input  logic        llr_in_first,
+  input  logic [31:0] llr_in_data,
+  output logic        llr_in_ready,
+
+  input  logic        start_window,
+  output logic        pair_start,
+  output logic        pair_dropped,
+
+  input  logic        issue_valid,
+  input  logic        issue_first,
+  input  logic [7:0]  issue_row,
+  input  logic        issue_half,
+
+  output logic [31:0] frame0_data,
+  output logic [31:0] frame1_data
+);
+
+  localparam logic [9:0] LAST_BEAT = 10'd1023;
+  localparam logic [9:0] ALL_READ  = 10'd512;
+
+  // ------------------------------------------------------------------------
+  // Framing and flow control
+  // ------------------------------------------------------------------------
+
+  logic       ready_q;
+  logic       in_pair_q;
+  logic [9:0] beat_q;
+  logic [9:0] read_count_q;
+  logic       read_q;
+
+  logic       fire;
+  logic       take_first;
+  logic       take_next;
+  logic       take_last;
+  logic [9:0] beat_next;
+  logic [9:0] read_count_step;
+  logic       ready_hold;
+  logic       ready_after_first;
+  logic       ready_after_next;
+
+  assign fire       = llr_in_valid && ready_q;
+  assign take_first = fire && llr_in_first;
+  assign take_next  = fire && !llr_in_first && in_pair_q;
+  assign take_last  = take_next && beat_q == LAST_BEAT;
+  assign beat_next  = beat_q + 10'd1;
+
+  // read_count_q counts the held pair's words already read by the first
+  // pass, and is ALL_READ while no pair is held. It clears a cycle after the
+  // last beat is taken, so that the last beat's own write still sees the
+  // previous pair fully read.
+  assign read_count_step = pair_start ? 10'd0 : read_count_q + {9'd0, read_q};
+
+  // Ready for the following cycle, worked out for each outcome of this one
+  // so that only the last mux depends on the input port.
+  assign ready_hold = in_pair_q
+                    ? {1'b0, beat_q[8:0]} < read_count_step && (beat_q != LAST_BEAT || start_window)
+                    : read_count_step != 10'd0;
+  assign ready_after_first = read_count_step > 10'd1;
+  assign ready_after_next  = beat_q != LAST_BEAT
+                           && {1'b0, beat_next[8:0]} < read_count_step
+                           && (beat_next != LAST_BEAT || start_window);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q      <= 1'b0;
+      in_pair_q    <= 1'b0;
+      beat_q       <= '0;
+      read_count_q <= ALL_READ;
+      pair_start   <= 1'b0;
+      pair_dropped <= 1'b0;
+    end else begin
+      pair_start   <= take_last;
+      pair_dropped <= take_first && in_pair_q;
+
+      if (take_first) begin
+        ready_q <= ready_after_first;
+      end else if (take_next) begin
+        ready_q <= ready_after_next;
+      end else begin
+        ready_q <= ready_hold;
+      end
+
+      if (take_first) begin
+        in_pair_q <= 1'b1;
+        beat_q    <= 10'd1;
+      end else if (take_last) begin
+        in_pair_q <= 1'b0;
+        beat_q    <= '0;
+      end else if (take_next) begin
+        beat_q    <= beat_next;
+      end
+
+      read_count_q <= read_count_step;
+    end
+  end
+
+  assign llr_in_ready = ready_q;
+
+  // ------------------------------------------------------------------------
+  // Beat register
+  // ------------------------------------------------------------------------
+
+  logic [1:0]  write_q;
+  logic [8:0]  write_address_q;
+  logic [31:0] write_data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_q <= '0;
+    end else begin
+      write_q[0] <= take_first || (take_next && !beat_q[9]);
+      write_q[1] <= take_next && beat_q[9];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_first || take_next) begin
+      write_address_q <= take_first ? 9'd0 : beat_q[8:0];
+      write_data_q    <= llr_in_data;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // First-pass reads
+  // ------------------------------------------------------------------------
+
+  logic [8:0]  read_address_q;
+  logic        capture_q;
+  logic [31:0] read_data_0;
+  logic [31:0] read_data_1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q    <= 1'b0;
+      capture_q <= 1'b0;
+    end else begin
+      read_q    <= issue_valid && issue_first;
+      capture_q <= read_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_valid && issue_first) begin
+      read_address_q <= {issue_row, issue_half};
+    end
+    if (capture_q) begin
+      frame0_data <= read_data_0;
+      frame1_data <= read_data_1;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Frame memories
+  // ------------------------------------------------------------------------
+
+  sram_2p_512x32 u_llr_ram_0 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .a_enable   (read_q),
+    .a_write    (1'b0),
+    .a_address  (read_address_q),
+    .a_data_in  (32'd0),
+    .a_mask     (32'd0),
+    .a_data_out (read_data_0),
+    .b_enable   (write_q[0]),
+    .b_write    (1'b1),
+    .b_address  (write_address_q),
+    .b_data_in  (write_data_q),
+    .b_mask     ({32{1'b1}}),
+    .b_data_out ()
+  );
+
+  sram_2p_512x32 u_llr_ram_1 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .a_enable   (read_q),
+    .a_write    (1'b0),
+    .a_address  (read_address_q),
+    .a_data_in  (32'd0),
+    .a_mask     (32'd0),
+    .a_data_out (read_data_1),
+    .b_enable   (write_q[1]),
+    .b_write    (1'b1),
+    .b_address  (write_address_q),
+    .b_data_in  (write_data_q),
+    .b_mask     ({32{1'b1}}),
+    .b_data_out ()
+  );
+
+  // ------------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------------
+
+  // A write must trail the first pass's read of the same word.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      write_ahead_of_read: assert (write_q == 2'b00 || {1'b0, write_address_q} < read_count_q);
+    end
+  end
+
+endmodule
