@@ -10,7 +10,7 @@ package sundress_pkg;
   // ------------------------------------------------------------------------
 
   // SISO latencies, in edges from sampling a row to its result
-  localparam int HAMMING_LATENCY = 9;
+  localparam int HAMMING_LATENCY = 7;
   localparam int PARITY_LATENCY  = 3;
 
   // Bank read-address edge to bank write edge, per pass type
