@@ -11,6 +11,7 @@ module sequencer
 
   input  logic       pair_start,
   output logic       start_window,
+  input  logic       write_done,
 
   output logic       issue_valid,
   output logic       issue_first,
@@ -24,7 +25,6 @@ module sequencer
 
   logic       valid_q;
   logic       waiting_q;
-  logic [4:0] wait_count_q;
   logic [3:0] pass_q;
   logic [1:0] axis_q;
   logic [8:0] index_q;
@@ -47,11 +47,13 @@ module sequencer
   // Pass and row counters
   // ------------------------------------------------------------------------
 
+  // A pass waits for the previous pass's last write-back, which write_done
+  // announces one cycle before the bank samples it.
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q      <= 1'b0;
       waiting_q    <= 1'b0;
-      wait_count_q <= '0;
       pass_q       <= '0;
       axis_q       <= AXIS_X;
       index_q      <= '0;
@@ -66,19 +68,14 @@ module sequencer
     end else if (pass_end) begin
       valid_q      <= 1'b0;
       waiting_q    <= 1'b1;
-      wait_count_q <= axis_q == AXIS_X ? 5'(WRITE_DELAY_X - 1) : 5'(WRITE_DELAY_YZ - 1);
       pass_q       <= pass_q + 4'd1;
       axis_q       <= next_axis;
       index_q      <= '0;
     end else if (valid_q) begin
       index_q      <= index_q + 9'd1;
-    end else if (waiting_q) begin
-      if (wait_count_q == '0) begin
-        valid_q    <= 1'b1;
-        waiting_q  <= 1'b0;
-      end else begin
-        wait_count_q <= wait_count_q - 5'd1;
-      end
+    end else if (waiting_q && write_done) begin
+      valid_q      <= 1'b1;
+      waiting_q    <= 1'b0;
     end
   end
 

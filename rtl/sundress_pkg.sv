@@ -6,18 +6,6 @@
 package sundress_pkg;
 
   // ------------------------------------------------------------------------
-  // Pipeline latencies
-  // ------------------------------------------------------------------------
-
-  // SISO latencies, in edges from sampling a row to its result
-  localparam int HAMMING_LATENCY = 7;
-  localparam int PARITY_LATENCY  = 3;
-
-  // Bank read-address edge to bank write edge, per pass type
-  localparam int WRITE_DELAY_X  = HAMMING_LATENCY + 8;
-  localparam int WRITE_DELAY_YZ = PARITY_LATENCY + 8;
-
-  // ------------------------------------------------------------------------
   // Pass types and row tag
   // ------------------------------------------------------------------------
 

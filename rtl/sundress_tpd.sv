@@ -62,6 +62,7 @@ module sundress_tpd
   logic       pair_dropped;
   logic       pair_done;
   logic       start_window;
+  logic       write_done;
   logic       issue_valid;
   logic       issue_first;
   logic       issue_last;
@@ -74,6 +75,7 @@ module sundress_tpd
     .rst_n        (core_rst_n),
     .pair_start   (pair_start),
     .start_window (start_window),
+    .write_done   (write_done),
     .issue_valid  (issue_valid),
     .issue_first  (issue_first),
     .issue_last   (issue_last),
@@ -123,6 +125,8 @@ module sundress_tpd
   logic             update_half;
   logic [7:0][7:0]  update_position_data;
   logic [7:0][7:0]  update_bank_data;
+
+  assign write_done = update_valid && update_half && update_row == 8'hff;
 
   cube_store u_cube_store (
     .clk           (clk),
