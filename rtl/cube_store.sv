@@ -117,20 +117,10 @@ module cube_store
   // Read capture
   // ------------------------------------------------------------------------
 
-  logic capture_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_q <= 1'b0;
-    end else begin
-      capture_q <= a_enable_q[0] && !a_write_q[0];
-    end
-  end
-
+  // No enable mux in front of the capture register, because the macro's
+  // clock-to-output leaves under 2 ns of the cycle.
   always_ff @(posedge clk) begin
-    if (capture_q) begin
-      bank_data <= a_data_out;
-    end
+    bank_data <= a_data_out;
   end
 
   // ------------------------------------------------------------------------

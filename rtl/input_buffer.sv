@@ -124,11 +124,11 @@ module input_buffer (
     end
   end
 
+  // Address and data load in every cycle, so that llr_in_valid drives only
+  // the write flags and the counters.
   always_ff @(posedge clk) begin
-    if (take_first || take_next) begin
-      write_address_q <= take_first ? 9'd0 : beat_q[8:0];
-      write_data_q    <= llr_in_data;
-    end
+    write_address_q <= llr_in_first ? 9'd0 : beat_q[8:0];
+    write_data_q    <= llr_in_data;
   end
 
   // ------------------------------------------------------------------------
@@ -136,17 +136,14 @@ module input_buffer (
   // ------------------------------------------------------------------------
 
   logic [8:0]  read_address_q;
-  logic        capture_q;
   logic [31:0] read_data_0;
   logic [31:0] read_data_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_q    <= 1'b0;
-      capture_q <= 1'b0;
+      read_q <= 1'b0;
     end else begin
-      read_q    <= issue_valid && issue_first;
-      capture_q <= read_q;
+      read_q <= issue_valid && issue_first;
     end
   end
 
@@ -154,10 +151,13 @@ module input_buffer (
     if (issue_valid && issue_first) begin
       read_address_q <= {issue_row, issue_half};
     end
-    if (capture_q) begin
-      frame0_data <= read_data_0;
-      frame1_data <= read_data_1;
-    end
+  end
+
+  // The macro output goes straight into the capture register, without an
+  // enable mux, because its clock-to-output leaves under 2 ns of the cycle.
+  always_ff @(posedge clk) begin
+    frame0_data <= read_data_0;
+    frame1_data <= read_data_1;
   end
 
   // ------------------------------------------------------------------------
