@@ -267,13 +267,18 @@ module cube_store
   // Checks
   // ------------------------------------------------------------------------
 
+  for (genvar bank = 0; bank < 8; bank++) begin : gen_port_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        bank_port_conflict: assert (!(a_enable_q[bank] && b_enable_q[bank] && a_address_q[bank] == b_address_q[bank]));
+      end
+    end
+  end
+
   // A pass may read only after the previous pass's last write, so a read
   // and a write in one cycle always belong to the same pass type.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      for (int bank = 0; bank < 8; bank++) begin
-        bank_port_conflict: assert (!(a_enable_q[bank] && b_enable_q[bank] && a_address_q[bank] == b_address_q[bank]));
-      end
       read_before_write_back: assert (!(a_enable_q[0] && !a_write_q[0] && b_enable_q[0] && a_axis_q != b_axis_q));
     end
   end
