@@ -1,0 +1,1265 @@
+// ============================================================================
+// sundress_tpd_tb.sv
+// Self-checking top-level testbench of the decoder
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module sundress_tpd_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int  BEATS_IN          = 1024;
+  localparam int  BEATS_OUT         = 512;
+  localparam int  MAX_PAIRS         = 16;
+  localparam int  LATENCY_LIMIT     = 6600;
+  localparam int  PERIOD_LIMIT      = 6400;
+  localparam int  LINE_SLACK        = 12;
+  localparam int  CORE_SYNC_EDGES   = 3;
+  localparam int  RING_SYNC_EDGES   = 3;
+  localparam int  CORE_RESET_CYCLES = 60;
+  localparam int  FIRST_BEAT_LIMIT  = 8;
+  localparam real RING_HALF_NS      = 25.0;
+  localparam real RING_RESET_NS     = 500.0;
+  localparam real REFRESH_NS        = 1000.0;
+  localparam real SETTLE_NS         = 1200.0;
+  localparam real CLEAR_LIMIT_NS    = 2000.0;
+
+  localparam logic [3:0]  NODE           = 4'h6;
+  localparam logic [7:0]  ADDR_IDENT     = 8'h00;
+  localparam logic [7:0]  ADDR_CONTROL   = 8'h01;
+  localparam logic [7:0]  ADDR_PAIRS     = 8'h02;
+  localparam logic [7:0]  ADDR_DROPS     = 8'h03;
+  localparam logic [7:0]  ADDR_SCRATCH   = 8'h04;
+  localparam logic [7:0]  ADDR_CORRECTED = 8'h10;
+  localparam logic [7:0]  ADDR_FAILED    = 8'h11;
+  localparam logic [15:0] IDENT_VALUE    = 16'h7D01;
+
+  localparam int CHECK_NONE   = 0;
+  localparam int CHECK_RETURN = 1;
+  localparam int CHECK_MODEL  = 2;
+  localparam int CHECK_SET    = 3;
+
+  localparam logic [7:0] UNMAPPED [8] = '{8'h05, 8'h06, 8'h0F, 8'h12, 8'h20, 8'h7F, 8'h80, 8'hFF};
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic        clk           = 1'b0;
+  logic        rst_n         = 1'b0;
+  logic        llr_in_valid  = 1'b0;
+  logic        llr_in_first  = 1'b0;
+  logic [31:0] llr_in_data   = 32'h0;
+  logic        llr_in_ready;
+  logic        hd_out_valid;
+  logic [31:0] hd_out_data;
+  logic        ring_clk      = 1'b0;
+  logic        ring_rst_n    = 1'b0;
+  logic        ring_in_valid = 1'b0;
+  logic [31:0] ring_in_data  = 32'h0;
+  logic        ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic        scan_en       = 1'b0;
+  logic        test_mode     = 1'b0;
+  logic [8:0]  scan_in       = 9'h0;
+  logic [8:0]  scan_out;
+
+  sundress_tpd dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .llr_in_valid   (llr_in_valid),
+    .llr_in_first   (llr_in_first),
+    .llr_in_data    (llr_in_data),
+    .llr_in_ready   (llr_in_ready),
+    .hd_out_valid   (hd_out_valid),
+    .hd_out_data    (hd_out_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Run options and clocks
+  // ==========================================================================
+
+  string       test_name     = "workload";
+  string       transfer_name = "refresh";
+  int unsigned seed          = 1;
+  real         clk_period_ns = 8.47;
+  real         ring_phase_ns = 0.0;
+
+  function automatic real plusarg_real(string name, real fallback);
+    string text;
+    if ($value$plusargs({name, "=%s"}, text)) return text.atoreal();
+    return fallback;
+  endfunction
+
+  initial begin : core_clock
+    clk_period_ns = plusarg_real("period_ns", 8.47);
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // The ring clock starts at a phase set by the seed, so the two clocks meet
+  // at a different offset in every seeded run.
+  initial begin : ring_clock
+    int unsigned ring_seed;
+    ring_seed = 1;
+    void'($value$plusargs("seed=%d", ring_seed));
+    ring_phase_ns = 1.3 + real'((ring_seed * 37) % 97) * 0.5;
+    #(ring_phase_ns);
+    forever #(RING_HALF_NS) ring_clk = ~ring_clk;
+  end
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  // A bench-owned xorshift keeps every run identical in every simulator.
+  int unsigned source_random = 32'h1234_5678;
+  int unsigned ring_random   = 32'h8765_4321;
+  int unsigned test_random   = 32'h0F1E_2D3C;
+
+  function automatic int unsigned next_random(ref int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int unsigned random_below(ref int unsigned state, input int unsigned limit);
+    int unsigned value;
+    value = next_random(state);
+    return value % limit;
+  endfunction
+
+  // ==========================================================================
+  // Failure and watchdog
+  // ==========================================================================
+
+  longint cycle       = 0;
+  longint ring_cycle  = 0;
+  longint cycle_limit = 80000;
+
+  task automatic fail(string message);
+    $display("BENCH FAIL: %s (time %0t, cycle %0d, ring cycle %0d)", message, $time, cycle, ring_cycle);
+    $fatal(1, "testbench check failed");
+  endtask
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (cycle > cycle_limit) fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+  end
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  // Bit 32 stays set where the file gave no word, which counts the pairs.
+  logic [32:0] case_in  [MAX_PAIRS * BEATS_IN];
+  logic [32:0] case_out [MAX_PAIRS * BEATS_OUT];
+  int          pair_total = 0;
+
+  task automatic load_cases();
+    logic [31:0] word;
+    int          y;
+    int          x;
+    int          frame;
+    for (int i = 0; i < MAX_PAIRS * BEATS_IN; i++) case_in[i] = {1'b1, 32'h0};
+    for (int i = 0; i < MAX_PAIRS * BEATS_OUT; i++) case_out[i] = {1'b1, 32'h0};
+    $readmemh("tests/cases/pairs_in.hex", case_in);
+    $readmemh("tests/cases/pairs_out.hex", case_out);
+    while (pair_total < MAX_PAIRS && case_in[pair_total * BEATS_IN + BEATS_IN - 1][32] == 1'b0)
+      pair_total++;
+    if (pair_total == 0) fail("no pairs in tests/cases/pairs_in.hex");
+    for (int p = 0; p < pair_total; p++) begin
+      for (int j = 0; j < BEATS_OUT; j++) begin
+        if (case_out[p * BEATS_OUT + j][32] !== 1'b0)
+          fail($sformatf("pairs_out.hex lacks beat %0d of pair %0d", j, p));
+        word  = case_out[p * BEATS_OUT + j][31:0];
+        y     = j / 32;
+        x     = (j / 2) % 16;
+        frame = j % 2;
+        if (word[31:16] !== {7'd0, 4'(y), 4'(x), 1'(frame)})
+          fail($sformatf("pairs_out.hex beat %0d of pair %0d has header %h", j, p, word[31:16]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset tracking
+  // ==========================================================================
+
+  // Edges seen with each reset low or high since its last change. The design
+  // synchronizes assertion and release, so a port may act for a few edges
+  // after a reset input moves.
+  int core_low_edges  = 0;
+  int core_high_edges = 0;
+  int ring_low_edges  = 0;
+  int ring_high_edges = 0;
+  bit core_checking   = 0;
+  bit ring_checking   = 0;
+
+  // Input framing model
+  bit     rx_synced     = 0;
+  int     rx_pair       = -1;
+  int     rx_count      = 0;
+  bit     rx_consistent = 1;
+  int     expected_drops = 0;
+  int     lost_beats    = 0;
+  int     unmarked_drops = 0;
+  longint late_max      = 0;
+
+  // Output model
+  typedef struct {
+    int     pair;
+    longint accept_cycle;
+  } pending_t;
+
+  pending_t expected_pairs [$];
+  bit       out_active      = 0;
+  int       out_pair        = 0;
+  int       out_index       = 0;
+  longint   out_accept      = 0;
+  int       pairs_done      = 0;
+  int       pairs_counted   = 0;
+  longint   latency_fixed   = -1;
+  longint   latency_max     = 0;
+  longint   latency_min     = 1 << 30;
+  longint   last_beat_cycle [$];
+  real      last_beat_time  = 0.0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_low_edges  = core_low_edges + 1;
+      core_high_edges = 0;
+      rx_synced       = 0;
+      rx_count        = 0;
+      pairs_counted   = 0;
+      expected_drops  = 0;
+    end else begin
+      core_high_edges = core_high_edges + 1;
+      core_low_edges  = 0;
+    end
+  end
+
+  bit ring_window_switched = 0;
+  logic [15:0] scratch_model = 16'h0;
+
+  always @(posedge ring_clk) begin
+    ring_cycle = ring_cycle + 1;
+    if (!ring_rst_n) begin
+      ring_low_edges  = ring_low_edges + 1;
+      ring_high_edges = 0;
+      if (ring_low_edges == 1) ring_window_switched = 0;
+    end else begin
+      ring_high_edges = ring_high_edges + 1;
+      ring_low_edges  = 0;
+      if (ring_high_edges == 1) begin
+        ring_window_switched = 0;
+        scratch_model        = 16'h0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Input source
+  // ==========================================================================
+
+  typedef struct {
+    logic [31:0] data;
+    logic        first;
+    int          pair;
+    int          beat;
+    int          gap;
+    longint      not_before;
+  } beat_t;
+
+  beat_t  source_queue [$];
+  beat_t  source_current;
+  bit     source_busy    = 0;
+  bit     source_filler  = 0;
+  bit     source_abort   = 0;
+  bit     ready_seen     = 0;
+  longint source_last_accept = 0;
+
+  task automatic accept_beat(beat_t item);
+    longint late;
+    if (core_low_edges > 0) begin
+      lost_beats++;
+      return;
+    end
+    if (item.pair < 0) fail("filler beat accepted outside core reset");
+    if (item.not_before > 0) begin
+      late = cycle - (item.not_before + 1);
+      if (late > late_max) late_max = late;
+    end
+    if (item.first) begin
+      if (rx_count > 0) expected_drops++;
+      rx_synced     = 1;
+      rx_pair       = item.pair;
+      rx_count      = 0;
+      rx_consistent = 1;
+    end else if (!rx_synced || rx_count == 0) begin
+      unmarked_drops++;
+      return;
+    end
+    if (item.pair != rx_pair || item.beat != rx_count) rx_consistent = 0;
+    rx_count++;
+    if (rx_count == BEATS_IN) begin
+      if (!rx_consistent) fail("bench sent a pair out of order");
+      expected_pairs.push_back('{pair: rx_pair, accept_cycle: cycle});
+      rx_count = 0;
+    end
+  endtask
+
+  initial begin : source_driver
+    beat_t filler;
+    forever begin
+      @(negedge clk);
+
+      // handshake of the last edge
+      if (llr_in_valid && ready_seen) begin
+        source_last_accept = cycle;
+        if (source_busy) accept_beat(source_current);
+        else begin
+          filler.pair = -1;
+          accept_beat(filler);
+        end
+        source_busy = 0;
+      end
+      if (source_abort) begin
+        source_busy  = 0;
+        source_abort = 0;
+      end
+
+      // next beat
+      if (!source_busy && !source_filler && source_queue.size() > 0) begin
+        if (cycle >= source_queue[0].not_before &&
+            cycle >= source_last_accept + source_queue[0].gap) begin
+          source_current = source_queue.pop_front();
+          source_busy    = 1;
+        end
+      end
+      if (source_busy) begin
+        llr_in_valid = 1'b1;
+        llr_in_first = source_current.first;
+        llr_in_data  = source_current.data;
+      end else if (source_filler) begin
+        llr_in_valid = 1'b1;
+        llr_in_first = 1'b0;
+        llr_in_data  = next_random(source_random);
+      end else begin
+        llr_in_valid = 1'b0;
+        llr_in_first = 1'b0;
+        llr_in_data  = next_random(source_random);
+      end
+
+      #0.5;
+      ready_seen = llr_in_ready;
+      if (core_checking && $isunknown(llr_in_ready)) fail("llr_in_ready is unknown");
+    end
+  end
+
+  function automatic beat_t make_beat(int pair, int beat, int gap, longint not_before);
+    beat_t item;
+    item.data       = case_in[pair * BEATS_IN + beat][31:0];
+    item.first      = (beat == 0);
+    item.pair       = pair;
+    item.beat       = beat;
+    item.gap        = gap;
+    item.not_before = not_before;
+    return item;
+  endfunction
+
+  // Gap kind 0 is back to back, 1 random
+  task automatic queue_beats(int pair, int first_beat, int count, int gap_kind);
+    int gap;
+    for (int b = first_beat; b < first_beat + count; b++) begin
+      gap = 0;
+      if (gap_kind == 1) begin
+        case (random_below(test_random, 10))
+          0, 1:    gap = 1 + random_below(test_random, 3);
+          2:       gap = 4 + random_below(test_random, 37);
+          default: gap = 0;
+        endcase
+        if (random_below(test_random, 1500) == 0) gap = 300 + random_below(test_random, 1500);
+      end
+      source_queue.push_back(make_beat(pair, b, gap, 0));
+    end
+  endtask
+
+  task automatic queue_pair(int pair, int gap_kind);
+    queue_beats(pair, 0, BEATS_IN, gap_kind);
+  endtask
+
+  // One beat in 6.25 cycles on a fixed schedule from start
+  task automatic queue_paced(int pair, longint start, int slot);
+    for (int b = 0; b < BEATS_IN; b++)
+      source_queue.push_back(make_beat(pair, b, 0, start + ((slot + b) * 25) / 4));
+  endtask
+
+  task automatic source_stop();
+    source_queue.delete();
+    source_abort = 1;
+    @(negedge clk);
+  endtask
+
+  // ==========================================================================
+  // Output checker
+  // ==========================================================================
+
+  task automatic end_of_pair();
+    longint latency;
+    latency = cycle - out_accept;
+    $display("pair %0d (case %0d) out at cycle %0d, latency %0d", pairs_done, out_pair, cycle, latency);
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("pair latency %0d over %0d cycles", latency, LATENCY_LIMIT));
+    if (latency_fixed < 0) latency_fixed = latency;
+    else if (latency != latency_fixed)
+      fail($sformatf("pair latency %0d differs from %0d", latency, latency_fixed));
+    if (latency > latency_max) latency_max = latency;
+    if (latency < latency_min) latency_min = latency;
+    last_beat_cycle.push_back(cycle);
+    last_beat_time = $realtime;
+    pairs_done++;
+    pairs_counted++;
+    out_active = 0;
+  endtask
+
+  initial begin : output_checker
+    logic [31:0] expected;
+    pending_t    head;
+    forever begin
+      @(negedge clk);
+      if (core_low_edges > CORE_SYNC_EDGES) core_checking = 1;
+      if (core_checking) begin
+        if ($isunknown(hd_out_valid)) fail("hd_out_valid is unknown");
+        if (core_low_edges > CORE_SYNC_EDGES) begin
+          if (hd_out_valid) fail("hd_out_valid high in core reset");
+          if (llr_in_ready === 1'b1) fail("llr_in_ready high in core reset");
+          if (core_low_edges == CORE_SYNC_EDGES + 1) begin
+            expected_pairs.delete();
+            out_active = 0;
+          end
+        end else if (hd_out_valid) begin
+          if (!out_active) begin
+            if (expected_pairs.size() == 0) fail("output beat with no complete pair accepted");
+            head       = expected_pairs.pop_front();
+            out_pair   = head.pair;
+            out_accept = head.accept_cycle;
+            out_index  = 0;
+            out_active = 1;
+          end
+          expected = case_out[out_pair * BEATS_OUT + out_index][31:0];
+          if (hd_out_data !== expected)
+            fail($sformatf("pair %0d (case %0d) beat %0d: got %h, expected %h",
+                           pairs_done, out_pair, out_index, hd_out_data, expected));
+          out_index++;
+          if (out_index == BEATS_OUT) end_of_pair();
+        end else if (out_active) begin
+          if (core_low_edges > 0) out_active = 0;
+          else fail($sformatf("hd_out_valid low at beat %0d of pair %0d (case %0d)",
+                              out_index, pairs_done, out_pair));
+        end
+        if (!out_active && expected_pairs.size() > 0 && core_low_edges == 0 &&
+            cycle - expected_pairs[0].accept_cycle > LATENCY_LIMIT)
+          fail($sformatf("case %0d: no output %0d cycles after its last beat",
+                         expected_pairs[0].pair, LATENCY_LIMIT));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Ring driver and checker
+  // ==========================================================================
+
+  typedef struct {
+    logic        valid;
+    logic [31:0] data;
+    int          id;
+    int          check;
+    logic [15:0] allowed_0;
+    logic [15:0] allowed_1;
+    logic [15:0] allowed_2;
+  } packet_t;
+
+  packet_t     ring_queue [$];
+  packet_t     ring_sent;
+  bit          ring_sent_ok    = 0;
+  int          ring_next_id    = 0;
+  int          ring_done_count = 0;
+  logic [15:0] ring_value      [int];
+  bit          ring_answered   [int];
+  bit          ring_background = 0;
+  bit          ring_dense      = 0;
+  int          ring_answered_count   = 0;
+  int          ring_unanswered_count = 0;
+  int          ring_forwarded_count  = 0;
+  int          ring_first_answer     = -1;
+  int          ring_first_answer_max = 0;
+
+  function automatic logic [31:0] request_word(bit write, logic [7:0] address, logic [15:0] data);
+    return {NODE, 1'b0, write, 2'b00, address, data};
+  endfunction
+
+  function automatic logic [15:0] model_value(logic [31:0] request);
+    logic [7:0] address;
+    address = request[23:16];
+    case (address)
+      ADDR_IDENT:   return IDENT_VALUE;
+      ADDR_SCRATCH: return request[26] ? request[15:0] : scratch_model;
+      default:      return 16'h0;
+    endcase
+  endfunction
+
+  task automatic check_stage(packet_t sent);
+    bit answered;
+    bit forwarded;
+    logic [15:0] value;
+    if ($isunknown(ring_out_valid)) fail("ring_out_valid is unknown");
+    if (!sent.valid) begin
+      if (ring_out_valid !== 1'b0) fail("ring_out_valid high after an idle slot");
+      return;
+    end
+    if (ring_out_valid !== 1'b1) fail($sformatf("packet %h lost", sent.data));
+    if (sent.data[31:28] != NODE || sent.data[27]) begin
+      if (ring_out_data !== sent.data)
+        fail($sformatf("packet %h came out as %h", sent.data, ring_out_data));
+      ring_forwarded_count++;
+      return;
+    end
+
+    // request for this node
+    forwarded = (ring_out_data === sent.data);
+    answered  = (ring_out_data[31:16] === (sent.data[31:16] | 16'h0800));
+    if (!answered && !forwarded)
+      fail($sformatf("request %h answered as %h", sent.data, ring_out_data));
+    if (ring_high_edges > RING_SYNC_EDGES) begin
+      if (!answered) fail($sformatf("request %h not answered out of ring reset", sent.data));
+    end else if (ring_low_edges > RING_SYNC_EDGES) begin
+      if (answered) fail($sformatf("request %h answered in ring reset", sent.data));
+    end else if (ring_low_edges > 0) begin
+      if (answered && ring_window_switched)
+        fail($sformatf("request %h answered after an unanswered one in reset entry", sent.data));
+      if (!answered) ring_window_switched = 1;
+    end else begin
+      if (!answered && ring_window_switched)
+        fail($sformatf("request %h unanswered after an answered one in reset exit", sent.data));
+      if (answered && !ring_window_switched) begin
+        ring_window_switched = 1;
+        ring_first_answer = ring_high_edges;
+        if (ring_high_edges > ring_first_answer_max) ring_first_answer_max = ring_high_edges;
+      end
+    end
+    if (!answered) begin
+      ring_unanswered_count++;
+      value = 16'hx;
+    end else begin
+      ring_answered_count++;
+      value = ring_out_data[15:0];
+      if (sent.check == CHECK_MODEL) begin
+        if (value !== model_value(sent.data))
+          fail($sformatf("request %h answered %h, expected %h", sent.data, value, model_value(sent.data)));
+        if (sent.data[23:16] == ADDR_SCRATCH && sent.data[26]) scratch_model = sent.data[15:0];
+      end else if (sent.check == CHECK_SET) begin
+        if (value !== sent.allowed_0 && value !== sent.allowed_1 && value !== sent.allowed_2)
+          fail($sformatf("request %h answered %h, expected %h, %h or %h", sent.data, value,
+                         sent.allowed_0, sent.allowed_1, sent.allowed_2));
+      end
+    end
+    if (sent.id >= 0) begin
+      ring_value[sent.id]    = value;
+      ring_answered[sent.id] = answered;
+    end
+  endtask
+
+  // Polling of both counters while a reset crosses a transfer
+  bit          ring_poll   = 0;
+  bit          poll_toggle = 0;
+  logic [15:0] poll_drop [3];
+  logic [15:0] poll_pair [3];
+
+  function automatic packet_t background_packet();
+    packet_t packet;
+    logic [31:0] word;
+    int choice;
+    packet.valid = 1'b0;
+    packet.id    = -1;
+    packet.check = CHECK_NONE;
+    word = next_random(ring_random);
+    packet.data = word;
+    if (ring_poll) begin
+      poll_toggle      = !poll_toggle;
+      packet.valid     = 1'b1;
+      packet.check     = CHECK_SET;
+      packet.data      = request_word(0, poll_toggle ? ADDR_DROPS : ADDR_PAIRS, word[15:0]);
+      packet.allowed_0 = poll_toggle ? poll_drop[0] : poll_pair[0];
+      packet.allowed_1 = poll_toggle ? poll_drop[1] : poll_pair[1];
+      packet.allowed_2 = poll_toggle ? poll_drop[2] : poll_pair[2];
+      return packet;
+    end
+    choice = random_below(ring_random, 16);
+    if (ring_dense && choice < 8) begin
+      packet.valid = 1'b1;
+      packet.check = CHECK_MODEL;
+      case (random_below(ring_random, 8))
+        0:       packet.data = request_word(0, ADDR_IDENT, word[15:0]);
+        1:       packet.data = request_word(1, ADDR_IDENT, word[15:0]);
+        2:       packet.data = request_word(1, ADDR_SCRATCH, word[15:0]);
+        3:       packet.data = request_word(0, ADDR_SCRATCH, word[15:0]);
+        4:       packet.data = request_word(random_below(ring_random, 2), ADDR_CONTROL, 16'h0);
+        5:       packet.data = request_word(word[16], word[17] ? ADDR_CORRECTED : ADDR_FAILED, word[15:0]);
+        default: packet.data = request_word(word[16], 8'h05 + 8'(random_below(ring_random, 250)), word[15:0]);
+      endcase
+      return packet;
+    end
+    if (ring_background || ring_dense) begin
+      if (choice < 11) begin
+        packet.valid = 1'b1;
+        if (word[31:28] == NODE) packet.data[31:28] = word[31:28] ^ 4'(1 + random_below(ring_random, 15));
+      end else if (choice < 13) begin
+        packet.valid        = 1'b1;
+        packet.data[31:27]  = {NODE, 1'b1};
+      end
+    end
+    return packet;
+  endfunction
+
+  initial begin : ring_driver
+    packet_t next;
+    forever begin
+      @(negedge ring_clk);
+      if (ring_low_edges > RING_SYNC_EDGES || ring_cycle > 3) ring_checking = 1;
+      if (ring_sent_ok && ring_checking) check_stage(ring_sent);
+      if (ring_sent_ok && ring_sent.id >= 0) ring_done_count = ring_sent.id + 1;
+
+      if (ring_queue.size() > 0) next = ring_queue.pop_front();
+      else next = background_packet();
+      ring_in_valid = next.valid;
+      ring_in_data  = next.data;
+      ring_sent     = next;
+      ring_sent_ok  = 1;
+    end
+  end
+
+  function automatic int ring_post(bit write, logic [7:0] address, logic [15:0] data);
+    packet_t packet;
+    packet.valid     = 1'b1;
+    packet.data      = request_word(write, address, data);
+    packet.id        = ring_next_id;
+    packet.check     = CHECK_RETURN;
+    packet.allowed_0 = 16'h0;
+    packet.allowed_1 = 16'h0;
+    packet.allowed_2 = 16'h0;
+    ring_next_id++;
+    ring_queue.push_back(packet);
+    return packet.id;
+  endfunction
+
+  task automatic ring_wait(int id, output logic [15:0] value, output bit answered);
+    while (ring_done_count <= id) @(negedge ring_clk);
+    value    = ring_value[id];
+    answered = ring_answered[id];
+    ring_value.delete(id);
+    ring_answered.delete(id);
+  endtask
+
+  task automatic ring_access(bit write, logic [7:0] address, logic [15:0] data, output logic [15:0] value);
+    int id;
+    bit answered;
+    id = ring_post(write, address, data);
+    ring_wait(id, value, answered);
+    if (!answered) fail($sformatf("request to %h not answered", address));
+  endtask
+
+  task automatic ring_expect(bit write, logic [7:0] address, logic [15:0] data, logic [15:0] expected);
+    logic [15:0] value;
+    ring_access(write, address, data, value);
+    if (value !== expected)
+      fail($sformatf("%s %h: got %h, expected %h", write ? "write" : "read", address, value, expected));
+  endtask
+
+  task automatic expect_counts(int pairs, int drops);
+    ring_expect(0, ADDR_PAIRS, 16'h0, 16'(pairs));
+    ring_expect(0, ADDR_DROPS, 16'h0, 16'(drops));
+  endtask
+
+  // CLEAR must read 1 right after the write and drop by itself within the limit.
+  task automatic clear_counters(bit check_pending);
+    logic [15:0] value;
+    int          write_id;
+    int          read_id;
+    int          zero_id;
+    bit          answered;
+    real         start;
+    start    = $realtime;
+    write_id = ring_post(1, ADDR_CONTROL, 16'h1);
+    zero_id  = check_pending ? ring_post(1, ADDR_CONTROL, 16'h0) : -1;
+    read_id  = check_pending ? ring_post(0, ADDR_CONTROL, 16'h0) : -1;
+    ring_wait(write_id, value, answered);
+    if (!answered || value !== 16'h1) fail($sformatf("CLEAR write answered %h", value));
+    if (check_pending) begin
+      ring_wait(zero_id, value, answered);
+      if (!answered || value !== 16'h1) fail($sformatf("writing 0 to a pending CLEAR answered %h", value));
+      ring_wait(read_id, value, answered);
+      if (!answered || value !== 16'h1) fail($sformatf("pending CLEAR read as %h", value));
+    end
+    wait_clear_done(start);
+  endtask
+
+  task automatic wait_clear_done(real start);
+    logic [15:0] value;
+    value = 16'h1;
+    while (value !== 16'h0) begin
+      if ($realtime - start > CLEAR_LIMIT_NS) fail("CLEAR did not return to 0");
+      ring_access(0, ADDR_CONTROL, 16'h0, value);
+      if (value !== 16'h0 && value !== 16'h1) fail($sformatf("CONTROL read %h", value));
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset_pulse();
+    rst_n = 1'b0;
+    #(CORE_RESET_CYCLES * clk_period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse(real length_ns);
+    ring_rst_n = 1'b0;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic start_up();
+    real hold;
+    hold = CORE_RESET_CYCLES * clk_period_ns;
+    if (hold < RING_RESET_NS + ring_phase_ns) hold = RING_RESET_NS + ring_phase_ns;
+    #(hold + 3.1);
+    ring_rst_n = 1'b1;
+    #(0.37 * clk_period_ns + real'(random_below(test_random, 40)));
+    rst_n = 1'b1;
+    repeat (2 * CORE_SYNC_EDGES) @(negedge clk);
+    repeat (2 * RING_SYNC_EDGES) @(negedge ring_clk);
+    if (!core_checking) fail("core reset never took effect");
+  endtask
+
+  // ==========================================================================
+  // Waits
+  // ==========================================================================
+
+  function automatic bit source_idle();
+    return source_queue.size() == 0 && !source_busy;
+  endfunction
+
+  task automatic wait_decoded();
+    while (!(source_idle() && expected_pairs.size() == 0 && !out_active))
+      @(negedge clk);
+  endtask
+
+  task automatic wait_accepted();
+    while (!source_idle()) @(negedge clk);
+  endtask
+
+  task automatic wait_pairs(int count);
+    while (pairs_done < count) @(negedge clk);
+  endtask
+
+  task automatic wait_ns(real length);
+    #(length);
+  endtask
+
+  // The reset started 0.3 ns after a negative edge. The marked beat is queued
+  // just before the sixtieth negative edge and the reset released just after
+  // it, so the beat is offered in the first cycle after release.
+  task automatic release_with_marked_beat(real start, int pair);
+    longint release_cycle;
+    #(start + CORE_RESET_CYCLES * clk_period_ns - $realtime - 0.5);
+    source_filler = 0;
+    queue_pair(pair, 0);
+    @(negedge clk);
+    #0.7;
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    while (!(rx_synced && rx_count > 0)) begin
+      @(negedge clk);
+      if (cycle - release_cycle > FIRST_BEAT_LIMIT)
+        fail($sformatf("marked beat not accepted %0d cycles after core reset", FIRST_BEAT_LIMIT));
+    end
+    $display("marked beat accepted %0d cycles after core reset release", cycle - release_cycle);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_workload();
+    longint period;
+    longint period_max;
+    int     count;
+    count = 5;
+    ring_background = 1;
+    for (int p = 0; p < count; p++) queue_pair((p + 1) % pair_total, 0);
+    wait_decoded();
+    period_max = 0;
+    for (int p = 1; p < last_beat_cycle.size(); p++) begin
+      period = last_beat_cycle[p] - last_beat_cycle[p - 1];
+      if (period > period_max) period_max = period;
+    end
+    $display("FIGURE pair_cycles %0d", period_max);
+    $display("FIGURE pair_latency_cycles %0d", latency_max);
+    $display("FIGURE pair_latency_spread_cycles %0d", latency_max - latency_min);
+    if (period_max > PERIOD_LIMIT) fail($sformatf("pair period %0d over %0d cycles", period_max, PERIOD_LIMIT));
+    wait_ns(SETTLE_NS);
+    expect_counts(count, 0);
+  endtask
+
+  task automatic run_linerate();
+    longint start;
+    longint period;
+    int     count;
+    count = 3;
+    ring_background = 1;
+    start = cycle + 2;
+    for (int p = 0; p < count; p++) queue_paced((p + 2) % pair_total, start, p * BEATS_IN);
+    wait_decoded();
+    for (int p = 1; p < last_beat_cycle.size(); p++) begin
+      period = last_beat_cycle[p] - last_beat_cycle[p - 1];
+      $display("pair period %0d cycles", period);
+      if (period > PERIOD_LIMIT) fail($sformatf("pair period %0d over %0d at the line rate", period, PERIOD_LIMIT));
+    end
+    $display("largest beat delay behind the line-rate schedule %0d cycles", late_max);
+    if (late_max > LINE_SLACK) fail($sformatf("source fell %0d cycles behind the line rate", late_max));
+
+    // idle gap, then one more pair
+    repeat (4000 + random_below(test_random, 500)) @(negedge clk);
+    queue_paced(6 % pair_total, cycle + 2, 0);
+    wait_decoded();
+    if (late_max > LINE_SLACK) fail($sformatf("source fell %0d cycles behind the line rate", late_max));
+    wait_ns(SETTLE_NS);
+    expect_counts(count + 1, 0);
+  endtask
+
+  task automatic run_backpressure();
+    int count;
+    count = 4;
+    ring_background = 1;
+    ring_dense      = 1;
+    for (int p = 0; p < count; p++) queue_pair(random_below(test_random, pair_total), 1);
+    wait_decoded();
+    ring_dense = 0;
+    wait_ns(SETTLE_NS);
+    expect_counts(count, 0);
+  endtask
+
+  task automatic run_midpair();
+    ring_background = 1;
+    queue_beats(7 % pair_total, 0, 1, 0);
+    queue_beats(5 % pair_total, 0, 300, 0);
+    queue_pair(1 % pair_total, 0);
+    queue_beats(2 % pair_total, 0, BEATS_IN - 1, 0);
+    queue_pair(3 % pair_total, 0);
+    queue_beats(4 % pair_total, 0, BEATS_OUT, 0);
+    queue_pair(6 % pair_total, 0);
+    wait_decoded();
+    if (expected_drops != 4) fail($sformatf("bench counted %0d drops", expected_drops));
+    wait_ns(SETTLE_NS);
+    expect_counts(3, 4);
+  endtask
+
+  task automatic run_core_reset();
+    int  reset_beat;
+    int  reset_out;
+    real start;
+    ring_background = 1;
+    ring_dense      = 1;
+    queue_pair(1, 0);
+    queue_pair(2 % pair_total, 0);
+    queue_pair(3 % pair_total, 0);
+
+    // reset with pair 2 decoding and pair 3 half received
+    reset_beat = 100 + random_below(test_random, 800);
+    wait_pairs(1);
+    while (!(rx_pair == 3 % pair_total && rx_count >= reset_beat)) @(negedge clk);
+    #(real'(random_below(test_random, 80)) * clk_period_ns / 80.0);
+    $display("core reset at beat %0d of the third pair", rx_count);
+    while (source_queue.size() > 40) void'(source_queue.pop_back());
+    queue_pair(4 % pair_total, 0);
+    queue_pair(5 % pair_total, 0);
+    core_reset_pulse();
+    if (expected_pairs.size() != 0 || out_active) fail("pairs left after core reset");
+
+    // reset in the output of the next pair
+    reset_out = 10 + random_below(test_random, 490);
+    while (!(out_active && out_index >= reset_out)) @(negedge clk);
+    $display("core reset at output beat %0d", out_index);
+    #0.3;
+    start = $realtime;
+    rst_n = 1'b0;
+    source_stop();
+    source_filler = 1;
+    release_with_marked_beat(start, 6 % pair_total);
+    queue_pair(0, 0);
+    wait_decoded();
+    if (pairs_counted != 2) fail($sformatf("%0d pairs since the last reset", pairs_counted));
+    ring_dense = 0;
+    wait_ns(SETTLE_NS);
+    expect_counts(2, 0);
+  endtask
+
+  task automatic run_ring_reset();
+    real phase;
+    real extra;
+    ring_background = 1;
+    queue_beats(4 % pair_total, 0, 7, 0);
+    queue_pair(2 % pair_total, 0);
+    wait_decoded();
+    queue_pair(3 % pair_total, 0);
+    ring_expect(1, ADDR_SCRATCH, 16'h1234, 16'h1234);
+    scratch_model = 16'h1234;
+    for (int i = 0; i < 8; i++) begin
+      phase = 0.4 + real'(i) * 6.1 + real'(random_below(test_random, 5));
+      extra = (i % 3 == 0) ? 0.0 : real'(random_below(test_random, 50)) + 0.25;
+      ring_dense = 1;
+      @(posedge ring_clk);
+      #(phase);
+      ring_reset_pulse(RING_RESET_NS + extra);
+      wait_ns(SETTLE_NS);
+      ring_dense = 0;
+      repeat (2) @(negedge ring_clk);
+      $display("ring reset %0d: phase %0.2f ns, length %0.2f ns, first answer at edge %0d",
+               i, phase, RING_RESET_NS + extra, ring_first_answer);
+      expect_counts(1, 1);
+      ring_expect(0, ADDR_SCRATCH, 16'h0, scratch_model);
+      ring_expect(1, ADDR_SCRATCH, 16'hC000 + 16'(i), 16'hC000 + 16'(i));
+      scratch_model = 16'hC000 + 16'(i);
+    end
+    if (ring_unanswered_count == 0) fail("no request went unanswered in ring reset");
+    wait_decoded();
+    wait_ns(SETTLE_NS);
+    expect_counts(2, 1);
+    ring_expect(0, ADDR_IDENT, 16'h0, IDENT_VALUE);
+  endtask
+
+  task automatic run_both_resets();
+    longint reset_cycle;
+    real    start;
+    ring_background = 1;
+    ring_dense      = 1;
+    for (int p = 0; p < 3; p++) queue_pair(random_below(test_random, pair_total), 1);
+    reset_cycle = cycle + 1500 + random_below(test_random, 12000);
+    while (cycle < reset_cycle) @(negedge clk);
+    #0.3;
+    $display("both resets at cycle %0d, %0d pairs out, %0d beats of the next", cycle, pairs_done, rx_count);
+    start = $realtime;
+    rst_n = 1'b0;
+    fork
+      ring_reset_pulse(RING_RESET_NS);
+    join_none
+    source_stop();
+    source_filler = 1;
+    release_with_marked_beat(start, random_below(test_random, pair_total));
+    wait_ns(SETTLE_NS);
+    ring_expect(0, ADDR_CONTROL, 16'h0, 16'h0);
+    expect_counts(0, 0);
+    queue_pair(random_below(test_random, pair_total), 0);
+    wait_decoded();
+    ring_dense = 0;
+    wait_ns(SETTLE_NS);
+    expect_counts(2, 0);
+  endtask
+
+  // Drops enough partial pairs to set DROP_COUNT to count, from a core reset
+  task automatic make_drops(int count);
+    for (int k = 0; k < count; k++) begin
+      queue_beats(k % pair_total, 0, 2, 0);
+    end
+    queue_beats(0, 0, 1, 0);
+    wait_accepted();
+    if (expected_drops != count) fail($sformatf("bench made %0d drops, not %0d", expected_drops, count));
+  endtask
+
+  // One more drop, returning when it is accepted
+  task automatic one_drop();
+    int drops_before;
+    drops_before = expected_drops;
+    queue_beats(1, 0, 1, 0);
+    while (expected_drops == drops_before) @(negedge clk);
+  endtask
+
+  task automatic sweep_refresh();
+    int  drops;
+    int  pairs;
+    real offset;
+    ring_background = 1;
+    queue_pair(1, 0);
+    wait_decoded();
+    pairs = 1;
+
+    // ring reset through a refresh
+    make_drops(2);
+    drops = 2;
+    wait_ns(SETTLE_NS);
+    expect_counts(pairs, drops);
+    for (int i = 0; i * 16.1 < 420.0; i++) begin
+      offset = real'(i) * 16.1 + 0.21;
+      one_drop();
+      drops++;
+      #(offset);
+      poll_drop = '{16'(drops - 1), 16'(drops), 16'h0};
+      poll_pair = '{16'(pairs), 16'h0, 16'h0};
+      ring_poll = 1;
+      ring_reset_pulse(RING_RESET_NS);
+      wait_ns(SETTLE_NS);
+      ring_poll = 0;
+      expect_counts(pairs, drops);
+    end
+
+    // core reset through a refresh
+    for (int i = 0; i * 9.05 < 420.0; i++) begin
+      offset = real'(i) * 9.05 + 0.13;
+      if (i > 0) begin
+        make_drops(2 + i % 4);
+        drops = 2 + i % 4;
+        wait_ns(SETTLE_NS);
+        expect_counts(pairs, drops);
+      end
+      one_drop();
+      drops++;
+      #(offset);
+      poll_drop = '{16'(drops - 1), 16'(drops), 16'h0};
+      poll_pair = '{16'(pairs), 16'h0, 16'h0};
+      ring_poll = 1;
+      core_reset_pulse();
+      pairs = 0;
+      wait_ns(SETTLE_NS);
+      ring_poll = 0;
+      expect_counts(0, 0);
+    end
+  endtask
+
+  // Offsets count from the edge on which the CLEAR write is driven, half a
+  // ring cycle before the node samples it.
+  function automatic int post_clear();
+    return ring_post(1, ADDR_CONTROL, 16'h1);
+  endfunction
+
+  task automatic sweep_clear();
+    int          drops;
+    real         offset;
+    real         start;
+    logic [15:0] value;
+    int          id;
+    bit          answered;
+    ring_background = 1;
+
+    // core reset through a CLEAR
+    for (int i = 0; i * 9.05 < 420.0; i++) begin
+      offset = real'(i) * 9.05 + 0.13;
+      make_drops(1 + i % 4);
+      drops = 1 + i % 4;
+      wait_ns(SETTLE_NS);
+      expect_counts(0, drops);
+      id = post_clear();
+      while (ring_queue.size() > 0) @(negedge ring_clk);
+      #(offset);
+      poll_drop = '{16'(drops), 16'h0, 16'h0};
+      poll_pair = '{16'h0, 16'h0, 16'h0};
+      ring_poll = 1;
+      core_reset_pulse();
+      ring_wait(id, value, answered);
+      if (!answered || value !== 16'h1) fail($sformatf("CLEAR write answered %h", value));
+      start = $realtime;
+      wait_ns(REFRESH_NS);
+      ring_poll = 0;
+      wait_clear_done(start);
+      wait_ns(SETTLE_NS);
+      expect_counts(0, 0);
+    end
+
+    // ring reset through a CLEAR
+    for (int i = 0; i * 16.1 < 420.0; i++) begin
+      offset = real'(i) * 16.1 + 0.21;
+      make_drops(1 + i % 3);
+      drops = 1 + i % 3;
+      wait_ns(SETTLE_NS);
+      expect_counts(0, drops);
+      id = post_clear();
+      while (ring_queue.size() > 0) @(negedge ring_clk);
+      #(offset);
+      poll_drop = '{16'(drops), 16'h0, 16'h0};
+      poll_pair = '{16'h0, 16'h0, 16'h0};
+      ring_poll = 1;
+      ring_reset_pulse(RING_RESET_NS);
+      ring_wait(id, value, answered);
+      if (answered && value !== 16'h1) fail($sformatf("CLEAR write answered %h", value));
+      wait_ns(SETTLE_NS);
+      ring_poll = 0;
+      ring_expect(0, ADDR_CONTROL, 16'h0, 16'h0);
+      ring_access(0, ADDR_DROPS, 16'h0, value);
+      $display("ring reset %0.2f ns after CLEAR: DROP_COUNT %0d", offset, value);
+      if (value !== 16'(drops) && value !== 16'h0) fail($sformatf("DROP_COUNT %h after a ring reset in CLEAR", value));
+      ring_expect(0, ADDR_DROPS, 16'h0, value);
+
+      // the crossing must still work
+      if (value != 0) begin
+        one_drop();
+        clear_counters(0);
+        wait_ns(SETTLE_NS);
+        expect_counts(0, 0);
+      end
+      one_drop();
+      wait_ns(SETTLE_NS);
+      expect_counts(0, 1);
+      core_reset_pulse();
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic run_reset_sweep();
+    if (transfer_name == "clear") sweep_clear();
+    else sweep_refresh();
+  endtask
+
+  task automatic run_registers();
+    logic [15:0] value;
+    real         done_time;
+    real         post_time;
+    int          id;
+    bit          answered;
+    ring_background = 1;
+
+    // map and access rights
+    ring_expect(0, ADDR_IDENT, 16'h0, IDENT_VALUE);
+    ring_expect(1, ADDR_IDENT, 16'h1234, IDENT_VALUE);
+    ring_expect(0, ADDR_IDENT, 16'h0, IDENT_VALUE);
+    ring_expect(0, ADDR_CONTROL, 16'h0, 16'h0);
+    ring_expect(1, ADDR_CONTROL, 16'h0, 16'h0);
+    ring_expect(0, ADDR_SCRATCH, 16'h0, 16'h0);
+    ring_expect(1, ADDR_SCRATCH, 16'hA5C3, 16'hA5C3);
+    ring_expect(0, ADDR_SCRATCH, 16'h0, 16'hA5C3);
+    ring_expect(1, ADDR_SCRATCH, 16'hFFFF, 16'hFFFF);
+    ring_expect(0, ADDR_SCRATCH, 16'h0, 16'hFFFF);
+    ring_expect(1, ADDR_SCRATCH, 16'h0000, 16'h0000);
+    ring_expect(1, ADDR_SCRATCH, 16'h5A3C, 16'h5A3C);
+    ring_expect(1, ADDR_PAIRS, 16'hFFFF, 16'h0);
+    ring_expect(1, ADDR_DROPS, 16'hFFFF, 16'h0);
+    ring_expect(1, ADDR_CORRECTED, 16'hFFFF, 16'h0);
+    ring_expect(1, ADDR_FAILED, 16'hFFFF, 16'h0);
+    ring_expect(0, ADDR_CORRECTED, 16'h0, 16'h0);
+    ring_expect(0, ADDR_FAILED, 16'h0, 16'h0);
+    for (int k = 0; k < 8; k++) begin
+      ring_expect(1, UNMAPPED[k], 16'hFFFF, 16'h0);
+      ring_expect(0, UNMAPPED[k], 16'h0, 16'h0);
+    end
+    ring_expect(0, ADDR_SCRATCH, 16'h0, 16'h5A3C);
+    ring_expect(0, ADDR_CONTROL, 16'h0, 16'h0);
+    expect_counts(0, 0);
+
+    // counters after pairs and a drop
+    queue_beats(4, 0, 5, 0);
+    queue_pair(1, 0);
+    queue_pair(3 % pair_total, 0);
+    wait_pairs(1);
+    wait_ns(SETTLE_NS);
+    expect_counts(1, 1);
+    while (!out_active) @(negedge clk);
+
+    // PAIR_COUNT moves only after the last beat, and within the lag
+    done_time = -1.0;
+    forever begin
+      post_time = $realtime;
+      ring_access(0, ADDR_PAIRS, 16'h0, value);
+      if (pairs_done == 2 && done_time < 0.0) done_time = last_beat_time;
+      if (done_time < 0.0 || post_time < done_time) begin
+        if (value !== 16'h1) fail($sformatf("PAIR_COUNT read %h before the last beat", value));
+      end else if (post_time > done_time + REFRESH_NS) begin
+        if (value !== 16'h2) fail($sformatf("PAIR_COUNT read %h 1 us after the last beat", value));
+        break;
+      end else if (value !== 16'h1 && value !== 16'h2) fail($sformatf("PAIR_COUNT read %h", value));
+    end
+    wait_decoded();
+    expect_counts(2, 1);
+    ring_expect(1, ADDR_PAIRS, 16'h0, 16'h2);
+    ring_expect(1, ADDR_DROPS, 16'h0, 16'h1);
+
+    // CLEAR
+    clear_counters(1);
+    wait_ns(SETTLE_NS);
+    expect_counts(0, 0);
+    ring_expect(0, ADDR_CONTROL, 16'h0, 16'h0);
+    ring_expect(1, ADDR_CONTROL, 16'h0, 16'h0);
+    queue_pair(5 % pair_total, 0);
+    wait_decoded();
+    wait_ns(SETTLE_NS);
+    expect_counts(1, 0);
+    ring_expect(0, ADDR_SCRATCH, 16'h0, 16'h5A3C);
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("transfer=%s", transfer_name));
+    source_random = source_random ^ (seed * 32'h9E37_79B9);
+    ring_random   = ring_random ^ (seed * 32'h85EB_CA6B);
+    test_random   = test_random ^ (seed * 32'hC2B2_AE35);
+    load_cases();
+    $display("test %s, seed %0d, %0d pairs, clk %0.3f ns, ring_clk phase %0.2f ns",
+             test_name, seed, pair_total, clk_period_ns, ring_phase_ns);
+
+    case (test_name)
+      "workload":     cycle_limit = 50000;
+      "linerate":     cycle_limit = 45000;
+      "backpressure": cycle_limit = 45000;
+      "midpair":      cycle_limit = 35000;
+      "core_reset":   cycle_limit = 50000;
+      "ring_reset":   cycle_limit = 30000;
+      "both_resets":  cycle_limit = 45000;
+      "reset_sweep":  cycle_limit = 60000;
+      "registers":    cycle_limit = 35000;
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    start_up();
+    case (test_name)
+      "workload":     run_workload();
+      "linerate":     run_linerate();
+      "backpressure": run_backpressure();
+      "midpair":      run_midpair();
+      "core_reset":   run_core_reset();
+      "ring_reset":   run_ring_reset();
+      "both_resets":  run_both_resets();
+      "reset_sweep":  run_reset_sweep();
+      "registers":    run_registers();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // nothing may be left over
+    wait_decoded();
+    repeat (4) @(negedge ring_clk);
+    if (ring_queue.size() != 0) fail("ring requests left");
+    $display("%0d pairs decoded, latency %0d cycles, %0d beats lost in core reset, %0d dropped before a marked beat",
+             pairs_done, latency_max, lost_beats, unmarked_drops);
+    $display("%0d packets forwarded, %0d answered, %0d unanswered, latest first answer at ring edge %0d after release",
+             ring_forwarded_count, ring_answered_count, ring_unanswered_count, ring_first_answer_max);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
