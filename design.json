@@ -56,7 +56,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=linerate",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=midpair",
+      "+test=core_reset +seed=3",
+      "+test=ring_reset +seed=4",
+      "+test=both_resets +seed=5",
+      "+test=both_resets +seed=6",
+      "+test=reset_sweep +transfer=refresh",
+      "+test=reset_sweep +transfer=clear",
+      "+test=registers"
     ],
     "timescale": "1ns/1ps"
   },

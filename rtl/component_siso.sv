@@ -138,6 +138,6 @@ module component_siso #(
   end
 
   // The two paths must never finish in the same cycle.
-  assert property (@(posedge clk) disable iff (!rst_n) !(hamming_done && parity_done));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hamming_done && parity_done));
 
 endmodule
