@@ -117,6 +117,9 @@ module access_crossbar
   logic [7:0][11:0]      frame1_half1_q;
   logic                  frame1_due_q;
   logic [1:0][7:0][11:0] row_data;
+  row_tag_t              row_tag_q;
+
+  assign siso_tag = row_tag_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,9 +146,9 @@ module access_crossbar
     if (read_valid && read_half) begin
       frame1_half1_q <= selected[1];
       siso_hamming   <= read_axis == AXIS_X;
-      siso_tag       <= TAG_BITS'({4'd0, read_last, read_axis, 1'b0, read_row});
+      row_tag_q      <= '{spare: 4'd0, last: read_last, axis: read_axis, frame: 1'b0, row: read_row};
     end else if (frame1_due_q) begin
-      siso_tag[8]    <= 1'b1;
+      row_tag_q.frame <= 1'b1;
     end
     if ((read_valid && read_half) || frame1_due_q) begin
       for (int position = 0; position < 16; position++) begin
