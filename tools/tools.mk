@@ -1,0 +1,35 @@
+# ============================================================================
+# tools.mk
+# Tool names and command lines of the flow
+# ============================================================================
+
+SYNTH        = gatesyn
+PNR          = laypnr
+EQUIV        = eqcheck
+SIM          = poppy
+PICTURE      = openroad
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(1): output folder, $(2): SDC, $(3): RTL files
+synth_run = $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# $(1): script, $(2): log. The hook stops the run on messages that mean a
+# constraint matched nothing.
+pnr_run = $(PNR) -exit $(1) > $(2) 2>&1; status=$$?; tail -25 $(2); \
+          test $$status -eq 0 && tools/log_hook.sh $(2)
+
+# $(1): script, $(2): log
+picture_run = QT_QPA_PLATFORM=offscreen $(PICTURE) -exit $(1) > $(2) 2>&1
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# $(1): folder of the check
+equiv_run = tools/equiv.sh $(1)
