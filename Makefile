@@ -1,0 +1,86 @@
+# ============================================================================
+# Makefile
+# Build flow of sundress_tpd
+# ============================================================================
+
+include tools/tools.mk
+
+FLOW_DIR  := build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+FLOW_TCL  := flow/settings.tcl flow/setup.tcl flow/checks.tcl
+
+export FLOW_DIR PLATFORM_DIR
+export NETLIST := $(FLOW_DIR)/synth/sundress_tpd.v
+
+.PHONY: synth floorplan scan place groute picture early-def check-floorplan equiv clean-flow FORCE
+
+synth:     $(NETLIST)
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan:      $(FLOW_DIR)/2_scan.odb
+place:     $(FLOW_DIR)/3_place.odb
+groute:    $(FLOW_DIR)/4_groute.odb
+early-def: $(FLOW_DIR)/3_place.def
+picture:   $(FLOW_DIR)/sundress_tpd.png
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage reruns when the hash of its inputs changes, not their dates: each
+# stamp is rewritten only when its content differs.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_DIR)/synth.hash: tools/synth.tcl $(RTL_FILES) $(SDC_FILES) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/floorplan.hash: $(NETLIST) flow/floorplan.tcl $(FLOW_TCL) $(SDC_FILES) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/scan.hash: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_TCL) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/place.hash: $(FLOW_DIR)/2_scan.odb flow/place.tcl flow/report.tcl $(FLOW_TCL) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/groute.hash: $(FLOW_DIR)/3_place.odb flow/groute.tcl flow/report.tcl $(FLOW_TCL) FORCE
+	$(call stamp)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(NETLIST): $(FLOW_DIR)/synth.hash
+	@mkdir -p $(@D)
+	$(call synth_run,$(@D),constraints/func.sdc,$(RTL_FILES)) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; false)
+	python3 flow/unit_cells.py $@ > $(FLOW_DIR)/unit_cells.rst
+	@grep -E "FLOW-040|^area|^wns|^tns" $(@D)/synth.log
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.hash
+	STAGE_INPUT= $(call pnr_run,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/scan.hash
+	STAGE_INPUT=$(FLOW_DIR)/1_floorplan.odb $(call pnr_run,flow/scan_swap.tcl,$(FLOW_DIR)/2_scan.log)
+
+$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def &: $(FLOW_DIR)/place.hash
+	STAGE_INPUT=$(FLOW_DIR)/2_scan.odb $(call pnr_run,flow/place.tcl,$(FLOW_DIR)/3_place.log)
+
+$(FLOW_DIR)/4_groute.odb: $(FLOW_DIR)/groute.hash
+	STAGE_INPUT=$(FLOW_DIR)/3_place.odb $(call pnr_run,flow/groute.tcl,$(FLOW_DIR)/4_groute.log)
+
+$(FLOW_DIR)/sundress_tpd.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
+	$(call picture_run,flow/picture.tcl,$(FLOW_DIR)/picture.log)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check-floorplan: $(FLOW_DIR)/3_place.def
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/settings.tcl --sdc constraints/func.sdc
+
+equiv: $(FLOW_DIR)/3_place.odb
+	$(call equiv_run,$(FLOW_DIR)/equiv)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*.hash $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def

@@ -1,0 +1,27 @@
+# ============================================================================
+# groute.tcl
+# Global route, overflow and congestion
+# ============================================================================
+
+source flow/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $grt_adjust {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Congestion is reported, not repaired here, so the run ends with its figures.
+global_route -allow_congestion -congestion_report_file $flow_dir/reports/groute.congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+require_constrained groute
+save_stage 4_groute
+
+source flow/report.tcl
+report_stage groute

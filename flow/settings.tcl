@@ -1,0 +1,76 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of sundress_tpd by stage
+# ============================================================================
+
+set design_top   sundress_tpd
+set flow_dir     $::env(FLOW_DIR)
+set thread_count 4
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set pdk_ref      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef     $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef     $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_lef     $pdk_ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+set cell_lib     $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_lib     $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+set sram_master  RM_IHPSG13_2P_512x32_c2_bm_bist
+set site_name    CoreSite
+set sdc_file     constraints/func.sdc
+
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Target utilization of the base revision. The final revision adds about 8%
+# of logic and must start at 48% in the same outline, so the base aims at
+# 48 / 1.08.
+set base_utilization 0.444
+set core_aspect      1.6
+set core_min_width   2100.0
+set core_margin      10.0
+
+# Frozen outline in um (core width and height), empty while it follows the
+# measured cell area.
+set core_frozen {}
+
+# Macro halo, and the strip along each pin edge that is kept for the
+# capture, address and write registers.
+set macro_halo       5.0
+set pin_strip        20.0
+set siso_side_gap    10.0
+
+# ----------------------------------------------------------------------------
+# Tracks, layers and pins
+# ----------------------------------------------------------------------------
+set track_pitch_x    0.48
+set track_pitch_y    0.42
+set signal_layers    Metal1-Metal5
+set pin_layer_hor    Metal3
+set pin_layer_ver    Metal4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width       0.44
+set strap_tm1_width  2.2
+set strap_tm1_pitch  75.6
+set strap_tm1_offset 13.6
+set sram_m5_width    3.0
+set sram_m5_pitch    40.0
+set sram_m5_offset   20.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density    0.60
+set place_seed       1
+set dpl_thread_count 8
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set grt_adjust {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
