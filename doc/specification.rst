@@ -228,6 +228,30 @@ samples the write. L must be at most 20 cycles. Each row carries a valid bit
 and its pass tag down the pipeline, and every enable and select after the
 bank read is decoded from the tags in flight.
 
+The stages of a half-row are given in the table below. Edge n is the end of
+cycle n, edge 0 is the edge at which the bank (or, in pass 1, the input
+buffer) samples half 0's read address, and half 1 follows one edge later.
+LAT is the SISO latency, 7 for the Hamming path and 3 for the parity path.
+
+=================  ===============================================================
+Edge               Action
+=================  ===============================================================
+0                  bank samples the read address
+1                  capture register at the macro pins
+2                  read rotator and field select; in pass 1 the channel rotator
+3                  SISO input register, frame 0 (frame 1 one edge later)
+4                  SISO samples frame 0
+4 + LAT            SISO output register
+5 + LAT            frame 0 scaled; in pass 12 the output beat register
+6 + LAT            frame 1 scaled, half 0's write word complete
+7 + LAT            write rotator into the port B registers
+8 + LAT            bank samples the write
+=================  ===============================================================
+
+The loop delay is therefore L = LAT + 8, which is 15 cycles for x passes and
+11 cycles for y and z passes, against the limit of 20. In pass 1 the port A
+write of ch and zero extrinsics is sampled at edge 3.
+
 The next pass starts its reads in the cycle after the previous pass's last
 write. Pass 12 writes nothing, and pass 1 of the next pair reads the input
 buffer, so it can start in the cycle after pass 12's last read. In pass 1 the
@@ -247,19 +271,24 @@ for ``llr_in_ready`` are the following:
 * Beat b of either frame is accepted only when pass 1 of the pair held in the
   buffer has already read word b, in an earlier cycle, or when no pair is held.
 * The last beat of a pair (beat 511 of frame 1) is accepted only when the
-  decoder can start that pair exactly D cycles later. D is a constant, so the
-  latency from a pair's last beat to its last decision is fixed.
+  decoder can start that pair exactly D = 3 edges later, counted from the
+  edge that accepts the beat to the edge at which the input buffer samples
+  pass 1's read of word 0. The latency from a pair's last beat to its last
+  decision is therefore fixed.
 * From the acceptance of a pair's last beat until its pass 1 has read word 0,
   ready is low.
 * A beat with ``llr_in_first`` high in the middle of a pair drops the partial
   pair, counts it in DROP_COUNT and is taken as beat 0 of a new pair.
+* A beat with ``llr_in_first`` low while no pair is being received, after a
+  reset or after a complete pair, is accepted and dropped. It is not counted.
 
 4.4 Output
 ----------
 
 During pass 12 the block sends one output beat in every cycle, for 512
 cycles: for each (y, x) in that order, frame 0's z row and then frame 1's.
-``hd_out_valid`` marks each beat and has no back-pressure.
+``hd_out_valid`` marks each beat and has no back-pressure. ``hd_out_data``
+is 0 after reset and holds the last beat while ``hd_out_valid`` is low.
 
 5. Register ring
 ================
@@ -306,11 +335,22 @@ Address  Name             Access  Reset     Contents
 0x11     FAILED_FRAMES    RO      0x0000    reserved for the final revision
 =======  ===============  ======  ========  ==============================================
 
-Other addresses read 0 and ignore writes. Writes to RO registers are ignored.
-CLEAR reads 1 from the write until the core has cleared the counters, and then
-returns to 0 by itself. Writing 0 to CLEAR has no effect. PAIR_COUNT and
-DROP_COUNT are copies of core counters, refreshed continuously, and lag the
-core by at most 1 us.
+Other addresses read 0 and ignore writes, writes to RO registers are ignored,
+and CONTROL bits 15 to 1 read 0. CLEAR reads 1 from the write until the core
+has cleared the counters, and then returns to 0 by itself. Writing 0 to CLEAR
+has no effect. A CLEAR written while one is in progress is held and runs once
+more afterwards. A count in the same ``clk`` cycle as the clear is counted
+after it.
+
+PAIR_COUNT and DROP_COUNT are copies of core counters that are refreshed
+continuously by a handshake. While the core is out of reset the copies lag the
+counters by at most 1 us. A response carries the copy as it stood before the
+``ring_clk`` edge that answers, and SCRATCH and CONTROL answer with their value
+after the write.
+
+A request whose bits 25 and 24 are not 0 is still answered, and those bits are
+kept. In a cycle with ``ring_in_valid`` low the data bits are forwarded
+unchanged.
 
 6. Clocks, resets and modes
 ===========================
@@ -353,15 +393,22 @@ active low, and ``reset_sync`` synchronizes both their assertion and their
 release to the domain's own clock, so the clock must run during reset. Ports
 therefore change only at clock edges, and no port accepts a transfer while the
 logic behind it is in reset. In ``test_mode`` the synchronizers are bypassed.
-Each reset must be held low for at least 500 ns (10 ``ring_clk`` periods and
+A reset takes effect at the second rising edge of its domain's clock after
+the reset input falls, and the domain leaves reset at the second rising edge
+after the input rises. ``llr_in_ready`` can then rise at the third ``clk``
+edge, so the first beat can be accepted at the fourth. The ring node answers
+a request sampled at the third ``ring_clk`` edge after ``ring_rst_n`` rises.
+Each reset must be held low for at least 510 ns (10 ``ring_clk`` periods and
 60 ``clk`` periods), which covers the synchronizers and a full request and
-acknowledge round trip.
+acknowledge round trip of either handshake (about 6 ``ring_clk`` and 6
+``clk`` periods).
 
 A core reset alone aborts the pair being decoded and the pair being received.
 ``llr_in_ready`` and ``hd_out_valid`` are low while it lasts, and afterwards
 input framing waits for a marked beat. The ring keeps forwarding and
-answering. PAIR_COUNT and DROP_COUNT read 0 after the next refresh, and a
-pending CLEAR is completed.
+answering. PAIR_COUNT and DROP_COUNT keep their last copies during the reset
+and read 0 after the first refresh that follows it, and a pending CLEAR is
+completed.
 
 A ring reset alone returns the ring registers to their reset values. Packets
 keep moving through the forwarding register unchanged, and the node answers
