@@ -77,7 +77,7 @@ $(FLOW_DIR)/sundress_tpd.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 # Checks
 # ----------------------------------------------------------------------------
 check-floorplan: $(FLOW_DIR)/3_place.def
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/settings.tcl --sdc constraints/func.sdc
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/settings.tcl
 
 equiv: $(FLOW_DIR)/3_place.odb
 	$(call equiv_run,$(FLOW_DIR)/equiv)
