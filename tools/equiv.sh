@@ -1,0 +1,61 @@
+#!/bin/sh
+# ============================================================================
+# equiv.sh
+# Placed netlist proved equal to the RTL
+# ============================================================================
+set -e
+top=sundress_tpd
+netlist=$(realpath build/flow/3_place.v)
+stages=$(realpath build/flow/synth/stages)
+lib_ref=$PDK_ROOT/ihp-sg13g2/libs.ref
+cell_lib=$lib_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+sram_lib=$lib_ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# The checker refuses paths through links and inputs in its own folder.
+mkdir -p "$1/in"
+work=$(realpath "$1")
+rm -rf "$work/in/stages"
+cp -r "$stages" "$work/in/stages"
+
+# ----------------------------------------------------------------------------
+# Reference and candidate
+# ----------------------------------------------------------------------------
+# scan_out leaves both sides, because the chains drive it only in the layout.
+gatesyn ref --top $top --lib "$cell_lib" --lib "$sram_lib" --remove-port scan_out \
+  -o "$work/in/ref.v" --findings "$work/in/ref.findings" rtl/*.sv
+
+python3 - "$netlist" "$work/in/net.v" <<'EDIT'
+import re
+import sys
+text = open(sys.argv[1]).read()
+head, body = text.split(");", 1)
+head = re.sub(r",\s*scan_out\b", "", head)
+body = body.replace("output [8:0] scan_out;", "wire [8:0] scan_out;", 1)
+open(sys.argv[2], "w").write(head + ");" + body)
+EDIT
+
+# ----------------------------------------------------------------------------
+# Job
+# ----------------------------------------------------------------------------
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: ['$cell_lib', '$sram_lib']
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'ring_clk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: 4
+budget_wall_s: 1800
+report_json: report.json
+log_file: eqcheck.log
+JOB
+
+cd "$work"
+eqcheck --config job.yaml
