@@ -64,7 +64,7 @@ $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.hash
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/scan.hash
 	STAGE_INPUT=$(FLOW_DIR)/1_floorplan.odb $(call pnr_run,flow/scan_swap.tcl,$(FLOW_DIR)/2_scan.log)
 
-$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def &: $(FLOW_DIR)/place.hash
+$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(FLOW_DIR)/place.hash
 	STAGE_INPUT=$(FLOW_DIR)/2_scan.odb $(call pnr_run,flow/place.tcl,$(FLOW_DIR)/3_place.log)
 
 $(FLOW_DIR)/4_groute.odb: $(FLOW_DIR)/groute.hash

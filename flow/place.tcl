@@ -35,6 +35,7 @@ check_macros
 estimate_parasitics -placement
 require_constrained place
 save_stage 3_place
+write_verilog $flow_dir/3_place.v
 
 source flow/report.tcl
 report_stage place
