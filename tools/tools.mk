@@ -14,8 +14,9 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# $(1): output folder, $(2): SDC, $(3): RTL files
-synth_run = $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
+# $(1): output folder, $(2): SDC, $(3): RTL files, $(4): log
+synth_run = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(4) 2>&1 || (tail -30 $(4); false); \
+            tools/log_hook.sh $(4)
 
 # ----------------------------------------------------------------------------
 # Layout
