@@ -13,6 +13,8 @@ FLOW_TCL  := flow/settings.tcl flow/setup.tcl flow/checks.tcl
 export FLOW_DIR PLATFORM_DIR
 export NETLIST := $(FLOW_DIR)/synth/sundress_tpd.v
 
+.DELETE_ON_ERROR:
+
 .PHONY: synth floorplan scan place groute picture early-def check-floorplan equiv clean-flow FORCE
 
 synth:     $(NETLIST)
@@ -54,7 +56,7 @@ $(FLOW_DIR)/groute.hash: $(FLOW_DIR)/3_place.odb flow/groute.tcl flow/report.tcl
 # ----------------------------------------------------------------------------
 $(NETLIST): $(FLOW_DIR)/synth.hash
 	@mkdir -p $(@D)
-	$(call synth_run,$(@D),constraints/func.sdc,$(RTL_FILES)) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; false)
+	$(call synth_run,$(@D),constraints/func.sdc,$(RTL_FILES),$(@D)/synth.log)
 	python3 flow/unit_cells.py $@ > $(FLOW_DIR)/unit_cells.rst
 	@grep -E "FLOW-040|^area|^wns|^tns" $(@D)/synth.log
 
