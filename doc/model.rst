@@ -98,7 +98,7 @@ decided as bit 0.
 4. Test pairs
 =============
 
-``python3 model/make_cases.py`` writes eight pairs, each from its own fixed
+``python3 model/make_cases.py`` writes nine pairs, each from its own fixed
 seed. The kinds of pair are given in the table below, and ``pairs.txt`` gives
 the error counts of every frame.
 
@@ -117,9 +117,15 @@ Pair        Kind       Frames
                        minima and in the hard decisions are exercised
 7           uncoded    uniform random LLRs of -8 to +7, not a codeword, so
                        extrinsics saturate widely
+8           strong     random codewords at -8 and +7, with 100 positions of
+                       each frame at the wrong sign and full magnitude and
+                       about 20% of the positions set to 0
 ==========  =========  ====================================================
 
-Channel LLRs of -8 occur in pairs 1 to 5 and 7.
+Channel LLRs of -8 occur in pairs 1 to 5, 7 and 8. Pair 8 is not corrected.
+It is there because its x passes have a-priori magnitudes of 16 and more
+that still decide a stored extrinsic, which the other pairs seldom have. A
+fault in bit 4 of a magnitude therefore changes its decisions.
 
 5. Results on noisy frames
 ==========================
@@ -156,19 +162,23 @@ The self-test checks the items given in the table below. Each check was
 seen to fail once on a deliberately broken copy of the model, which was not
 kept.
 
-=================================  =============================================
-Test                               Check
-=================================  =============================================
-``test_hamming_siso_brute_force``  400 random rows against the least cost over
-                                   all 2,048 codewords of the x row code
-``test_parity_siso_brute_force``   200 random rows against all even-weight words
-``test_hamming_extrinsic_range``   raw Hamming extrinsics stay within -66 to +66
-``test_scale_extrinsic``           scaling examples, both signs
-``test_encoder_rows``              every x, y and z row of encoded cubes is a
-                                   codeword
-``test_decoder_corrects_pattern``  six errors, two of them adjacent, are
-                                   corrected in a weak frame and a saturated one
-``test_beat_formats``              input nibble order and output beat fields
-``test_committed_cases``           the committed hex files, read back, match
-                                   the model beat for beat
-=================================  =============================================
+======================================  =============================================
+Test                                    Check
+======================================  =============================================
+``test_hamming_siso_brute_force``       400 random rows against the least cost over
+                                        all 2,048 codewords of the x row code
+``test_parity_siso_brute_force``        200 random rows against all even-weight words
+``test_hamming_extrinsic_range``        raw Hamming extrinsics stay within -66 to +66
+``test_scale_extrinsic``                scaling examples, both signs
+``test_encoder_rows``                   every x, y and z row of encoded cubes is a
+                                        codeword
+``test_decoder_corrects_pattern``       six errors, two of them adjacent, are
+                                        corrected in a weak frame and a saturated one
+``test_beat_formats``                   input nibble order and output beat fields
+``test_strong_pair_large_magnitudes``   in x passes 4, 7 and 10 of pair 8, at least
+                                        one row for every x and 200 rows in all change
+                                        a stored extrinsic when an a-priori magnitude
+                                        of 16 or more loses 16
+``test_committed_cases``                the committed hex files, read back, match
+                                        the model beat for beat
+======================================  =============================================

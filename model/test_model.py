@@ -10,6 +10,7 @@ import numpy as np
 import sundress_model as model
 
 SIZE = model.SIZE
+STRONG_PAIR = 8
 
 
 # -----------------------------------------------------------------------------
@@ -130,6 +131,30 @@ def test_beat_formats():
     decision[1, 15, 2, 3] = 1
     words = model.output_beats(decision)
     assert words[2 * (2 * 16 + 3) + 1] == (1 << 15) | (1 << 16) | (3 << 17) | (2 << 21)
+
+
+def test_strong_pair_large_magnitudes():
+    cases = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+    words = [int(line, 16) for line in (cases / "pairs_in.hex").read_text().split()]
+    pair = STRONG_PAIR
+    nibbles = [(word >> (4 * i)) & 0xF for word in words[1024 * pair:1024 * (pair + 1)] for i in range(8)]
+    channel = np.array([n - 16 if n & 8 else n for n in nibbles]).reshape(2, SIZE, SIZE, SIZE)
+    trace = []
+    model.decode(channel, trace)
+
+    # rows of x passes 4, 7 and 10 whose stored extrinsics change when one
+    # magnitude of 16 or more loses 16
+    rows = np.zeros(SIZE, dtype=np.int64)
+    for number in (4, 7, 10):
+        lam = (channel + trace[number - 2]["y"] + trace[number - 2]["z"]).reshape(-1, SIZE)
+        stored = model.scale_extrinsic_array(model.hamming_siso_rows(lam))
+        for x in range(SIZE):
+            cut = lam.copy()
+            cut[:, x] -= np.sign(lam[:, x]) * 16
+            changed = model.scale_extrinsic_array(model.hamming_siso_rows(cut) + cut - lam)
+            rows[x] += np.count_nonzero((np.abs(lam[:, x]) >= 16) & (changed != stored).any(axis=1))
+    assert rows.min() >= 1, rows
+    assert rows.sum() >= 200, rows
 
 
 def test_committed_cases():
