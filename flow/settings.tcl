@@ -11,8 +11,10 @@ set thread_count 4
 # Kit
 # ----------------------------------------------------------------------------
 set pdk_ref      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef     $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef     $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The technology and cell LEF come from the kit's place-and-route platform,
+# which sign-off reads too; the SRAM's only from the kit.
+set tech_lef     $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+set cell_lef     $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 set sram_lef     $pdk_ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 set cell_lib     $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_lib     $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib

@@ -27,8 +27,11 @@ if {$::env(STAGE_INPUT) ne "" && [file extension $::env(STAGE_INPUT)] eq ".odb"}
   link_design $design_top
 }
 
-# The scan swap rebuilds the flops, which would drop the exceptions that name
-# them, so it reads the constraints itself afterwards.
+# Stages after the clock tree set clock_tree_built first, so that the port
+# budgets count from the tree's mean arrival. The scan swap rebuilds the
+# flops, which would drop the exceptions that name them, so it reads the
+# constraints itself afterwards.
+if {![info exists ::clock_tree_built]} { set ::clock_tree_built 0 }
 if {![info exists defer_constraints]} { read_sdc $sdc_file }
 set_dont_use $dont_use_cells
 
