@@ -15,7 +15,7 @@ export NETLIST := $(FLOW_DIR)/synth/sundress_tpd.v
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan place groute picture early-def check-floorplan equiv clean-flow FORCE
+.PHONY: synth floorplan scan place groute picture early-def check-floorplan equiv ci clean-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -83,6 +83,9 @@ check-floorplan: $(FLOW_DIR)/3_place.def
 
 equiv: $(FLOW_DIR)/3_place.odb
 	$(call equiv_run,$(FLOW_DIR)/equiv)
+
+ci:
+	bash scripts/ci.sh
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.hash $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def
