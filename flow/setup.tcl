@@ -38,7 +38,7 @@ set_dont_use $dont_use_cells
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Stage procedures
 # ----------------------------------------------------------------------------
 proc save_stage {name} {
   write_db  $::flow_dir/$name.odb
