@@ -15,7 +15,7 @@ export NETLIST := $(FLOW_DIR)/synth/sundress_tpd.v
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan place groute picture early-def check-floorplan equiv ci clean-flow FORCE
+.PHONY: synth floorplan scan place groute picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -86,6 +86,9 @@ equiv: $(FLOW_DIR)/3_place.odb
 
 ci:
 	bash scripts/ci.sh
+
+print-tools:
+	@echo $(SYNTH) $(PNR) $(EQUIV) $(SIM)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.hash $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def

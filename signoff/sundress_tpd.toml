@@ -35,3 +35,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Reset inputs
+# ----------------------------------------------------------------------------
+
+# The resets come from the chip's reset controller and are asynchronous,
+# so they get a driver but no budget.
+[[timing.port]]
+name   = "*rst_n"
+modes  = ["func"]
+driver = "sg13g2_buf_4"
