@@ -3,6 +3,11 @@
 # Build flow of sundress_tpd
 # ============================================================================
 
+# Machine defaults, used where the environment does not set them
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
 include tools/tools.mk
 
 FLOW_DIR  := build/flow
