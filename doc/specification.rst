@@ -463,3 +463,94 @@ Signals route on Metal1 to Metal5. The power grid uses Metal5 and TopMetal1,
 with Metal5 straps crossing the macros' Metal4 supply pins and ``VDDARRAY``
 joined to ``VDD``. The block's supply pins are on TopMetal1, and TopMetal2 is
 left to the chip.
+
+8. Sizing
+=========
+
+8.1 Cells by unit
+-----------------
+
+The first synthesis at the slow corner counted the cells given in the table
+below (flow run of commit b00d840, before scan replacement). The Hamming path
+was synthesized alone first and came to 22,232 cells with 2,666 registers.
+
+======================  ======  =========  ==========  ===========
+Unit                    Cells   Registers  Area (um2)  Plan (cells)
+======================  ======  =========  ==========  ===========
+Input buffer               404        141       9,077        1,000
+Cube store               2,670        576      46,025        4,000
+Access crossbar          3,428        537      52,728        3,200
+Component SISO          27,903      3,274     379,506       23,500
+Extrinsic update         1,415        206      21,012        2,000
+Sequencer                   83         17       1,441
+Register ring              547        158      11,107        2,500
+Top level                  151          4       1,372          500
+Total                   36,601      4,913     522,267       36,700
+======================  ======  =========  ==========  ===========
+
+The planned size is corrected to the measured 36,600 cells. This is above the
+requirements' estimate of 31,000, because the Hamming SISO alone takes about
+22,000 cells (review finding 7). The SISO is 73% of the cell area.
+
+8.2 SISO width
+--------------
+
+The SISO takes 16 positions per cycle. At 8 positions every pass would take
+1,024 cycles, so the pair period would be about 12,500 cycles and the latency
+about 12,600 cycles, against the limits of 6,400 and 6,600. The width
+therefore stays at 16.
+
+9. Budgets
+==========
+
+9.1 Throughput and latency
+--------------------------
+
+With L = 15 for x passes and 11 for y and z passes, a pair that always finds
+a beat ready takes
+
+  P = 12 x 512 + 4 x 15 + 7 x 11 = 6,281 cycles
+
+against the limit of 6,400, a margin of 119 cycles. A source at the line rate
+delivers a pair in 1,024 x 6.25 = 6,400 cycles, so the decoder keeps up with
+it.
+
+Pass 1 samples its first read D = 3 edges after the last beat is accepted,
+pass 12 makes its last read 6,280 edges after that, and the last output beat
+leaves 8 edges after pass 12's last read. The latency is therefore
+
+  3 + 6,280 + 8 = 6,291 cycles
+
+against the limit of 6,600. It is the same for every pair, because the last
+beat is accepted only when the decoder can start the pair at once.
+
+9.2 Loop
+--------
+
+The loop from a bank read to the write-back is L = LAT + 8 (section 4.2),
+15 cycles for x passes and 11 for y and z passes, against the limit of 20.
+Five flops could still be added on the macro routes of an x pass.
+
+9.3 Macro read path
+-------------------
+
+A read is captured by the register at the macro's pins one edge after the
+address is sampled. At the slow corner the macro's clock-to-output is 6.90 ns
+with its load and 5% derate, against 8.47 - 0.25 = 8.22 ns less the capture
+flop's setup of 0.33 ns. The placed slack of this path is +0.85 ns with
+ideal clocks (flow run of commit b00d840). The macro clock pins are to be
+advanced by about 0.5 ns against the register tree, which adds that much.
+
+9.4 Outline
+-----------
+
+Utilization is the standard-cell area at the start of placement, scan
+flip-flops included, divided by the core area less the macro area. The
+provisional outline comes from the measured cell area of 593,782 um2 (scan
+flip-flops included) and the final revision's expected growth of 8%:
+
+  core area = 593,782 / (0.48 / 1.08) + 1,506,501 = 2,843,848 um2
+
+which at an aspect ratio of 1.6 gives a core of 2,133.12 um by 1,334.34 um and
+a base utilization of 44.3%. The outline is fixed at RTL freeze from the final
+revision's measured area.
