@@ -1,0 +1,37 @@
+.. ===========================================================================
+.. runs.rst
+.. Table of layout and sign-off runs
+.. ===========================================================================
+
+=================
+SUNDRESS-TPD Runs
+=================
+
+1. Runs
+=======
+
+Every run that decided something is listed in the table below, with its
+record. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and the
+specification's uncertainty. Area is the standard-cell area, without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `01 <01_trial_placement.rst>`_
+     - b00d840
+     - global route
+     - +0.800
+     - 0
+     - -0.686
+     - 887
+     - not run
+     - 623,332
