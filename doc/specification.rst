@@ -554,3 +554,36 @@ flip-flops included) and the final revision's expected growth of 8%:
 which at an aspect ratio of 1.6 gives a core of 2,133.12 um by 1,334.34 um and
 a base utilization of 44.3%. The outline is fixed at RTL freeze from the final
 revision's measured area.
+
+10. Final revision
+==================
+
+10.1 Decoding quality
+---------------------
+
+The final revision adds a quality check to pass 12 and changes nothing else
+that is seen at the ports, so the pair period, the latency and every budget
+stay as in section 9. For each frame, pass 12 computes from the decisions the
+syndrome of every x row (section 1.1) and the parity of every y row. A frame
+is uncorrected when any of these is not zero. z rows are not checked.
+
+Bit 25 of the frame's last output beat (x = 15, y = 15) is 1 for an
+uncorrected frame and 0 otherwise, and bit 25 is 0 on every other beat. The
+flag is taken in the same cycle as that beat's decisions, so the output stage
+keeps its depth.
+
+10.2 Counters
+-------------
+
+Two core counters are added, copied to the ring like PAIR_COUNT and cleared by
+CLEAR. They are given in the table below.
+
+=======  ===============  ======  ==========================================================
+Address  Name             Access  Contents
+=======  ===============  ======  ==========================================================
+0x10     CORRECTED_BITS   RO      decisions that differ from the hard decision of the
+                                  channel LLR, over every frame, mod 65536
+0x11     FAILED_FRAMES    RO      uncorrected frames, mod 65536
+=======  ===============  ======  ==========================================================
+
+IDENT reads 0x7D02 in the final revision.
