@@ -17,15 +17,19 @@ module sundress_tpd_tb;
   localparam int  LATENCY_LIMIT     = 6600;
   localparam int  PERIOD_LIMIT      = 6400;
   localparam int  LINE_SLACK        = 12;
-  localparam int  CORE_SYNC_EDGES   = 3;
-  localparam int  RING_SYNC_EDGES   = 3;
-  localparam int  CORE_RESET_CYCLES = 60;
+  localparam int  RESET_EDGES       = 2;
+  localparam int  FIRST_READY_EDGE  = 3;
+  localparam int  FIRST_ANSWER_EDGE = 3;
   localparam int  FIRST_BEAT_LIMIT  = 8;
+  localparam int  DROP_BURST        = 8296;
   localparam real RING_HALF_NS      = 25.0;
-  localparam real RING_RESET_NS     = 500.0;
+  localparam real RESET_NS          = 510.0;
+  localparam real EDGE_GUARD_NS     = 0.02;
   localparam real REFRESH_NS        = 1000.0;
   localparam real SETTLE_NS         = 1200.0;
   localparam real CLEAR_LIMIT_NS    = 2000.0;
+  localparam int  CLEAR_POLLS       = 48;
+  localparam int  CLEAR_AGAIN_MIN   = 3;
 
   localparam logic [3:0]  NODE           = 4'h6;
   localparam logic [7:0]  ADDR_IDENT     = 8'h00;
@@ -199,9 +203,9 @@ module sundress_tpd_tb;
   // Reset tracking
   // ==========================================================================
 
-  // Edges seen with each reset low or high since its last change. The design
-  // synchronizes assertion and release, so a port may act for a few edges
-  // after a reset input moves.
+  // Edges seen with each reset low or high since its last change. A reset
+  // acts at the second edge after its input falls, and the domain leaves it
+  // at the second edge after the input rises.
   int core_low_edges  = 0;
   int core_high_edges = 0;
   int ring_low_edges  = 0;
@@ -218,6 +222,7 @@ module sundress_tpd_tb;
   int     lost_beats    = 0;
   int     unmarked_drops = 0;
   longint late_max      = 0;
+  longint marked_accept_cycle = 0;
 
   // Output model
   typedef struct {
@@ -252,24 +257,53 @@ module sundress_tpd_tb;
     end
   end
 
-  bit ring_window_switched = 0;
   logic [15:0] scratch_model = 16'h0;
+  bit          core_reset_at_ring_edge = 1;
 
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
+    core_reset_at_ring_edge = !rst_n;
     if (!ring_rst_n) begin
       ring_low_edges  = ring_low_edges + 1;
       ring_high_edges = 0;
-      if (ring_low_edges == 1) ring_window_switched = 0;
     end else begin
       ring_high_edges = ring_high_edges + 1;
       ring_low_edges  = 0;
-      if (ring_high_edges == 1) begin
-        ring_window_switched = 0;
-        scratch_model        = 16'h0;
-      end
+      if (ring_high_edges == 1) scratch_model = 16'h0;
     end
   end
+
+  // Core domain in reset as seen at the ports, from the second edge after
+  // rst_n falls to the second edge after it rises
+  function automatic bit core_held();
+    return core_low_edges >= RESET_EDGES || (core_high_edges > 0 && core_high_edges <= RESET_EDGES);
+  endfunction
+
+  // A request sampled at an edge sees the domain as it was before that edge,
+  // so the node answers from the third edge after release up to the second
+  // edge after assertion.
+  function automatic bit ring_answering();
+    return ring_high_edges >= FIRST_ANSWER_EDGE || (ring_low_edges > 0 && ring_low_edges <= RESET_EDGES);
+  endfunction
+
+  // Reset inputs never move within a guard of a rising edge of their clock,
+  // so every simulator sees the same edge count.
+  function automatic real edge_distance(real period, real first_edge);
+    real phase;
+    phase = $realtime - first_edge;
+    phase = phase - period * $floor(phase / period);
+    return (phase < period - phase) ? phase : period - phase;
+  endfunction
+
+  task automatic set_core_reset(logic level);
+    if (edge_distance(clk_period_ns, clk_period_ns / 2.0) < EDGE_GUARD_NS) #(2.0 * EDGE_GUARD_NS);
+    rst_n = level;
+  endtask
+
+  task automatic set_ring_reset(logic level);
+    if (edge_distance(2.0 * RING_HALF_NS, ring_phase_ns + RING_HALF_NS) < EDGE_GUARD_NS) #(2.0 * EDGE_GUARD_NS);
+    ring_rst_n = level;
+  endtask
 
   // ==========================================================================
   // Input source
@@ -304,6 +338,7 @@ module sundress_tpd_tb;
       if (late > late_max) late_max = late;
     end
     if (item.first) begin
+      marked_accept_cycle = cycle;
       if (rx_count > 0) expected_drops++;
       rx_synced     = 1;
       rx_pair       = item.pair;
@@ -367,6 +402,9 @@ module sundress_tpd_tb;
       #0.5;
       ready_seen = llr_in_ready;
       if (core_checking && $isunknown(llr_in_ready)) fail("llr_in_ready is unknown");
+      if (core_checking && core_held() && llr_in_ready !== 1'b0)
+        fail($sformatf("llr_in_ready high %0d edges into or out of core reset",
+                       core_low_edges > 0 ? core_low_edges : core_high_edges));
     end
   end
 
@@ -436,21 +474,28 @@ module sundress_tpd_tb;
     out_active = 0;
   endtask
 
+  logic [31:0] out_hold = 32'h0;
+
   initial begin : output_checker
     logic [31:0] expected;
     pending_t    head;
     forever begin
       @(negedge clk);
-      if (core_low_edges > CORE_SYNC_EDGES) core_checking = 1;
+      if (core_low_edges >= RESET_EDGES) core_checking = 1;
       if (core_checking) begin
         if ($isunknown(hd_out_valid)) fail("hd_out_valid is unknown");
-        if (core_low_edges > CORE_SYNC_EDGES) begin
-          if (hd_out_valid) fail("hd_out_valid high in core reset");
-          if (llr_in_ready === 1'b1) fail("llr_in_ready high in core reset");
-          if (core_low_edges == CORE_SYNC_EDGES + 1) begin
+
+        // reset values
+        if (core_held()) begin
+          if (hd_out_valid !== 1'b0) fail("hd_out_valid high in core reset");
+          if (hd_out_data !== 32'h0) fail($sformatf("hd_out_data %h in core reset", hd_out_data));
+          out_hold = 32'h0;
+          if (core_low_edges == RESET_EDGES) begin
             expected_pairs.delete();
             out_active = 0;
           end
+
+        // output beats
         end else if (hd_out_valid) begin
           if (!out_active) begin
             if (expected_pairs.size() == 0) fail("output beat with no complete pair accepted");
@@ -464,13 +509,17 @@ module sundress_tpd_tb;
           if (hd_out_data !== expected)
             fail($sformatf("pair %0d (case %0d) beat %0d: got %h, expected %h",
                            pairs_done, out_pair, out_index, hd_out_data, expected));
+          out_hold = hd_out_data;
           out_index++;
           if (out_index == BEATS_OUT) end_of_pair();
-        end else if (out_active) begin
-          if (core_low_edges > 0) out_active = 0;
-          else fail($sformatf("hd_out_valid low at beat %0d of pair %0d (case %0d)",
-                              out_index, pairs_done, out_pair));
+        end else begin
+          if (out_active)
+            fail($sformatf("hd_out_valid low at beat %0d of pair %0d (case %0d)",
+                           out_index, pairs_done, out_pair));
+          if (hd_out_data !== out_hold)
+            fail($sformatf("hd_out_data %h with hd_out_valid low, last beat %h", hd_out_data, out_hold));
         end
+
         if (!out_active && expected_pairs.size() > 0 && core_low_edges == 0 &&
             cycle - expected_pairs[0].accept_cycle > LATENCY_LIMIT)
           fail($sformatf("case %0d: no output %0d cycles after its last beat",
@@ -506,7 +555,6 @@ module sundress_tpd_tb;
   int          ring_unanswered_count = 0;
   int          ring_forwarded_count  = 0;
   int          ring_first_answer     = -1;
-  int          ring_first_answer_max = 0;
 
   function automatic logic [31:0] request_word(bit write, logic [7:0] address, logic [15:0] data);
     return {NODE, 1'b0, write, 2'b00, address, data};
@@ -523,12 +571,15 @@ module sundress_tpd_tb;
   endfunction
 
   task automatic check_stage(packet_t sent);
+    string edge_text;
     bit answered;
     bit forwarded;
     logic [15:0] value;
     if ($isunknown(ring_out_valid)) fail("ring_out_valid is unknown");
     if (!sent.valid) begin
       if (ring_out_valid !== 1'b0) fail("ring_out_valid high after an idle slot");
+      if (ring_out_data !== sent.data)
+        fail($sformatf("idle slot data %h came out as %h", sent.data, ring_out_data));
       return;
     end
     if (ring_out_valid !== 1'b1) fail($sformatf("packet %h lost", sent.data));
@@ -544,23 +595,14 @@ module sundress_tpd_tb;
     answered  = (ring_out_data[31:16] === (sent.data[31:16] | 16'h0800));
     if (!answered && !forwarded)
       fail($sformatf("request %h answered as %h", sent.data, ring_out_data));
-    if (ring_high_edges > RING_SYNC_EDGES) begin
-      if (!answered) fail($sformatf("request %h not answered out of ring reset", sent.data));
-    end else if (ring_low_edges > RING_SYNC_EDGES) begin
-      if (answered) fail($sformatf("request %h answered in ring reset", sent.data));
-    end else if (ring_low_edges > 0) begin
-      if (answered && ring_window_switched)
-        fail($sformatf("request %h answered after an unanswered one in reset entry", sent.data));
-      if (!answered) ring_window_switched = 1;
-    end else begin
-      if (!answered && ring_window_switched)
-        fail($sformatf("request %h unanswered after an answered one in reset exit", sent.data));
-      if (answered && !ring_window_switched) begin
-        ring_window_switched = 1;
-        ring_first_answer = ring_high_edges;
-        if (ring_high_edges > ring_first_answer_max) ring_first_answer_max = ring_high_edges;
-      end
+    if (ring_answering() != answered) begin
+      if (ring_low_edges > 0) edge_text = $sformatf("%0d ring edges after ring reset assertion", ring_low_edges);
+      else edge_text = $sformatf("%0d ring edges after ring reset release", ring_high_edges);
+      if (answered) fail($sformatf("request %h sampled %s answered", sent.data, edge_text));
+      else fail($sformatf("request %h sampled %s not answered", sent.data, edge_text));
     end
+    if (answered && ring_low_edges == 0 && (ring_first_answer < 0 || ring_high_edges < ring_first_answer))
+      ring_first_answer = ring_high_edges;
     if (!answered) begin
       ring_unanswered_count++;
       value = 16'hx;
@@ -575,6 +617,7 @@ module sundress_tpd_tb;
         if (value !== sent.allowed_0 && value !== sent.allowed_1 && value !== sent.allowed_2)
           fail($sformatf("request %h answered %h, expected %h, %h or %h", sent.data, value,
                          sent.allowed_0, sent.allowed_1, sent.allowed_2));
+        check_poll_order(sent, value);
       end
     end
     if (sent.id >= 0) begin
@@ -583,11 +626,59 @@ module sundress_tpd_tb;
     end
   endtask
 
-  // Polling of both counters while a reset crosses a transfer
+  // Polling of both counters while a reset crosses a transfer. The allowed
+  // values are the old count, the new count and 0.
+  localparam int POLL_ANY  = 0;
+  localparam int POLL_CORE = 1;
+  localparam int POLL_RING = 2;
+
   bit          ring_poll   = 0;
   bit          poll_toggle = 0;
+  int          poll_mode   = POLL_ANY;
   logic [15:0] poll_drop [3];
   logic [15:0] poll_pair [3];
+  int          poll_rank [2];
+  bit          poll_zero_over [2];
+  bit          poll_ring_reset_seen = 0;
+
+  task automatic poll_start(int mode);
+    poll_mode            = mode;
+    poll_rank            = '{0, 0};
+    poll_zero_over       = '{0, 0};
+    poll_ring_reset_seen = 0;
+    ring_poll            = 1;
+  endtask
+
+  // Copies only move forward: old, new, then 0 after a core reset. A ring
+  // reset shows 0 until the first refresh after it.
+  task automatic check_poll_order(packet_t sent, logic [15:0] value);
+    int counter;
+    int rank;
+    counter = (sent.data[23:16] == ADDR_DROPS) ? 1 : 0;
+    if (poll_mode == POLL_CORE) begin
+      if (core_reset_at_ring_edge && value !== sent.allowed_0 && value !== sent.allowed_1)
+        fail($sformatf("request %h answered %h in core reset, expected the last copy %h or %h",
+                       sent.data, value, sent.allowed_0, sent.allowed_1));
+      rank = -1;
+      if (value === sent.allowed_2 && poll_rank[counter] <= 2) rank = 2;
+      if (value === sent.allowed_1 && poll_rank[counter] <= 1) rank = 1;
+      if (value === sent.allowed_0 && poll_rank[counter] <= 0) rank = 0;
+      if (rank < 0) fail($sformatf("request %h answered %h after a later value", sent.data, value));
+      poll_rank[counter] = rank;
+    end else if (poll_mode == POLL_RING) begin
+      if (value === 16'h0 && sent.allowed_0 !== 16'h0) begin
+        if (!poll_ring_reset_seen || poll_zero_over[counter])
+          fail($sformatf("request %h answered 0 outside the first refresh after a ring reset", sent.data));
+      end else begin
+        if (poll_ring_reset_seen) poll_zero_over[counter] = 1;
+        rank = -1;
+        if (value === sent.allowed_1 && poll_rank[counter] <= 1) rank = 1;
+        if (value === sent.allowed_0 && poll_rank[counter] <= 0) rank = 0;
+        if (rank < 0) fail($sformatf("request %h answered %h after a later value", sent.data, value));
+        poll_rank[counter] = rank;
+      end
+    end
+  endtask
 
   function automatic packet_t background_packet();
     packet_t packet;
@@ -617,10 +708,11 @@ module sundress_tpd_tb;
         1:       packet.data = request_word(1, ADDR_IDENT, word[15:0]);
         2:       packet.data = request_word(1, ADDR_SCRATCH, word[15:0]);
         3:       packet.data = request_word(0, ADDR_SCRATCH, word[15:0]);
-        4:       packet.data = request_word(random_below(ring_random, 2), ADDR_CONTROL, 16'h0);
+        4:       packet.data = request_word(random_below(ring_random, 2), ADDR_CONTROL, word[15:0] & 16'hFFFE);
         5:       packet.data = request_word(word[16], word[17] ? ADDR_CORRECTED : ADDR_FAILED, word[15:0]);
         default: packet.data = request_word(word[16], 8'h05 + 8'(random_below(ring_random, 250)), word[15:0]);
       endcase
+      packet.data[25:24] = word[19:18];
       return packet;
     end
     if (ring_background || ring_dense) begin
@@ -639,7 +731,8 @@ module sundress_tpd_tb;
     packet_t next;
     forever begin
       @(negedge ring_clk);
-      if (ring_low_edges > RING_SYNC_EDGES || ring_cycle > 3) ring_checking = 1;
+      if (ring_low_edges >= RESET_EDGES) ring_checking = 1;
+      if (ring_low_edges > RESET_EDGES) poll_ring_reset_seen = 1;
       if (ring_sent_ok && ring_checking) check_stage(ring_sent);
       if (ring_sent_ok && ring_sent.id >= 0) ring_done_count = ring_sent.id + 1;
 
@@ -652,10 +745,11 @@ module sundress_tpd_tb;
     end
   end
 
-  function automatic int ring_post(bit write, logic [7:0] address, logic [15:0] data);
+  function automatic int ring_post(bit write, logic [7:0] address, logic [15:0] data, logic [1:0] zero = 2'b00);
     packet_t packet;
     packet.valid     = 1'b1;
     packet.data      = request_word(write, address, data);
+    packet.data[25:24] = zero;
     packet.id        = ring_next_id;
     packet.check     = CHECK_RETURN;
     packet.allowed_0 = 16'h0;
@@ -674,17 +768,19 @@ module sundress_tpd_tb;
     ring_answered.delete(id);
   endtask
 
-  task automatic ring_access(bit write, logic [7:0] address, logic [15:0] data, output logic [15:0] value);
+  task automatic ring_access(bit write, logic [7:0] address, logic [15:0] data, output logic [15:0] value,
+                             input logic [1:0] zero = 2'b00);
     int id;
     bit answered;
-    id = ring_post(write, address, data);
+    id = ring_post(write, address, data, zero);
     ring_wait(id, value, answered);
     if (!answered) fail($sformatf("request to %h not answered", address));
   endtask
 
-  task automatic ring_expect(bit write, logic [7:0] address, logic [15:0] data, logic [15:0] expected);
+  task automatic ring_expect(bit write, logic [7:0] address, logic [15:0] data, logic [15:0] expected,
+                             logic [1:0] zero = 2'b00);
     logic [15:0] value;
-    ring_access(write, address, data, value);
+    ring_access(write, address, data, value, zero);
     if (value !== expected)
       fail($sformatf("%s %h: got %h, expected %h", write ? "write" : "read", address, value, expected));
   endtask
@@ -703,7 +799,7 @@ module sundress_tpd_tb;
     bit          answered;
     real         start;
     start    = $realtime;
-    write_id = ring_post(1, ADDR_CONTROL, 16'h1);
+    write_id = ring_post(1, ADDR_CONTROL, 16'hFFFF);
     zero_id  = check_pending ? ring_post(1, ADDR_CONTROL, 16'h0) : -1;
     read_id  = check_pending ? ring_post(0, ADDR_CONTROL, 16'h0) : -1;
     ring_wait(write_id, value, answered);
@@ -715,6 +811,29 @@ module sundress_tpd_tb;
       if (!answered || value !== 16'h1) fail($sformatf("pending CLEAR read as %h", value));
     end
     wait_clear_done(start);
+  endtask
+
+  // Ring cycles for which CONTROL reads 1 after back-to-back CLEAR writes,
+  // polled in every slot
+  task automatic clear_busy(int writes, output int busy);
+    int          write_id [2];
+    int          read_id  [CLEAR_POLLS];
+    logic [15:0] value;
+    bit          answered;
+    for (int w = 0; w < writes; w++) write_id[w] = ring_post(1, ADDR_CONTROL, 16'h1);
+    for (int r = 0; r < CLEAR_POLLS; r++) read_id[r] = ring_post(0, ADDR_CONTROL, 16'h0);
+    for (int w = 0; w < writes; w++) begin
+      ring_wait(write_id[w], value, answered);
+      if (!answered || value !== 16'h1) fail($sformatf("CLEAR write %0d answered %h", w, value));
+    end
+    busy = CLEAR_POLLS;
+    for (int r = 0; r < CLEAR_POLLS; r++) begin
+      ring_wait(read_id[r], value, answered);
+      if (!answered) fail("CONTROL read not answered");
+      if (value === 16'h0 && busy == CLEAR_POLLS) busy = r;
+      if (value !== (r < busy ? 16'h1 : 16'h0)) fail($sformatf("CONTROL read %h after %0d reads of 1", value, busy));
+    end
+    if (busy == CLEAR_POLLS) fail("CLEAR did not return to 0");
   endtask
 
   task automatic wait_clear_done(real start);
@@ -732,27 +851,26 @@ module sundress_tpd_tb;
   // ==========================================================================
 
   task automatic core_reset_pulse();
-    rst_n = 1'b0;
-    #(CORE_RESET_CYCLES * clk_period_ns);
-    rst_n = 1'b1;
+    set_core_reset(1'b0);
+    #(RESET_NS);
+    set_core_reset(1'b1);
   endtask
 
   task automatic ring_reset_pulse(real length_ns);
-    ring_rst_n = 1'b0;
+    set_ring_reset(1'b0);
     #(length_ns);
-    ring_rst_n = 1'b1;
+    set_ring_reset(1'b1);
   endtask
 
+  // The ring clock starts at its phase, so the ring reset is held for the
+  // minimum after that.
   task automatic start_up();
-    real hold;
-    hold = CORE_RESET_CYCLES * clk_period_ns;
-    if (hold < RING_RESET_NS + ring_phase_ns) hold = RING_RESET_NS + ring_phase_ns;
-    #(hold + 3.1);
-    ring_rst_n = 1'b1;
+    #(RESET_NS + ring_phase_ns + 3.1);
+    set_ring_reset(1'b1);
     #(0.37 * clk_period_ns + real'(random_below(test_random, 40)));
-    rst_n = 1'b1;
-    repeat (2 * CORE_SYNC_EDGES) @(negedge clk);
-    repeat (2 * RING_SYNC_EDGES) @(negedge ring_clk);
+    set_core_reset(1'b1);
+    repeat (2 * FIRST_READY_EDGE) @(negedge clk);
+    repeat (2 * FIRST_ANSWER_EDGE) @(negedge ring_clk);
     if (!core_checking) fail("core reset never took effect");
   endtask
 
@@ -781,24 +899,30 @@ module sundress_tpd_tb;
     #(length);
   endtask
 
-  // The reset started 0.3 ns after a negative edge. The marked beat is queued
-  // just before the sixtieth negative edge and the reset released just after
-  // it, so the beat is offered in the first cycle after release.
+  // The reset started after a negative edge. The marked beat is queued just
+  // before the last negative edge of the reset, so it is offered from before
+  // release, and must be taken at the fourth edge after it.
   task automatic release_with_marked_beat(real start, int pair);
     longint release_cycle;
-    #(start + CORE_RESET_CYCLES * clk_period_ns - $realtime - 0.5);
+    real    last_negedge;
+    last_negedge = $realtime;
+    while (last_negedge + clk_period_ns < start + RESET_NS) last_negedge += clk_period_ns;
+    #(last_negedge - $realtime - 0.2);
     source_filler = 0;
     queue_pair(pair, 0);
     @(negedge clk);
-    #0.7;
-    rst_n = 1'b1;
+    #(start + RESET_NS - $realtime);
+    set_core_reset(1'b1);
     release_cycle = cycle;
     while (!(rx_synced && rx_count > 0)) begin
       @(negedge clk);
       if (cycle - release_cycle > FIRST_BEAT_LIMIT)
         fail($sformatf("marked beat not accepted %0d cycles after core reset", FIRST_BEAT_LIMIT));
     end
-    $display("marked beat accepted %0d cycles after core reset release", cycle - release_cycle);
+    $display("marked beat accepted at clk edge %0d after core reset release", marked_accept_cycle - release_cycle);
+    if (marked_accept_cycle - release_cycle != FIRST_READY_EDGE + 1)
+      fail($sformatf("marked beat offered from release accepted at edge %0d, not %0d",
+                     marked_accept_cycle - release_cycle, FIRST_READY_EDGE + 1));
   endtask
 
   // ==========================================================================
@@ -811,7 +935,7 @@ module sundress_tpd_tb;
     int     count;
     count = 5;
     ring_background = 1;
-    for (int p = 0; p < count; p++) queue_pair((p + 1) % pair_total, 0);
+    for (int p = 0; p < count; p++) queue_pair((p + 4) % pair_total, 0);
     wait_decoded();
     period_max = 0;
     for (int p = 1; p < last_beat_cycle.size(); p++) begin
@@ -865,18 +989,34 @@ module sundress_tpd_tb;
   endtask
 
   task automatic run_midpair();
+    int drops;
     ring_background = 1;
+
+    // unmarked beats after reset and after complete pairs are dropped uncounted
+    queue_beats(0, 100, 20, 0);
     queue_beats(7 % pair_total, 0, 1, 0);
     queue_beats(5 % pair_total, 0, 300, 0);
     queue_pair(1 % pair_total, 0);
+    queue_beats(6 % pair_total, 7, 30, 0);
     queue_beats(2 % pair_total, 0, BEATS_IN - 1, 0);
     queue_pair(3 % pair_total, 0);
+    queue_beats(2 % pair_total, 700, 25, 1);
     queue_beats(4 % pair_total, 0, BEATS_OUT, 0);
-    queue_pair(6 % pair_total, 0);
+    queue_pair(8 % pair_total, 0);
     wait_decoded();
     if (expected_drops != 4) fail($sformatf("bench counted %0d drops", expected_drops));
+    if (unmarked_drops != 75) fail($sformatf("bench counted %0d unmarked beats", unmarked_drops));
     wait_ns(SETTLE_NS);
     expect_counts(3, 4);
+
+    // Each marked beat drops the one-beat pair before it, which takes
+    // DROP_COUNT past bit 13.
+    for (int k = 0; k < DROP_BURST; k++) queue_beats(k % pair_total, 0, 1, 0);
+    wait_accepted();
+    drops = 4 + DROP_BURST - 1;
+    if (expected_drops != drops) fail($sformatf("bench counted %0d drops, not %0d", expected_drops, drops));
+    wait_ns(SETTLE_NS);
+    expect_counts(3, drops);
   endtask
 
   task automatic run_core_reset();
@@ -906,8 +1046,8 @@ module sundress_tpd_tb;
     while (!(out_active && out_index >= reset_out)) @(negedge clk);
     $display("core reset at output beat %0d", out_index);
     #0.3;
+    set_core_reset(1'b0);
     start = $realtime;
-    rst_n = 1'b0;
     source_stop();
     source_filler = 1;
     release_with_marked_beat(start, 6 % pair_total);
@@ -935,12 +1075,13 @@ module sundress_tpd_tb;
       ring_dense = 1;
       @(posedge ring_clk);
       #(phase);
-      ring_reset_pulse(RING_RESET_NS + extra);
+      ring_reset_pulse(RESET_NS + extra);
       wait_ns(SETTLE_NS);
       ring_dense = 0;
       repeat (2) @(negedge ring_clk);
       $display("ring reset %0d: phase %0.2f ns, length %0.2f ns, first answer at edge %0d",
-               i, phase, RING_RESET_NS + extra, ring_first_answer);
+               i, phase, RESET_NS + extra, ring_first_answer);
+      ring_first_answer = -1;
       expect_counts(1, 1);
       ring_expect(0, ADDR_SCRATCH, 16'h0, scratch_model);
       ring_expect(1, ADDR_SCRATCH, 16'hC000 + 16'(i), 16'hC000 + 16'(i));
@@ -963,10 +1104,10 @@ module sundress_tpd_tb;
     while (cycle < reset_cycle) @(negedge clk);
     #0.3;
     $display("both resets at cycle %0d, %0d pairs out, %0d beats of the next", cycle, pairs_done, rx_count);
+    set_core_reset(1'b0);
     start = $realtime;
-    rst_n = 1'b0;
     fork
-      ring_reset_pulse(RING_RESET_NS);
+      ring_reset_pulse(RESET_NS);
     join_none
     source_stop();
     source_filler = 1;
@@ -1019,9 +1160,9 @@ module sundress_tpd_tb;
       drops++;
       #(offset);
       poll_drop = '{16'(drops - 1), 16'(drops), 16'h0};
-      poll_pair = '{16'(pairs), 16'h0, 16'h0};
-      ring_poll = 1;
-      ring_reset_pulse(RING_RESET_NS);
+      poll_pair = '{16'(pairs), 16'(pairs), 16'h0};
+      poll_start(POLL_RING);
+      ring_reset_pulse(RESET_NS);
       wait_ns(SETTLE_NS);
       ring_poll = 0;
       expect_counts(pairs, drops);
@@ -1040,8 +1181,8 @@ module sundress_tpd_tb;
       drops++;
       #(offset);
       poll_drop = '{16'(drops - 1), 16'(drops), 16'h0};
-      poll_pair = '{16'(pairs), 16'h0, 16'h0};
-      ring_poll = 1;
+      poll_pair = '{16'(pairs), 16'(pairs), 16'h0};
+      poll_start(POLL_CORE);
       core_reset_pulse();
       pairs = 0;
       wait_ns(SETTLE_NS);
@@ -1077,7 +1218,7 @@ module sundress_tpd_tb;
       #(offset);
       poll_drop = '{16'(drops), 16'h0, 16'h0};
       poll_pair = '{16'h0, 16'h0, 16'h0};
-      ring_poll = 1;
+      poll_start(POLL_ANY);
       core_reset_pulse();
       ring_wait(id, value, answered);
       if (!answered || value !== 16'h1) fail($sformatf("CLEAR write answered %h", value));
@@ -1101,8 +1242,8 @@ module sundress_tpd_tb;
       #(offset);
       poll_drop = '{16'(drops), 16'h0, 16'h0};
       poll_pair = '{16'h0, 16'h0, 16'h0};
-      ring_poll = 1;
-      ring_reset_pulse(RING_RESET_NS);
+      poll_start(POLL_ANY);
+      ring_reset_pulse(RESET_NS);
       ring_wait(id, value, answered);
       if (answered && value !== 16'h1) fail($sformatf("CLEAR write answered %h", value));
       wait_ns(SETTLE_NS);
@@ -1134,6 +1275,8 @@ module sundress_tpd_tb;
   endtask
 
   task automatic run_registers();
+    int          busy_single;
+    int          busy_double;
     logic [15:0] value;
     real         done_time;
     real         post_time;
@@ -1195,6 +1338,19 @@ module sundress_tpd_tb;
     ring_expect(1, ADDR_PAIRS, 16'h0, 16'h2);
     ring_expect(1, ADDR_DROPS, 16'h0, 16'h1);
 
+    // CONTROL bits 15:1 read 0 and clear nothing
+    ring_expect(1, ADDR_CONTROL, 16'hFFFE, 16'h0);
+    ring_expect(0, ADDR_CONTROL, 16'h0, 16'h0);
+    wait_ns(SETTLE_NS);
+    expect_counts(2, 1);
+
+    // bits 25:24 of a request are kept in the answer
+    ring_expect(0, ADDR_IDENT, 16'h0, IDENT_VALUE, 2'b01);
+    ring_expect(1, ADDR_SCRATCH, 16'h3C5A, 16'h3C5A, 2'b10);
+    ring_expect(0, ADDR_SCRATCH, 16'h0, 16'h3C5A, 2'b11);
+    ring_expect(0, ADDR_PAIRS, 16'h0, 16'h2, 2'b11);
+    ring_expect(1, ADDR_SCRATCH, 16'h5A3C, 16'h5A3C, 2'b01);
+
     // CLEAR
     clear_counters(1);
     wait_ns(SETTLE_NS);
@@ -1206,6 +1362,19 @@ module sundress_tpd_tb;
     wait_ns(SETTLE_NS);
     expect_counts(1, 0);
     ring_expect(0, ADDR_SCRATCH, 16'h0, 16'h5A3C);
+
+    // A CLEAR written while one is pending runs once more, so CONTROL reads 1
+    // for at least another request and acknowledge round trip.
+    clear_busy(1, busy_single);
+    wait_ns(SETTLE_NS);
+    expect_counts(0, 0);
+    clear_busy(2, busy_double);
+    wait_ns(SETTLE_NS);
+    expect_counts(0, 0);
+    $display("CONTROL read 1 for %0d ring cycles after one CLEAR and %0d after two", busy_single, busy_double);
+    if (busy_double < busy_single + CLEAR_AGAIN_MIN)
+      fail($sformatf("second CLEAR did not run: busy %0d cycles after two writes, %0d after one",
+                     busy_double, busy_single));
   endtask
 
   // ==========================================================================
@@ -1227,7 +1396,7 @@ module sundress_tpd_tb;
       "workload":     cycle_limit = 50000;
       "linerate":     cycle_limit = 45000;
       "backpressure": cycle_limit = 45000;
-      "midpair":      cycle_limit = 35000;
+      "midpair":      cycle_limit = 45000;
       "core_reset":   cycle_limit = 50000;
       "ring_reset":   cycle_limit = 30000;
       "both_resets":  cycle_limit = 45000;
@@ -1256,8 +1425,8 @@ module sundress_tpd_tb;
     if (ring_queue.size() != 0) fail("ring requests left");
     $display("%0d pairs decoded, latency %0d cycles, %0d beats lost in core reset, %0d dropped before a marked beat",
              pairs_done, latency_max, lost_beats, unmarked_drops);
-    $display("%0d packets forwarded, %0d answered, %0d unanswered, latest first answer at ring edge %0d after release",
-             ring_forwarded_count, ring_answered_count, ring_unanswered_count, ring_first_answer_max);
+    $display("%0d packets forwarded, %0d answered, %0d unanswered",
+             ring_forwarded_count, ring_answered_count, ring_unanswered_count);
     $display("BENCH PASS");
     $finish;
   end
