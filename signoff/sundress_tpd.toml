@@ -46,3 +46,33 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 name   = "*rst_n"
 modes  = ["func"]
 driver = "sg13g2_buf_4"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_ring.u_core_domain.clear_ack", "u_register_ring.u_core_domain.snapshot_request",
+          "u_register_ring.u_ring_domain.clear_request", "u_register_ring.u_ring_domain.snapshot_ack"]
+reason = "four-phase request and acknowledge levels of the counter refresh and of CLEAR, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.meta"]
+reason = "core reset from the chip's reset controller, asserted and released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.meta"]
+reason = "ring reset from the chip's reset controller, asserted and released through reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_ring.u_core_domain.snapshot_held"]
+to     = ["u_register_ring.u_ring_domain.drop_count_copy", "u_register_ring.u_ring_domain.pair_count_copy"]
+reason = "held counter snapshot, loaded on the ring side only on the synchronized refresh request, and not changed while the request is high"
