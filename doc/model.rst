@@ -117,9 +117,8 @@ Pair        Kind       Frames
                        minima and in the hard decisions are exercised
 7           uncoded    uniform random LLRs of -8 to +7, not a codeword, so
                        extrinsics saturate widely
-8           strong     random codewords at -8 and +7, with 100 positions of
-                       each frame at the wrong sign and full magnitude and
-                       about 20% of the positions set to 0
+8           strong     random codewords at -8 and +7, with 200 positions of
+                       each frame at the wrong sign and full magnitude
 ==========  =========  ====================================================
 
 Channel LLRs of -8 occur in pairs 1 to 5, 7 and 8. Pair 8 is not corrected.
@@ -176,9 +175,9 @@ Test                                    Check
                                         corrected in a weak frame and a saturated one
 ``test_beat_formats``                   input nibble order and output beat fields
 ``test_strong_pair_large_magnitudes``   in x passes 4, 7 and 10 of pair 8, at least
-                                        one row for every x and 200 rows in all change
-                                        a stored extrinsic when an a-priori magnitude
-                                        of 16 or more loses 16
+                                        10 rows for every x and 1,000 rows in all
+                                        change a stored extrinsic when an a-priori
+                                        magnitude of 16 or more loses 16
 ``test_committed_cases``                the committed hex files, read back, match
                                         the model beat for beat
 ======================================  =============================================

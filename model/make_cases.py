@@ -28,15 +28,14 @@ PAIRS = [
     ("saturated", None, 1006),
     ("erased", None, 1007),
     ("uncoded", None, 1008),
-    ("strong", None, 1009),
+    ("strong", None, 1010),
 ]
 
 SATURATED_ERRORS = 24
 ERASED_FRACTION = 0.1
 ERASED_ERRORS = 12
 ERASED_MAGNITUDE = 3
-STRONG_ERRORS = 100
-STRONG_ERASED_FRACTION = 0.2
+STRONG_ERRORS = 200
 
 
 # -----------------------------------------------------------------------------
@@ -79,13 +78,12 @@ def make_frame(kind, ebn0_db, rng):
         channel[erased] = 0
         return codeword, channel
 
-    # Many strong errors next to erased positions give a-priori magnitudes of
-    # 16 and more in x passes where they still decide a minimum.
+    # Many strong errors give a-priori magnitudes of 16 and more in x passes
+    # where they still decide a minimum.
     if kind == "strong":
         codeword = random_codeword(rng)
         channel = np.where(codeword == 1, -8, 7).astype(np.int64)
         flip_some(channel, STRONG_ERRORS, 7, -8, rng)
-        channel[rng.random(channel.shape) < STRONG_ERASED_FRACTION] = 0
         return codeword, channel
 
     if kind == "uncoded":

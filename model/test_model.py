@@ -153,8 +153,8 @@ def test_strong_pair_large_magnitudes():
             cut[:, x] -= np.sign(lam[:, x]) * 16
             changed = model.scale_extrinsic_array(model.hamming_siso_rows(cut) + cut - lam)
             rows[x] += np.count_nonzero((np.abs(lam[:, x]) >= 16) & (changed != stored).any(axis=1))
-    assert rows.min() >= 1, rows
-    assert rows.sum() >= 200, rows
+    assert rows.min() >= 10, rows
+    assert rows.sum() >= 1000, rows
 
 
 def test_committed_cases():
