@@ -22,15 +22,15 @@ set_false_path -hold \
   -from [get_cells u_register_ring/u_core_domain/snapshot_request*] \
   -to   [get_pins  u_register_ring/u_snapshot_request_sync/meta*/D]
 
-# Held snapshot into the ring side's counter copies, loaded only after the
+# Held snapshot into every counter copy on the ring side, loaded only after the
 # synchronized request
 set_max_delay $crossing_bound -ignore_clock_latency \
   -from [get_cells u_register_ring/u_core_domain/snapshot_held*] \
-  -to   [get_cells {u_register_ring/u_ring_domain/pair_count_copy* u_register_ring/u_ring_domain/drop_count_copy*}]
+  -to   [get_cells u_register_ring/u_ring_domain/*_copy*]
 # Asynchronous clocks, so no hold check
 set_false_path -hold \
   -from [get_cells u_register_ring/u_core_domain/snapshot_held*] \
-  -to   [get_cells {u_register_ring/u_ring_domain/pair_count_copy* u_register_ring/u_ring_domain/drop_count_copy*}]
+  -to   [get_cells u_register_ring/u_ring_domain/*_copy*]
 
 # Clear acknowledge into the ring side's synchronizer
 set_max_delay $crossing_bound -ignore_clock_latency \
