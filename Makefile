@@ -20,13 +20,17 @@ export NETLIST := $(FLOW_DIR)/synth/sundress_tpd.v
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan place groute picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
+.PHONY: synth floorplan scan gplace stitch place cts repair groute picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan:      $(FLOW_DIR)/2_scan.odb
+gplace:    $(FLOW_DIR)/3_1_gplace.odb
+stitch:    $(FLOW_DIR)/3_2_stitch.odb
 place:     $(FLOW_DIR)/3_place.odb
-groute:    $(FLOW_DIR)/4_groute.odb
+cts:       $(FLOW_DIR)/4_1_cts.odb
+repair:    $(FLOW_DIR)/4_2_repair.odb
+groute:    $(FLOW_DIR)/5_1_groute.odb
 early-def: $(FLOW_DIR)/3_place.def
 picture:   $(FLOW_DIR)/sundress_tpd.png
 
@@ -50,10 +54,22 @@ $(FLOW_DIR)/floorplan.hash: $(NETLIST) flow/floorplan.tcl $(FLOW_TCL) $(SDC_FILE
 $(FLOW_DIR)/scan.hash: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_TCL) FORCE
 	$(call stamp)
 
-$(FLOW_DIR)/place.hash: $(FLOW_DIR)/2_scan.odb flow/place.tcl flow/report.tcl $(FLOW_TCL) FORCE
+$(FLOW_DIR)/global_place.hash: $(FLOW_DIR)/2_scan.odb flow/global_place.tcl $(FLOW_TCL) FORCE
 	$(call stamp)
 
-$(FLOW_DIR)/groute.hash: $(FLOW_DIR)/3_place.odb flow/groute.tcl flow/report.tcl $(FLOW_TCL) FORCE
+$(FLOW_DIR)/stitch.hash: $(FLOW_DIR)/3_1_gplace.odb flow/scan_stitch.tcl $(FLOW_TCL) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/place.hash: $(FLOW_DIR)/3_2_stitch.odb flow/place.tcl flow/report.tcl $(FLOW_TCL) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/cts.hash: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/clock_measure.tcl flow/report.tcl $(FLOW_TCL) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/repair.hash: $(FLOW_DIR)/4_1_cts.odb flow/repair.tcl flow/report.tcl $(FLOW_TCL) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/groute.hash: $(FLOW_DIR)/4_2_repair.odb flow/groute.tcl flow/report.tcl $(FLOW_TCL) FORCE
 	$(call stamp)
 
 # ----------------------------------------------------------------------------
@@ -71,11 +87,23 @@ $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.hash
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/scan.hash
 	STAGE_INPUT=$(FLOW_DIR)/1_floorplan.odb $(call pnr_run,flow/scan_swap.tcl,$(FLOW_DIR)/2_scan.log)
 
-$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(FLOW_DIR)/place.hash
-	STAGE_INPUT=$(FLOW_DIR)/2_scan.odb $(call pnr_run,flow/place.tcl,$(FLOW_DIR)/3_place.log)
+$(FLOW_DIR)/3_1_gplace.odb: $(FLOW_DIR)/global_place.hash
+	STAGE_INPUT=$(FLOW_DIR)/2_scan.odb $(call pnr_run,flow/global_place.tcl,$(FLOW_DIR)/3_1_gplace.log)
 
-$(FLOW_DIR)/4_groute.odb: $(FLOW_DIR)/groute.hash
-	STAGE_INPUT=$(FLOW_DIR)/3_place.odb $(call pnr_run,flow/groute.tcl,$(FLOW_DIR)/4_groute.log)
+$(FLOW_DIR)/3_2_stitch.odb $(FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/stitch.hash
+	STAGE_INPUT=$(FLOW_DIR)/3_1_gplace.odb $(call pnr_run,flow/scan_stitch.tcl,$(FLOW_DIR)/3_2_stitch.log)
+
+$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(FLOW_DIR)/place.hash
+	STAGE_INPUT=$(FLOW_DIR)/3_2_stitch.odb $(call pnr_run,flow/place.tcl,$(FLOW_DIR)/3_place.log)
+
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/cts.hash
+	STAGE_INPUT=$(FLOW_DIR)/3_place.odb $(call pnr_run,flow/cts.tcl,$(FLOW_DIR)/4_1_cts.log)
+
+$(FLOW_DIR)/4_2_repair.odb: $(FLOW_DIR)/repair.hash
+	STAGE_INPUT=$(FLOW_DIR)/4_1_cts.odb $(call pnr_run,flow/repair.tcl,$(FLOW_DIR)/4_2_repair.log)
+
+$(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/groute.hash
+	STAGE_INPUT=$(FLOW_DIR)/4_2_repair.odb $(call pnr_run,flow/groute.tcl,$(FLOW_DIR)/5_1_groute.log)
 
 $(FLOW_DIR)/sundress_tpd.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 	$(call picture_run,flow/picture.tcl,$(FLOW_DIR)/picture.log)
@@ -97,3 +125,7 @@ print-tools:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.hash $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def
+
+# Final revision and the project's own sign-off scripts
+include eco/eco.mk
+-include scripts/own.mk

@@ -21,7 +21,7 @@ global_route -allow_congestion -congestion_report_file $flow_dir/reports/groute.
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
 require_constrained groute
-save_stage 4_groute
+save_stage 5_1_groute
 
 source flow/report.tcl
 report_stage groute

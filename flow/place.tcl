@@ -1,21 +1,20 @@
 # ============================================================================
 # place.tcl
-# Timing-driven placement, repair and legalization
+# Repair and legalization of the stitched placement
 # ============================================================================
 
 source flow/setup.tcl
-
-# ----------------------------------------------------------------------------
-# Global placement
-# ----------------------------------------------------------------------------
 set_routing_layers -signal $signal_layers
-global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# scan_en is freed for the repair alone, because a constant net gets no
+# buffers and it has one load on every flop.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Detailed placement

@@ -50,3 +50,24 @@ proc report_stage {stage} {
   puts $handle [format "siso_density_pct     %.1f" [expr {100.0 * $region_cells / $region_area}]]
   close $handle
 }
+
+# Setup and hold by corner, with the worst path of each
+proc report_corners {stage} {
+  set base $::flow_dir/reports/$stage
+  set corners [expr {[info exists ::timing_corners] ? $::timing_corners : {default}}]
+  set handle [open $base.corners.rpt w]
+  puts $handle [format "%-8s %10s %10s %10s %10s" corner wns_ns tns_ns hold_ns hold_tns_ns]
+  foreach corner $corners {
+    set option [expr {$corner eq "default" ? {} : [list -corner $corner]}]
+    puts $handle [format "%-8s %10.3f %10.3f %10.3f %10.3f" $corner \
+      [worst_slack -max {*}$option] [total_negative_slack -max {*}$option] \
+      [worst_slack -min {*}$option] [total_negative_slack -min {*}$option]]
+  }
+  close $handle
+  puts [exec cat $base.corners.rpt]
+  foreach corner $corners {
+    set option [expr {$corner eq "default" ? {} : [list -corner $corner]}]
+    report_checks -path_delay max {*}$option -group_path_count 5 -endpoint_path_count 1 -fields {slew cap} -digits 3 > $base.$corner.setup.rpt
+    report_checks -path_delay min {*}$option -group_path_count 5 -endpoint_path_count 1 -fields {slew cap} -digits 3 > $base.$corner.hold.rpt
+  }
+}

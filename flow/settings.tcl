@@ -19,6 +19,13 @@ set sram_lef     $pdk_ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 set cell_lib     $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_lib     $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 set sram_master  RM_IHPSG13_2P_512x32_c2_bm_bist
+
+set corner_cell_libs [dict create \
+  slow $cell_lib \
+  fast $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set corner_sram_libs [dict create \
+  slow $sram_lib \
+  fast $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
 set site_name    CoreSite
 set sdc_file     constraints/func.sdc
 
@@ -71,6 +78,23 @@ set sram_m5_offset   20.0
 set place_density    0.60
 set place_seed       1
 set dpl_thread_count 8
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The cluster size keeps every tree net within the library's fanout of 8.
+# The macro clock pins run this much ahead of the registers' mean arrival,
+# to gain read time and hold margin at the macro inputs.
+set cts_cluster_size     8
+set cts_max_skew         0.10
+set cts_max_slew         0.15
+set macro_clock_advance  0.50
+set macro_clock_pins     {A_CLK B_CLK}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+set hold_margin          0.10
 
 # ----------------------------------------------------------------------------
 # Global route

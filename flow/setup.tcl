@@ -12,8 +12,17 @@ set_thread_count $thread_count
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_liberty $cell_lib
-read_liberty $sram_lib
+# Stages after the clock tree set timing_corners first and time both corners.
+if {[info exists ::timing_corners]} {
+  define_corners {*}$::timing_corners
+  foreach corner $::timing_corners {
+    read_liberty -corner $corner [dict get $corner_cell_libs $corner]
+    read_liberty -corner $corner [dict get $corner_sram_libs $corner]
+  }
+} else {
+  read_liberty $cell_lib
+  read_liberty $sram_lib
+}
 
 # ----------------------------------------------------------------------------
 # Design
