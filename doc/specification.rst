@@ -546,14 +546,16 @@ advanced by about 0.5 ns against the register tree, which adds that much.
 
 Utilization is the standard-cell area at the start of placement, scan
 flip-flops included, divided by the core area less the macro area. The
-provisional outline comes from the measured cell area of 593,782 um2 (scan
-flip-flops included) and the final revision's expected growth of 8%:
+outline is sized so that the final revision starts placement at 48%. Its
+synthesized netlist (section 10.3) measures 654,712 um2 at the start of
+placement, so
 
-  core area = 593,782 / (0.48 / 1.08) + 1,506,501 = 2,843,848 um2
+  core area = 654,712 / 0.48 + 1,506,501 = 2,870,484 um2
 
-which at an aspect ratio of 1.6 gives a core of 2,133.12 um by 1,334.34 um and
-a base utilization of 44.3%. The outline is fixed at RTL freeze from the final
-revision's measured area.
+which at an aspect ratio of 1.6, on the site grid of 0.48 um by 3.78 um,
+gives a core of 2,143.20 um by 1,338.12 um (354 rows, aspect 1.602). The final
+revision then starts at 48.1% and the base revision, at 593,782 um2, at
+43.6%. Both revisions keep this outline, the macro placement and the pins.
 
 10. Final revision
 ==================
@@ -586,4 +588,25 @@ Address  Name             Access  Contents
 0x11     FAILED_FRAMES    RO      uncorrected frames, mod 65536
 =======  ===============  ======  ==========================================================
 
-IDENT reads 0x7D02 in the final revision.
+IDENT reads 0x7D02 in the final revision. The core-to-ring snapshot carries
+all four counters, and a core reset treats the new counters like PAIR_COUNT.
+
+10.3 Size
+---------
+
+The final revision is built as a patch on the base RTL. The cells and areas
+of both, from synthesis at the slow corner (commit of this section), are
+given in the table below.
+
+======================  ===========  ===========  ===========  ===========
+Unit                    Base cells   Base (um2)   Final cells  Final (um2)
+======================  ===========  ===========  ===========  ===========
+Extrinsic update              1,415       21,012        2,557       58,675
+Register ring                   547       11,107        1,006       18,992
+Other units                  34,639      490,148       34,771      493,173
+Total                        36,601      522,267       38,334      570,840
+======================  ===========  ===========  ===========  ===========
+
+The area grows by 9.3%, and by 10.3% at the start of placement (593,782 um2
+to 654,712 um2), because most of the new logic is flip-flops that become
+scan flip-flops. The plan's estimate was about 2,500 cells and 8%.
