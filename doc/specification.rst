@@ -595,7 +595,7 @@ all four counters, and a core reset treats the new counters like PAIR_COUNT.
 ---------
 
 The final revision is built as a patch on the base RTL. The cells and areas
-of both, from synthesis at the slow corner (commit of this section), are
+of both, from synthesis at the slow corner (``make drop-area`` at commit 15180b5), are
 given in the table below.
 
 ======================  ===========  ===========  ===========  ===========
