@@ -639,26 +639,36 @@ module sundress_tpd_tb;
   logic [15:0] poll_pair [3];
   int          poll_rank [2];
   bit          poll_zero_over [2];
+  bit          poll_reset_seen [2];
+  logic [15:0] poll_reset_value [2];
   bit          poll_ring_reset_seen = 0;
 
   task automatic poll_start(int mode);
     poll_mode            = mode;
     poll_rank            = '{0, 0};
     poll_zero_over       = '{0, 0};
+    poll_reset_seen      = '{0, 0};
     poll_ring_reset_seen = 0;
     ring_poll            = 1;
   endtask
 
-  // Copies only move forward: old, new, then 0 after a core reset. A ring
-  // reset shows 0 until the first refresh after it.
+  // Copies only move forward: old, new, then 0 after a core reset, and after
+  // its release only 0 can replace the last copy of the reset. A ring reset
+  // shows 0 until the first refresh after it.
   task automatic check_poll_order(packet_t sent, logic [15:0] value);
     int counter;
     int rank;
     counter = (sent.data[23:16] == ADDR_DROPS) ? 1 : 0;
     if (poll_mode == POLL_CORE) begin
-      if (core_reset_at_ring_edge && value !== sent.allowed_0 && value !== sent.allowed_1)
-        fail($sformatf("request %h answered %h in core reset, expected the last copy %h or %h",
-                       sent.data, value, sent.allowed_0, sent.allowed_1));
+      if (core_reset_at_ring_edge) begin
+        if (value !== sent.allowed_0 && value !== sent.allowed_1)
+          fail($sformatf("request %h answered %h in core reset, expected the last copy %h or %h",
+                         sent.data, value, sent.allowed_0, sent.allowed_1));
+        poll_reset_seen[counter]  = 1;
+        poll_reset_value[counter] = value;
+      end else if (poll_reset_seen[counter] && value !== poll_reset_value[counter] && value !== sent.allowed_2)
+        fail($sformatf("request %h answered %h after core reset, expected %h as in the reset or %h",
+                       sent.data, value, poll_reset_value[counter], sent.allowed_2));
       rank = -1;
       if (value === sent.allowed_2 && poll_rank[counter] <= 2) rank = 2;
       if (value === sent.allowed_1 && poll_rank[counter] <= 1) rank = 1;
