@@ -15,9 +15,15 @@ def design_files(design_path):
 
 def simulate(simulator, top, log, files, plusargs=(), seed=1, timeout=120):
     """Run one simulation and return its exit status and log text."""
+    if timeout <= 0:
+        return -1, f"time limit of {timeout} s is not positive"
     command = shlex.split(simulator) + ["--seed", str(seed), "--timeout", str(timeout), top, log]
     command += list(files) + list(plusargs)
+
+    # A log left from an earlier run must never be read as this run's result
     os.makedirs(os.path.dirname(log) or ".", exist_ok=True)
+    if os.path.exists(log):
+        os.remove(log)
     try:
         status = subprocess.run(command, timeout=timeout + 60).returncode
     except (OSError, subprocess.TimeoutExpired) as error:
