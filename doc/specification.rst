@@ -393,15 +393,18 @@ active low, and ``reset_sync`` synchronizes both their assertion and their
 release to the domain's own clock, so the clock must run during reset. Ports
 therefore change only at clock edges, and no port accepts a transfer while the
 logic behind it is in reset. In ``test_mode`` the synchronizers are bypassed.
-A reset takes effect at the second rising edge of its domain's clock after
-the reset input falls, and the domain leaves reset at the second rising edge
-after the input rises. ``llr_in_ready`` can then rise at the third ``clk``
-edge, so the first beat can be accepted at the fourth. The ring node answers
-a request sampled at the third ``ring_clk`` edge after ``ring_rst_n`` rises.
-Each reset must be held low for at least 510 ns (10 ``ring_clk`` periods and
-60 ``clk`` periods), which covers the synchronizers and a full request and
-acknowledge round trip of either handshake (about 6 ``ring_clk`` and 6
-``clk`` periods).
+A reset takes effect just after the second rising edge of its domain's clock
+after the reset input falls, so the logic still acts normally at that edge.
+The domain leaves reset just after the second rising edge after the input
+rises, and the third edge is the first at which the logic acts.
+``llr_in_ready`` rises after that third ``clk`` edge, so a beat offered from
+the release is accepted at the fourth. The ring node answers requests sampled
+up to the second ``ring_clk`` edge after ``ring_rst_n`` falls and from the
+third edge after it rises, and none in between. Each reset must be held low
+for at least 510 ns, which is 60 ``clk`` periods (508.2 ns) and 10
+``ring_clk`` periods (500 ns) rounded up. This covers the synchronizers and a
+full request and acknowledge round trip of either handshake (about 6
+``ring_clk`` and 6 ``clk`` periods).
 
 A core reset alone aborts the pair being decoded and the pair being received.
 ``llr_in_ready`` and ``hd_out_valid`` are low while it lasts, and afterwards
