@@ -49,6 +49,9 @@ step signoff_early signoff run signoff/sundress_tpd.toml \
 # Equivalence of the placed netlist
 step equivalence make equiv
 
+# Own checks: reset, loop delay, utilization and scan shift
+step own_checks make own-checks
+
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"
