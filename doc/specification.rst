@@ -613,3 +613,42 @@ Total                        36,601      522,267       38,334      570,840
 The area grows by 9.3%, and by 10.3% at the start of placement (593,782 um2
 to 654,712 um2), because most of the new logic is flip-flops that become
 scan flip-flops. The plan's estimate was about 2,500 cells and 8%.
+
+11. Verification and sign-off
+=============================
+
+11.1 Testbench and model
+------------------------
+
+The reference model (``model/``) implements sections 1 to 4 bit for bit and
+writes the test pairs. The top-level testbench (``tb/``) compares every
+output beat with the model's and checks the port rules of the interface
+document. Its twelve runs are listed in its own README.
+
+11.2 Checks beside the sign-off command
+---------------------------------------
+
+The sign-off command judges function, logic, timing, layout and the decks.
+The checks that it does not make are run by the project's own scripts and are
+given in the table below.
+
+=====================  ============================================================
+Check                  Rule
+=====================  ============================================================
+``reset-xcheck``       four-state simulation of the RTL and the netlist from an
+                       unknown state: no control output is unknown after both
+                       resets
+``loop-latency``       the write-back delay at the bank pins is constant per pass
+                       type and at most 20 cycles
+``utilization``        utilization at the start of placement (section 9.4)
+``scan-shift``         a pattern shifts through every chain of the stitched
+                       netlist with the length of the chain list
+``check-floorplan``    macro places and orientation, pin sides, keep-outs,
+                       routing layers and scan cells of the placed design
+``clock-report``       skew at the port registers, insertion delay and the
+                       macro clock advance at the slow and fast corners
+=====================  ============================================================
+
+The block is implemented flat, so flat timing across a hierarchy does not
+apply to it. Its IR-drop limit of 3% per rail is the block's share of the
+chip's budget.
