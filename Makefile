@@ -20,7 +20,7 @@ export NETLIST := $(FLOW_DIR)/synth/sundress_tpd.v
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan gplace stitch place cts repair groute picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
+.PHONY: synth floorplan scan gplace stitch place cts repair groute route final gds picture-routed clock-report signoff picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -31,6 +31,10 @@ place:     $(FLOW_DIR)/3_place.odb
 cts:       $(FLOW_DIR)/4_1_cts.odb
 repair:    $(FLOW_DIR)/4_2_repair.odb
 groute:    $(FLOW_DIR)/5_1_groute.odb
+route:     $(FLOW_DIR)/5_2_route.odb
+final:     $(FLOW_DIR)/6_final.odb
+gds:       $(FLOW_DIR)/6_final.gds
+picture-routed: doc/layout_routed.png
 early-def: $(FLOW_DIR)/3_place.def
 picture:   $(FLOW_DIR)/sundress_tpd.png
 
@@ -72,6 +76,15 @@ $(FLOW_DIR)/repair.hash: $(FLOW_DIR)/4_1_cts.odb flow/repair.tcl flow/report.tcl
 $(FLOW_DIR)/groute.hash: $(FLOW_DIR)/4_2_repair.odb flow/groute.tcl flow/report.tcl $(FLOW_TCL) FORCE
 	$(call stamp)
 
+$(FLOW_DIR)/route.hash: $(FLOW_DIR)/5_1_groute.odb flow/route.tcl flow/report.tcl $(FLOW_TCL) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/final.hash: $(FLOW_DIR)/5_2_route.odb flow/final.tcl $(FLOW_TCL) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/gds.hash: $(FLOW_DIR)/6_final.def flow/gds.py FORCE
+	$(call stamp)
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -102,8 +115,33 @@ $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/cts.hash
 $(FLOW_DIR)/4_2_repair.odb: $(FLOW_DIR)/repair.hash
 	STAGE_INPUT=$(FLOW_DIR)/4_1_cts.odb $(call pnr_run,flow/repair.tcl,$(FLOW_DIR)/4_2_repair.log)
 
-$(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/groute.hash
+$(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/groute.hash scripts/congestion_map.py
 	STAGE_INPUT=$(FLOW_DIR)/4_2_repair.odb $(call pnr_run,flow/groute.tcl,$(FLOW_DIR)/5_1_groute.log)
+	python3 scripts/congestion_map.py --report $(FLOW_DIR)/reports/groute.congestion.rpt \
+	  --def $(FLOW_DIR)/5_1_groute.def --png $(FLOW_DIR)/reports/groute.congestion.png
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/route.hash
+	STAGE_INPUT=$(FLOW_DIR)/5_1_groute.odb $(call pnr_run,flow/route.tcl,$(FLOW_DIR)/5_2_route.log)
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v &: $(FLOW_DIR)/final.hash
+	STAGE_INPUT=$(FLOW_DIR)/5_2_route.odb $(call pnr_run,flow/final.tcl,$(FLOW_DIR)/6_final.log)
+
+# The cell and SRAM layouts are read where the kit keeps them.
+KIT_REF   = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GDS_LEFS  = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+            $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.hash
+	klayout -zz -rd def_file=$(FLOW_DIR)/6_final.def -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='RM_IHPSG13_2P_BITKIT_16x2_.*' \
+	  -rd top=sundress_tpd -rd out=$@ -r flow/gds.py > $(FLOW_DIR)/6_final_gds.log 2>&1 \
+	  || (grep -v "No mapping" $(FLOW_DIR)/6_final_gds.log; false)
+
+doc/layout_routed.png: $(FLOW_DIR)/6_final.def flow/picture_routed.tcl
+	$(call picture_run,flow/picture_routed.tcl,$(FLOW_DIR)/picture_routed.log)
+	/usr/bin/convert $(FLOW_DIR)/layout_routed.png -colors 64 $@
 
 $(FLOW_DIR)/sundress_tpd.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 	$(call picture_run,flow/picture.tcl,$(FLOW_DIR)/picture.log)
@@ -111,11 +149,35 @@ $(FLOW_DIR)/sundress_tpd.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-check-floorplan: $(FLOW_DIR)/3_place.def
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/settings.tcl
+check-floorplan: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/scan_chains.txt
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/settings.tcl \
+	  --chains $(FLOW_DIR)/scan_chains.txt
 
 equiv: $(FLOW_DIR)/3_place.odb
 	$(call equiv_run,$(FLOW_DIR)/equiv)
+
+# One corner a session, because several loaded mix their clock latencies.
+clock-report: $(FLOW_DIR)/6_final.odb flow/clock_report.tcl flow/clock_measure.tcl
+	CORNER=slow STAGE_INPUT=$(FLOW_DIR)/6_final.odb $(call pnr_run,flow/clock_report.tcl,$(FLOW_DIR)/clock_slow.log)
+	CORNER=fast STAGE_INPUT=$(FLOW_DIR)/6_final.odb $(call pnr_run,flow/clock_report.tcl,$(FLOW_DIR)/clock_fast.log)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The full sign-off, then the project's own checks. Every target named in
+# SIGNOFF_SCRIPTS must exist, and a missing one fails the run by name.
+SIGNOFF_SCRIPTS ?= scan-shift reset-xcheck loop-latency utilization
+
+signoff: gds
+	@failed=""; \
+	signoff run signoff/sundress_tpd.toml --out build/signoff/full || failed="$$failed signoff"; \
+	for target in check-floorplan clock-report $(SIGNOFF_SCRIPTS); do \
+	  if ! $(MAKE) -n $$target > /dev/null 2>&1; then \
+	    echo "signoff: no make target $$target"; failed="$$failed $$target"; continue; \
+	  fi; \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 ci:
 	bash scripts/ci.sh
@@ -128,4 +190,4 @@ clean-flow:
 
 # Final revision and the project's own sign-off scripts
 include eco/eco.mk
--include scripts/own.mk
+include scripts/own.mk

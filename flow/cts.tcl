@@ -17,6 +17,8 @@ set_clock_latency [expr {-$macro_clock_advance}] $macro_pins
 
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew \
   -latency_as_skew
+join_siso_group
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

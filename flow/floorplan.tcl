@@ -150,6 +150,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "siso_region: $grouped instances in [join $region_box { }]"
+join_siso_group
 
 # ----------------------------------------------------------------------------
 # Pins

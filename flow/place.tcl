@@ -15,6 +15,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+join_siso_group
 
 # ----------------------------------------------------------------------------
 # Detailed placement

@@ -24,6 +24,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
+join_siso_group
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -95,8 +95,18 @@ set macro_clock_pins     {A_CLK B_CLK}
 # Timing repair
 # ----------------------------------------------------------------------------
 set hold_margin          0.10
+set routed_hold_margin   0.05
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 set grt_adjust {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+set drt_thread_count 8
+set antenna_cell     sg13g2_antennanp
+set antenna_margin   30
+set antenna_rounds   3
+set fill_cells       {sg13g2_fill_1 sg13g2_fill_2}

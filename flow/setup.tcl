@@ -54,6 +54,62 @@ proc save_stage {name} {
   write_def $::flow_dir/$name.def
 }
 
+# Buffers, inverters, delay cells and cells of no unit that only join
+# members of the SISO group, alone or in trees of their own kind, are added
+# to it, so that the region keeps the wires between its own cells. New
+# repair and clock cells join no group unless told.
+proc buffer_root {parents inst} {
+  while {[dict get $parents $inst] ne $inst} { set inst [dict get $parents $inst] }
+  return $inst
+}
+
+proc join_siso_group {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup siso_group]
+  if {$group eq "NULL"} return
+
+  # Trees of free buffers joined by nets
+  set parents {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] || ![string match {*/*} [$inst getName]]} {
+      dict set parents $inst $inst
+    }
+  }
+  set outside {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set buffers {}
+    set foreign [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $parents $inst]} {
+        lappend buffers $inst
+      } elseif {[$inst getGroup] ne $group} {
+        set foreign 1
+      }
+    }
+    if {![llength $buffers]} continue
+    set root [buffer_root $parents [lindex $buffers 0]]
+    foreach inst [lrange $buffers 1 end] {
+      set other [buffer_root $parents $inst]
+      if {$other ne $root} { dict set parents $other $root }
+    }
+    if {$foreign} { lappend outside $root }
+  }
+
+  # A tree that touches nothing outside the group joins it
+  set barred {}
+  foreach root $outside { dict set barred [buffer_root $parents $root] 1 }
+  set joined 0
+  foreach inst [dict keys $parents] {
+    if {[dict exists $barred [buffer_root $parents $inst]]} continue
+    $group addInst $inst
+    incr joined
+  }
+  puts "join_siso_group: $joined cells joined"
+}
+
 proc fail_if_text {file message} {
   set handle [open $file]
   set text [string trim [read $handle]]
@@ -66,7 +122,15 @@ proc fail_if_text {file message} {
 
 proc require_constrained {name} {
   set report $::flow_dir/reports/$name.check_setup.rpt
-  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report.all
+  # The note that timing runs without wires is no fault of the constraints.
+  set handle [open $report.all]
+  set lines [lsearch -all -inline -not [split [read $handle] \n] {*EST-0329*}]
+  close $handle
+  file delete $report.all
+  set handle [open $report w]
+  puts -nonewline $handle [string trim [join $lines \n]]
+  close $handle
   fail_if_text $report "check_setup found unconstrained or unclocked paths ($report)"
 }
 

@@ -39,6 +39,9 @@ PIN_SIDES = [
 ]
 
 FLOP = re.compile(r"^sg13g2_df")
+CHAIN_BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+SYNCHRONIZER = re.compile(r"_sync/(meta|stable)\$")
+CORE_CHAINS = 8
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 NOT_ROTATED = {"N", "S", "FN", "FS"}
 MAX_UTILIZATION = 48.0
@@ -94,6 +97,13 @@ def read_def(path):
         elif re.search(r"-\s+\S+\s+\S+", entry):
             name = re.search(r"-\s+(\S+)\s+(\S+)", entry)
             design["components"][name.group(1)] = (name.group(2), None, None, None)
+    design["nets"] = {}
+    nets = text[text.index("\nNETS"):text.index("END NETS")]
+    for entry in nets.split(";"):
+        found = re.search(r"-\s+(\S+)", entry)
+        if found:
+            design["nets"][found.group(1)] = [(inst.replace("\\", ""), pin)
+                                              for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
     pins = text[text.index("\nPINS"):text.index("END PINS")]
     for entry in pins.split(";"):
         found = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
@@ -115,10 +125,91 @@ def read_settings(path):
     return settings
 
 
+def read_chains(path):
+    chains = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line.startswith("chain "):
+                _, index, clock, scan_in, scan_out, _ = line.split()
+                chains.append({"index": int(index), "clock": clock, "in": scan_in, "out": scan_out, "flops": []})
+            elif line and not line.startswith("#"):
+                chains[-1]["flops"].append(line)
+    return chains
+
+
+def check_chains(design, chains):
+    """Faults of the chain description against the placed netlist."""
+    faults = []
+    components = {name.replace("\\", ""): value for name, value in design["components"].items()}
+    net_of = {}
+    driver_of = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+            if inst == "PIN" or pin in ("Q", "X"):
+                driver_of.setdefault(net, []).append((inst, pin))
+
+    # The scan source of a pin, through buffers and delay cells
+    def source(inst, pin):
+        net = net_of.get((inst, pin))
+        for _ in range(64):
+            # A port shares its net with the cell that drives it, so cells go first.
+            drivers = sorted((driver for driver in driver_of.get(net, []) if driver != (inst, pin)),
+                             key=lambda driver: driver[0] == "PIN")
+            if not drivers:
+                return None
+            driver_inst, driver_pin = drivers[0]
+            if driver_inst == "PIN" or driver_pin == "Q":
+                return drivers[0]
+            if not CHAIN_BUFFER.match(components.get(driver_inst, ("",))[0]):
+                return drivers[0]
+            net = net_of.get((driver_inst, "A"))
+        return None
+
+    scan_flops = {name for name, (master, *_) in components.items() if SCAN_FLOP.match(master)}
+    seen = {}
+    core_lengths = []
+    for chain in chains:
+        flops = chain["flops"]
+        label = f"chain {chain['index']}"
+        if chain["clock"] == "clk":
+            core_lengths.append(len(flops))
+        for flop in flops:
+            if flop in seen:
+                faults.append(f"{flop} is in {seen[flop]} and {label}")
+            seen[flop] = label
+        if flops and SYNCHRONIZER.search(flops[-1]):
+            faults.append(f"{label} ends on synchronizer flop {flops[-1]}")
+        for position, flop in enumerate(flops):
+            if "_sync/meta$" in flop:
+                following = flops[position + 1] if position + 1 < len(flops) else ""
+                if following.replace("/stable$", "/meta$") != flop:
+                    faults.append(f"{label}: {flop} is not followed by its own second stage")
+        expected = [("PIN", chain["in"])] + [(flop, "Q") for flop in flops[:-1]]
+        for flop, wanted in zip(flops, expected):
+            if source(flop, "SCD") != wanted:
+                faults.append(f"{label}: {flop}/SCD is not fed from {wanted[0]}/{wanted[1]}")
+                break
+        if flops and source("PIN", chain["out"]) != (flops[-1], "Q"):
+            faults.append(f"{label}: {chain['out']} is not fed from the last flop")
+    if len([chain for chain in chains if chain["clock"] == "clk"]) != CORE_CHAINS or \
+            len([chain for chain in chains if chain["clock"] == "ring_clk"]) != 1:
+        faults.append("the chains are not eight on clk and one on ring_clk")
+    if core_lengths and max(core_lengths) - min(core_lengths) > 1:
+        faults.append(f"core chains are unbalanced, {min(core_lengths)} to {max(core_lengths)} flops")
+    missing = scan_flops - set(seen)
+    if missing:
+        faults.append(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
+    print(f"chains {len(chains)}, core chain lengths {min(core_lengths, default=0)} to {max(core_lengths, default=0)}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--chains")
     arguments = parser.parse_args()
 
     design = read_def(arguments.def_file)
@@ -230,6 +321,9 @@ def main():
     print(f"scan flops {scan}, plain flops {plain}")
     if plain or not scan:
         faults.append(f"{plain} plain flops and {scan} scan flops")
+
+    if arguments.chains:
+        faults += check_chains(design, read_chains(arguments.chains))
 
     for fault in faults:
         print(f"FAIL {fault}")

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# ============================================================================
+# congestion_map.py
+# Global-route overflow drawn over the macro outlines
+# ============================================================================
+import argparse
+import re
+import struct
+import zlib
+
+import numpy
+
+MACRO_SIZE = (685.49, 219.77)
+SCALE = 0.25
+
+
+def write_png(path, pixels):
+    height, width, _ = pixels.shape
+    raw = b"".join(b"\x00" + pixels[row].astype(numpy.uint8).tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        handle.write(chunk(b"IEND", b""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--png", required=True)
+    arguments = parser.parse_args()
+
+    text = open(arguments.def_file).read()
+    dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / dbu for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    width, height = int(die[2] * SCALE) + 1, int(die[3] * SCALE) + 1
+    overflow = numpy.zeros((height, width))
+
+    # Overflow by box, summed over layers and directions
+    report = open(arguments.report).read()
+    total = 0
+    for found in re.finditer(r"congestion:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report):
+        value = int(found.group(1))
+        left, bottom, right, top = (float(found.group(index)) * SCALE for index in range(2, 6))
+        overflow[int(bottom):int(top) + 1, int(left):int(right) + 1] += value
+        total += value
+    print(f"overflow {total} in {len(re.findall('congestion:', report))} boxes")
+
+    pixels = numpy.full((height, width, 3), 255.0)
+    peak = max(overflow.max(), 1.0)
+    share = overflow / peak
+    pixels[..., 1] -= 255 * share
+    pixels[..., 2] -= 255 * share
+
+    # Macro outlines in grey
+    for found in re.finditer(r"- \S+ RM_IHPSG13\S+ .*?\+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", text):
+        left, bottom = float(found.group(1)) / dbu * SCALE, float(found.group(2)) / dbu * SCALE
+        right, top = left + MACRO_SIZE[0] * SCALE, bottom + MACRO_SIZE[1] * SCALE
+        block = pixels[int(bottom):int(top), int(left):int(right)]
+        block[(overflow[int(bottom):int(top), int(left):int(right)] == 0)] = (190, 190, 190)
+
+    write_png(arguments.png, pixels[::-1])
+
+
+if __name__ == "__main__":
+    main()
