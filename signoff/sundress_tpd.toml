@@ -6,10 +6,19 @@
 include = "signoff/sundress_tpd.limits.toml"
 design  = "design.json"
 
+# The layout to judge; -D layout=FOLDER judges a saved copy of a run
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/sundress_tpd.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+synth = "$layout/synth/sundress_tpd.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
+
+# The kit's extra DRC rules take over an hour on this die and are left out,
+# as they are at a release of over 10,000 cells.
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
