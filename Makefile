@@ -20,7 +20,7 @@ export NETLIST := $(FLOW_DIR)/synth/sundress_tpd.v
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan gplace stitch place cts repair groute route final gds picture-routed clock-report signoff picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
+.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed clock-report signoff picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -32,6 +32,7 @@ cts:       $(FLOW_DIR)/4_1_cts.odb
 repair:    $(FLOW_DIR)/4_2_repair.odb
 groute:    $(FLOW_DIR)/5_1_groute.odb
 route:     $(FLOW_DIR)/5_2_route.odb
+routed-repair: $(FLOW_DIR)/5_3_routed_repair.odb
 final:     $(FLOW_DIR)/6_final.odb
 gds:       $(FLOW_DIR)/6_final.gds
 picture-routed: doc/layout_routed.png
@@ -79,7 +80,10 @@ $(FLOW_DIR)/groute.hash: $(FLOW_DIR)/4_2_repair.odb flow/groute.tcl flow/report.
 $(FLOW_DIR)/route.hash: $(FLOW_DIR)/5_1_groute.odb flow/route.tcl flow/report.tcl $(FLOW_TCL) FORCE
 	$(call stamp)
 
-$(FLOW_DIR)/final.hash: $(FLOW_DIR)/5_2_route.odb flow/final.tcl $(FLOW_TCL) FORCE
+$(FLOW_DIR)/routed_repair.hash: $(FLOW_DIR)/5_2_route.odb flow/routed_repair.tcl flow/report.tcl $(FLOW_TCL) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/final.hash: $(FLOW_DIR)/5_3_routed_repair.odb flow/final.tcl $(FLOW_TCL) FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/gds.hash: $(FLOW_DIR)/6_final.def flow/gds.py FORCE
@@ -123,8 +127,11 @@ $(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/groute.hash scripts/congestion_map.py
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/route.hash
 	STAGE_INPUT=$(FLOW_DIR)/5_1_groute.odb $(call pnr_run,flow/route.tcl,$(FLOW_DIR)/5_2_route.log)
 
+$(FLOW_DIR)/5_3_routed_repair.odb: $(FLOW_DIR)/routed_repair.hash
+	STAGE_INPUT=$(FLOW_DIR)/5_2_route.odb $(call pnr_run,flow/routed_repair.tcl,$(FLOW_DIR)/5_3_routed_repair.log)
+
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v &: $(FLOW_DIR)/final.hash
-	STAGE_INPUT=$(FLOW_DIR)/5_2_route.odb $(call pnr_run,flow/final.tcl,$(FLOW_DIR)/6_final.log)
+	STAGE_INPUT=$(FLOW_DIR)/5_3_routed_repair.odb $(call pnr_run,flow/final.tcl,$(FLOW_DIR)/6_final.log)
 
 # The cell and SRAM layouts are read where the kit keeps them.
 KIT_REF   = $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -6,15 +6,10 @@
 # The corner comes from CORNER, one per session, because with several
 # loaded a clock's latency mixes them.
 set clock_tree_built 1
+set routed_input     1
 set timing_corners   [list $::env(CORNER)]
 source flow/setup.tcl
 source flow/clock_measure.tcl
-
-if {[llength [[ord::get_db_block] getNets]] && [file rootname [file tail $::env(STAGE_INPUT)]] in {5_2_route 6_final}} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
-}
 
 proc spread {values} {
   set average [mean $values]

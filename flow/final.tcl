@@ -4,6 +4,7 @@
 # ============================================================================
 
 set clock_tree_built 1
+set routed_input     1
 set timing_corners   {slow fast}
 source flow/setup.tcl
 

@@ -3,6 +3,8 @@
 # Global route, overflow and congestion
 # ============================================================================
 
+set clock_tree_built 1
+set timing_corners   {slow fast}
 source flow/setup.tcl
 
 # ----------------------------------------------------------------------------
@@ -25,3 +27,4 @@ save_stage 5_1_groute
 
 source flow/report.tcl
 report_stage groute
+report_corners groute

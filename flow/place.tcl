@@ -9,12 +9,14 @@ set_routing_layers -signal $signal_layers
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# scan_en is freed for the repair alone, because a constant net gets no
-# buffers and it has one load on every flop.
-unset_case_analysis [get_ports scan_en]
+# Every port that switches gets a buffer of its own. scan_en and test_mode
+# are freed for the repair alone, because a constant net gets no buffers and
+# scan_en has one load on every flop.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 join_siso_group
 
 # ----------------------------------------------------------------------------

@@ -8,7 +8,6 @@ set clock_tree_built 1
 set timing_corners   {slow fast}
 source flow/setup.tcl
 set_routing_layers -signal $signal_layers
-estimate_parasitics -placement
 
 source flow/report.tcl
 report_corners repair_before

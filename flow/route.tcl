@@ -29,14 +29,6 @@ for {set round 0} {$antennas > 0 && $round < $antenna_rounds} {incr round} {
   puts "route: $antennas antenna violations after repair round [expr {$round + 1}]"
 }
 
-# ----------------------------------------------------------------------------
-# Timing on extracted wires
-# ----------------------------------------------------------------------------
-# Hold was repaired on estimated wires, which the extraction reads a few
-# tens of picoseconds apart at the fast corner.
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $rules] \
-  -route_args [list -output_drc $flow_dir/reports/route.drc.rpt]
 set_thread_count $thread_count
 
 # ----------------------------------------------------------------------------
@@ -48,7 +40,7 @@ check_macros
 save_stage 5_2_route
 
 # Extraction drops the router's patches, so it follows the saved stage.
-extract_parasitics -for_timing -ext_model_file $rules
+extract_parasitics -for_timing -ext_model_file $extraction_rules
 require_constrained route
 source flow/report.tcl
 report_corners route

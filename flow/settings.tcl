@@ -87,7 +87,7 @@ set dpl_thread_count 8
 # to gain read time and hold margin at the macro inputs.
 set cts_cluster_size     8
 set cts_max_skew         0.10
-set cts_max_slew         0.15
+set cts_max_slew         0.10
 set macro_clock_advance  0.50
 set macro_clock_pins     {A_CLK B_CLK}
 

@@ -36,15 +36,26 @@ if {$::env(STAGE_INPUT) ne "" && [file extension $::env(STAGE_INPUT)] eq ".odb"}
   link_design $design_top
 }
 
+source $::env(PLATFORM_DIR)/setRC.tcl
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
 # Stages after the clock tree set clock_tree_built first, so that the port
-# budgets count from the tree's mean arrival. The scan swap rebuilds the
-# flops, which would drop the exceptions that name them, so it reads the
-# constraints itself afterwards.
+# budgets count from the tree's mean arrival. Their wires are estimated, or
+# extracted where the input is routed (routed_input), before the constraints
+# are read, because the budgets take the register nearest the mean as their
+# reference once and keep it. The scan swap rebuilds the flops, which would
+# drop the exceptions that name them, so it reads the constraints itself.
 if {![info exists ::clock_tree_built]} { set ::clock_tree_built 0 }
+if {![info exists ::routed_input]} { set ::routed_input 0 }
+if {$::clock_tree_built} {
+  if {$::routed_input} {
+    extract_parasitics -for_timing -ext_model_file $extraction_rules
+  } else {
+    estimate_parasitics -placement
+  }
+}
 if {![info exists defer_constraints]} { read_sdc $sdc_file }
 set_dont_use $dont_use_cells
-
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 # ----------------------------------------------------------------------------
 # Stage procedures

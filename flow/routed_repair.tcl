@@ -1,0 +1,37 @@
+# ============================================================================
+# routed_repair.tcl
+# Setup and hold repair on extracted wires
+# ============================================================================
+
+set clock_tree_built 1
+set routed_input     1
+set timing_corners   {slow fast}
+source flow/setup.tcl
+set_routing_layers -signal $signal_layers
+
+source flow/report.tcl
+report_corners routed_repair_before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Hold was repaired on estimated wires, which extraction reads some tens of
+# picoseconds apart at the fast corner.
+set_thread_count $drt_thread_count
+repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $extraction_rules] \
+  -route_args [list -output_drc $flow_dir/reports/routed_repair.drc.rpt]
+set_thread_count $thread_count
+set antennas [check_antennas -report_file $flow_dir/reports/routed_repair.antenna.rpt]
+puts "routed_repair: $antennas antenna violations"
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+source flow/checks.tcl
+check_supply_pins
+check_macros
+save_stage 5_3_routed_repair
+
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+require_constrained routed_repair
+report_corners routed_repair
