@@ -15,7 +15,7 @@ set_routing_layers -signal $signal_layers
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 join_siso_group
 

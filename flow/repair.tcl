@@ -18,9 +18,10 @@ report_corners repair_before
 # scan_en is freed, so that the shift paths from flop to flop get their
 # hold repair too. Their setup is far from binding at the capture period.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 set_case_analysis 0 [get_ports scan_en]
 
 join_siso_group

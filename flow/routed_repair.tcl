@@ -16,9 +16,14 @@ report_corners routed_repair_before
 # Repair
 # ----------------------------------------------------------------------------
 # Hold was repaired on estimated wires, which extraction reads some tens of
-# picoseconds apart at the fast corner.
+# picoseconds apart at the fast corner. Long detours round the macros come
+# out a few percent heavier in sign-off's extraction than here, so this
+# stage holds every net to tighter limits than the library's.
+set_max_capacitance $routed_max_capacitance [current_design]
+set_max_transition  $routed_max_transition  [current_design]
 set_thread_count $drt_thread_count
 repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $extraction_rules] \
+  -design_args [list -slew_margin $design_margin -cap_margin $design_margin] \
   -route_args [list -output_drc $flow_dir/reports/routed_repair.drc.rpt]
 set_thread_count $thread_count
 set antennas [check_antennas -report_file $flow_dir/reports/routed_repair.antenna.rpt]

@@ -94,8 +94,14 @@ set macro_clock_pins     {A_CLK B_CLK}
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+# Slew and load limits are kept 10% in hand, because sign-off's extraction
+# reads some nets a few percent heavier than the flow's.
+set design_margin        10
 set hold_margin          0.10
 set routed_hold_margin   0.05
+# 10% under the slow library's own limits of 0.3 pF and 2.507 ns
+set routed_max_capacitance 0.27
+set routed_max_transition  2.25
 
 # ----------------------------------------------------------------------------
 # Global route
