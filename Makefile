@@ -20,7 +20,7 @@ export NETLIST := $(FLOW_DIR)/synth/sundress_tpd.v
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed clock-report signoff picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
+.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed clock-report signoff signoff-scripts picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -176,15 +176,20 @@ clock-report: $(FLOW_DIR)/6_final.odb flow/clock_report.tcl flow/clock_measure.t
 SIGNOFF_SCRIPTS ?= scan-shift reset-xcheck loop-latency utilization
 
 signoff: gds
+	@status=0; \
+	signoff run signoff/sundress_tpd.toml --out build/signoff/full || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
+
+signoff-scripts:
 	@failed=""; \
-	signoff run signoff/sundress_tpd.toml --out build/signoff/full || failed="$$failed signoff"; \
 	for target in check-floorplan clock-report $(SIGNOFF_SCRIPTS); do \
 	  if ! $(MAKE) -n $$target > /dev/null 2>&1; then \
-	    echo "signoff: no make target $$target"; failed="$$failed $$target"; continue; \
+	    echo "signoff-scripts: no make target $$target"; failed="$$failed $$target"; continue; \
 	  fi; \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi
 
 ci:
 	bash scripts/ci.sh

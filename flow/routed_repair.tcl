@@ -21,11 +21,16 @@ report_corners routed_repair_before
 # stage holds every net to tighter limits than the library's.
 set_max_capacitance $routed_max_capacitance [current_design]
 set_max_transition  $routed_max_transition  [current_design]
+
+# scan_en is freed, as in the placed repair, so that the shift paths from
+# flop to flop keep their hold margin too.
+unset_case_analysis [get_ports scan_en]
 set_thread_count $drt_thread_count
 repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $extraction_rules] \
   -design_args [list -slew_margin $design_margin -cap_margin $design_margin] \
   -route_args [list -output_drc $flow_dir/reports/routed_repair.drc.rpt]
 set_thread_count $thread_count
+set_case_analysis 0 [get_ports scan_en]
 set antennas [check_antennas -report_file $flow_dir/reports/routed_repair.antenna.rpt]
 puts "routed_repair: $antennas antenna violations"
 

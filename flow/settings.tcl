@@ -98,7 +98,7 @@ set macro_clock_pins     {A_CLK B_CLK}
 # reads some nets a few percent heavier than the flow's.
 set design_margin        10
 set hold_margin          0.10
-set routed_hold_margin   0.05
+set routed_hold_margin   0.08
 # 10% under the slow library's own limits of 0.3 pF and 2.507 ns
 set routed_max_capacitance 0.27
 set routed_max_transition  2.25
