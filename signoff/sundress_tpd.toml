@@ -85,3 +85,13 @@ scheme = "qualified"
 from   = ["u_register_ring.u_core_domain.snapshot_held"]
 to     = ["u_register_ring.u_ring_domain.drop_count_copy", "u_register_ring.u_ring_domain.pair_count_copy"]
 reason = "held counter snapshot, loaded on the ring side only on the synchronized refresh request, and not changed while the request is high"
+
+# The scan ports keep their shift-mode budget in the functional mode, where
+# the chip's test controller still drives them from clk.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
