@@ -29,7 +29,7 @@ set_case_analysis 0 [get_ports test_mode]
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk ring_clk rst_n ring_rst_n llr_in_* ring_in_*}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk ring_clk rst_n ring_rst_n llr_in_* ring_in_* scan_in[*]}]
 
 set_load 0.010 [get_ports llr_in_ready]
 set_load 0.020 [get_ports {hd_out_valid hd_out_data[*]}]
