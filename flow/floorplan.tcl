@@ -144,7 +144,7 @@ set group [odb::dbGroup_create $region siso_group]
 set grouped 0
 foreach inst [$block getInsts] {
   set name [string map {\\/ /} [$inst getName]]
-  if {[string match u_component_siso/* $name] || [string match u_access_crossbar/* $name]} {
+  if {[lsearch -exact $siso_region_units [lindex [split $name /] 0]] >= 0} {
     $group addInst $inst
     incr grouped
   }

@@ -25,11 +25,22 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A synchronizer's second stage is sorted at its first stage's place, so that
+# the split into chains keeps the two together.
+set first_stages {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*_sync)/meta} [plain_name $inst] -> owner]} { dict set first_stages $owner $inst }
+}
+
 set core_flops {}
 set ring_chain {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
   lassign [centre $inst] x y
+  if {[regexp {^(.*_sync)/stable} [plain_name $inst] -> owner] && [dict exists $first_stages $owner]} {
+    lassign [centre [dict get $first_stages $owner]] x y
+    incr y
+  }
   if {[dict exists $ring_flops [plain_name $inst]]} {
     lappend ring_chain [list $inst $x $y]
   } else {
@@ -43,13 +54,24 @@ foreach inst [$block getInsts] {
 # Each core chain takes an equal share of the flops in a vertical strip, and
 # runs up and down columns of the strip in turn. An even column count starts
 # and ends every chain at the south edge, where the scan ports are.
+proc same_synchronizer {first second} {
+  expr {[regexp {^(.*_sync)/(meta|stable)} [plain_name [lindex $first 0]] -> one] &&
+        [regexp {^(.*_sync)/(meta|stable)} [plain_name [lindex $second 0]] -> other] && $one eq $other}
+}
+
+# Equal shares in order, with a border moved on by one where it would part
+# the two flops of a synchronizer
 proc equal_parts {items count} {
   set parts {}
   set total [llength $items]
-  for {set part 0} {$part < $count} {incr part} {
-    set first [expr {$part * $total / $count}]
-    set last  [expr {($part + 1) * $total / $count - 1}]
-    lappend parts [lrange $items $first $last]
+  set first 0
+  for {set part 1} {$part <= $count} {incr part} {
+    set next [expr {$part * $total / $count}]
+    if {$next > $first && $next < $total && [same_synchronizer [lindex $items [expr {$next - 1}]] [lindex $items $next]]} {
+      incr next
+    }
+    lappend parts [lrange $items $first [expr {$next - 1}]]
+    set first $next
   }
   return $parts
 }

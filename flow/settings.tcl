@@ -52,6 +52,9 @@ set macro_halo       5.0
 set pin_strip        20.0
 set siso_side_gap    10.0
 
+# Units whose cells the SISO region holds
+set siso_region_units {u_component_siso u_access_crossbar}
+
 # ----------------------------------------------------------------------------
 # Tracks, layers and pins
 # ----------------------------------------------------------------------------

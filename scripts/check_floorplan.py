@@ -196,7 +196,8 @@ def check_chains(design, chains):
     if len([chain for chain in chains if chain["clock"] == "clk"]) != CORE_CHAINS or \
             len([chain for chain in chains if chain["clock"] == "ring_clk"]) != 1:
         faults.append("the chains are not eight on clk and one on ring_clk")
-    if core_lengths and max(core_lengths) - min(core_lengths) > 1:
+    # A synchronizer's two flops stay in one chain, which may cost one flop of balance.
+    if core_lengths and max(core_lengths) - min(core_lengths) > 2:
         faults.append(f"core chains are unbalanced, {min(core_lengths)} to {max(core_lengths)} flops")
     missing = scan_flops - set(seen)
     if missing:
