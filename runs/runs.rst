@@ -35,3 +35,12 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - 887
      - not run
      - 623,332
+   * - `02 <02_first_signoff.rst>`_
+     - dd2acf1
+     - full sign-off
+     - +0.722
+     - 0
+     - -0.039
+     - 0 after detailed route
+     - 0
+     - 661,302
