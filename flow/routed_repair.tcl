@@ -26,7 +26,7 @@ set_max_transition  $routed_max_transition  [current_design]
 # flop to flop keep their hold margin too.
 unset_case_analysis [get_ports scan_en]
 set_thread_count $drt_thread_count
-repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $extraction_rules] \
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $extraction_rules] \
   -design_args [list -slew_margin $design_margin -cap_margin $design_margin] \
   -route_args [list -output_drc $flow_dir/reports/routed_repair.drc.rpt]
 set_thread_count $thread_count

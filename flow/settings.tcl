@@ -102,8 +102,13 @@ set macro_clock_pins     {A_CLK B_CLK}
 set design_margin        10
 set hold_margin          0.10
 set routed_hold_margin   0.08
-# 10% under the slow library's own limits of 0.3 pF and 2.507 ns
-set routed_max_capacitance 0.27
+# Sign-off's slow corner takes the maximum RC rules, which read long wire
+# paths with weak repeaters up to 0.55 ns later than the flow's nominal
+# extraction.
+set routed_setup_margin  0.70
+# Under the slow library's own limits of 0.3 pF and 2.507 ns, by the 15%
+# that sign-off's maximum RC rules read a long net heavier
+set routed_max_capacitance 0.255
 set routed_max_transition  2.25
 
 # ----------------------------------------------------------------------------
