@@ -11,6 +11,9 @@ PICTURE      = openroad
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
+# Layout steps that need the place-and-route tool's own commands
+export PNR_HOOKS = tools/pnr_hooks.tcl
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
