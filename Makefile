@@ -13,7 +13,7 @@ include tools/tools.mk
 FLOW_DIR  := build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-FLOW_TCL  := flow/settings.tcl flow/setup.tcl flow/checks.tcl
+FLOW_TCL  := flow/settings.tcl flow/setup.tcl flow/checks.tcl $(PNR_HOOKS)
 
 export FLOW_DIR PLATFORM_DIR
 export NETLIST := $(FLOW_DIR)/synth/sundress_tpd.v

@@ -10,13 +10,12 @@ source flow/clock_measure.tcl
 # Trees
 # ----------------------------------------------------------------------------
 # The macro clock pins are asked to run ahead of the registers by a negative
-# latency, which the tree builder turns into skew of its own and then drops.
-# A latency left on the pins would be timed as ideal.
+# latency, which the tree builder turns into skew of its own. A latency left
+# on the pins would be timed as ideal.
 set macro_pins [macro_clock_pins $macro_clock_pins]
 set_clock_latency [expr {-$macro_clock_advance}] $macro_pins
 
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew \
-  -latency_as_skew
+build_clock_trees $cts_cluster_size $cts_max_skew $cts_max_slew
 join_siso_group
 detailed_placement
 estimate_parasitics -placement

@@ -40,7 +40,7 @@ check_macros
 save_stage 5_2_route
 
 # Extraction drops the router's patches, so it follows the saved stage.
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+load_extracted_parasitics $extraction_rules
 require_constrained route
 source flow/report.tcl
 report_corners route

@@ -26,9 +26,8 @@ set_max_transition  $routed_max_transition  [current_design]
 # flop to flop keep their hold margin too.
 unset_case_analysis [get_ports scan_en]
 set_thread_count $drt_thread_count
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $extraction_rules] \
-  -design_args [list -slew_margin $design_margin -cap_margin $design_margin] \
-  -route_args [list -output_drc $flow_dir/reports/routed_repair.drc.rpt]
+repair_routed_design $routed_setup_margin $routed_hold_margin $design_margin $design_margin $extraction_rules \
+  $flow_dir/reports/routed_repair.drc.rpt
 set_thread_count $thread_count
 set_case_analysis 0 [get_ports scan_en]
 set antennas [check_antennas -report_file $flow_dir/reports/routed_repair.antenna.rpt]
@@ -42,6 +41,6 @@ check_supply_pins
 check_macros
 save_stage 5_3_routed_repair
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+load_extracted_parasitics $extraction_rules
 require_constrained routed_repair
 report_corners routed_repair

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source $::env(PNR_HOOKS)
 set_thread_count $thread_count
 
 # ----------------------------------------------------------------------------
@@ -49,7 +50,7 @@ if {![info exists ::clock_tree_built]} { set ::clock_tree_built 0 }
 if {![info exists ::routed_input]} { set ::routed_input 0 }
 if {$::clock_tree_built} {
   if {$::routed_input} {
-    extract_parasitics -for_timing -ext_model_file $extraction_rules
+    load_extracted_parasitics $extraction_rules
   } else {
     estimate_parasitics -placement
   }
