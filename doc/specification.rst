@@ -453,8 +453,11 @@ Middle band, east edge                 ``u_bank_6`` over ``u_bank_7``      north
                                        south
 =====================================  ==================================  =========
 
-The SISO and the crossbar take one region in the centre, from the north row's
-pin strips to the south row's. The capture, address and write registers of
+The SISO takes one region in the centre, from the north row's pin strips to
+the south row's, which other units keep out of. The crossbar's rotators are
+free to sit at the sides of that region, where the buses arrive. With the
+crossbar inside the region its nets crowded the region's south-west corner
+(runs 02 and 03). The capture, address and write registers of
 each macro stand along its pin edge. Input logic is placed at the west, the
 output stage at the east, the ring logic in a gap of the north row and the
 clock entry in a gap of the south row.

@@ -42,9 +42,10 @@ set core_aspect      1.6
 set core_min_width   2100.0
 set core_margin      10.0
 
-# Frozen outline in um (core width and height), empty while it follows the
-# measured cell area.
-set core_frozen {}
+# Frozen outline in um (core width and height), from the final revision's
+# measured area at 48% and an aspect of 1.6 on the site grid (354 rows). Both
+# revisions keep it.
+set core_frozen {2143.20 1338.12}
 
 # Macro halo, and the strip along each pin edge that is kept for the
 # capture, address and write registers.
@@ -52,8 +53,10 @@ set macro_halo       5.0
 set pin_strip        20.0
 set siso_side_gap    10.0
 
-# Units whose cells the SISO region holds
-set siso_region_units {u_component_siso u_access_crossbar}
+# Units whose cells the SISO region holds. The crossbar's rotators are left
+# free to sit at the region's sides where the buses arrive, because inside
+# it their nets crowded the region's south-west corner.
+set siso_region_units {u_component_siso}
 
 # ----------------------------------------------------------------------------
 # Tracks, layers and pins
@@ -91,7 +94,9 @@ set dpl_thread_count 8
 set cts_cluster_size     8
 set cts_max_skew         0.10
 set cts_max_slew         0.10
-set macro_clock_advance  0.50
+# The tree builder overshoots the advance that it is given by about 0.25 ns
+# at the slow corner, so 0.35 asks for the planned 0.5 ns.
+set macro_clock_advance  0.35
 set macro_clock_pins     {A_CLK B_CLK}
 
 # ----------------------------------------------------------------------------
