@@ -16,13 +16,15 @@ set pdk_ref      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef     $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 set cell_lef     $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 set sram_lef     $pdk_ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-set cell_lib     $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Cell timing views from the platform too, because sign-off times with those
+# and the kit's own copies are another revision with other hold tables.
+set cell_lib     $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_lib     $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 set sram_master  RM_IHPSG13_2P_512x32_c2_bm_bist
 
 set corner_cell_libs [dict create \
   slow $cell_lib \
-  fast $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+  fast $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set corner_sram_libs [dict create \
   slow $sram_lib \
   fast $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
