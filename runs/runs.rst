@@ -44,3 +44,21 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - 0 after detailed route
      - 0
      - 661,302
+   * - `03 <03_frozen_outline.rst>`_
+     - bddcb70
+     - full sign-off
+     - -0.024
+     - -0.028
+     - -0.096
+     - 1,925
+     - 0
+     - 669,440
+   * - `04 <03_frozen_outline.rst>`_
+     - 6dc1132
+     - full sign-off
+     - +0.052
+     - 0
+     - -0.056
+     - 1,888
+     - 0
+     - 658,141
