@@ -90,7 +90,9 @@ names are those of the top-level testbench (``+test=NAME``) or of the flow.
      - medium
      - The SISO and crossbar take one region from the north row's pin strips
        to the south row's, about 0.8 mm2.
-     - placement density map and global-route overflow of the first floorplan
+     - placement density and global-route overflow (run 01: SISO region 77%
+       full, 887 tracks; run 03: the crossbar freed from the region, 1,925
+       tracks, detailed routing clean)
    * - 9
      - A second input-buffer read in pass 1 blocked the input for about 525
        cycles of each pair, so a source at the line rate stretched the pair
@@ -106,7 +108,9 @@ names are those of the top-level testbench (``+test=NAME``) or of the flow.
      - One hold delay cell is budgeted for each of about 800 driven macro
        inputs, and the macro clock advance is constrained and checked at both
        corners.
-     - hold report at both corners after the clock tree (not run yet)
+     - sign-off hold at the slow and fast corners after the tree (runs 02 to
+       04): 301 hold delay cells, macro clock advance 0.44 ns at slow and
+       0.20 ns at fast, no miss at a macro input
    * - 11
      - The Hamming code's position order was not defined. With parity in the
        last five positions an x-order trellis needs 16 states, so a decoder
@@ -125,8 +129,9 @@ names are those of the top-level testbench (``+test=NAME``) or of the flow.
      - Assertion and release of each reset are synchronized to the domain's
        clock, which must run during reset, and the clear paths are timed as
        recovery and removal.
-     - ``core_reset``, ``ring_reset`` and the recovery and removal checks of
-       sign-off timing
+     - ``core_reset`` and ``ring_reset`` (the exact edges at which the ports
+       follow each reset), and the recovery and removal checks of sign-off
+       timing
    * - 13
      - The uncorrected-frame flag of output bit 25 had no defined valid beat,
        and it is known only at a frame's last row.
@@ -134,4 +139,4 @@ names are those of the top-level testbench (``+test=NAME``) or of the flow.
      - Bit 25 is defined only on each frame's last beat (x = 15, y = 15) and
        is 0 on every other beat, in both revisions.
      - every run checks bit 25 as part of the beat; the final revision's flag
-       is not built yet
+       is drafted as a patch and passes its own smoke test
