@@ -23,3 +23,10 @@ proc repair_routed_design {setup_margin hold_margin slew_margin cap_margin rules
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
     -route_args [list -output_drc $drc_report]
 }
+
+# Setup and hold repaired on a routed design by sizing and buffering alone,
+# so that no other cell moves and the clock trees stay as built
+proc repair_eco_timing {setup_margin hold_margin} {
+  repair_timing -setup -setup_margin $setup_margin -sequence {size buffer} -skip_last_gasp -skip_placing_again
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+}
