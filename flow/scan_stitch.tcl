@@ -133,6 +133,8 @@ proc place_synchronizers {chain} {
     set best 0
     set best_distance inf
     for {set index 0} {$index < [llength $rest] - 1} {incr index} {
+      # Never between the two stages of a synchronizer placed before
+      if {[lindex [synchronizer_of [lindex $rest $index]] 1] eq "meta"} continue
       lassign [centre [lindex $rest $index]] other_x other_y
       set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
       if {$distance < $best_distance} {
