@@ -20,7 +20,7 @@ export NETLIST := $(FLOW_DIR)/synth/sundress_tpd.v
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed clock-report signoff signoff-scripts picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
+.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed eco eco-check clock-report signoff signoff-scripts picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -35,6 +35,7 @@ route:     $(FLOW_DIR)/5_2_route.odb
 routed-repair: $(FLOW_DIR)/5_3_routed_repair.odb
 final:     $(FLOW_DIR)/6_final.odb
 gds:       $(FLOW_DIR)/6_final.gds
+eco:       $(FLOW_DIR)/7_eco/6_final.gds
 picture-routed: doc/layout_routed.png
 early-def: $(FLOW_DIR)/3_place.def
 picture:   $(FLOW_DIR)/sundress_tpd.png
@@ -140,11 +141,51 @@ GDS_LEFS  = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
             $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.hash
-	klayout -zz -rd def_file=$(FLOW_DIR)/6_final.def -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt \
+# $(1): routed DEF, $(2): log
+define merge_gds
+	klayout -zz -rd def_file=$(1) -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt \
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='RM_IHPSG13_2P_BITKIT_16x2_.*' \
-	  -rd top=sundress_tpd -rd out=$@ -r flow/gds.py > $(FLOW_DIR)/6_final_gds.log 2>&1 \
-	  || (grep -v "No mapping" $(FLOW_DIR)/6_final_gds.log; false)
+	  -rd top=sundress_tpd -rd out=$@ -r flow/gds.py > $(2) 2>&1 \
+	  || (grep -v "No mapping" $(2); false)
+endef
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.hash
+	$(call merge_gds,$(FLOW_DIR)/6_final.def,$(FLOW_DIR)/6_final_gds.log)
+
+# ----------------------------------------------------------------------------
+# Timing ECO on sign-off's parasitics
+# ----------------------------------------------------------------------------
+# Sign-off extracts the final layout, and the ECO repairs on that SPEF. The
+# judged ECO layout is a folder of its own that -D layout= can name, with the
+# synthesized netlist linked in.
+ECO_DIR    := $(FLOW_DIR)/7_eco
+ECO_INPUT  := build/signoff/eco_input
+ECO_CHECK  := build/signoff/eco_check
+ECO_SPEFS  := $(addprefix $(ECO_INPUT)/parasitics/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)
+
+# Slack fails on the layout before the ECO, so the run counts as made when
+# it leaves both SPEFs behind.
+$(ECO_SPEFS) &: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(NETLIST) signoff/sundress_tpd.toml
+	signoff run signoff/sundress_tpd.toml -D layout=$(FLOW_DIR) --only parasitics,slack,electrical \
+	  --out $(ECO_INPUT) || true
+	test -s $(word 1,$(ECO_SPEFS)) && test -s $(word 2,$(ECO_SPEFS))
+
+$(FLOW_DIR)/eco.hash: $(FLOW_DIR)/6_final.odb $(ECO_SPEFS) flow/eco.tcl flow/report.tcl $(FLOW_TCL) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/7_eco.odb $(ECO_DIR)/6_final.def &: $(FLOW_DIR)/eco.hash
+	ECO_NAME=7_eco ECO_SPEF_DIR=$(ECO_INPUT)/parasitics STAGE_INPUT=$(FLOW_DIR)/6_final.odb \
+	  $(call pnr_run,flow/eco.tcl,$(FLOW_DIR)/7_eco.log)
+	ln -sfn ../synth $(ECO_DIR)/synth
+	ln -sf 7_eco/6_final.def $(FLOW_DIR)/7_eco.def
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def flow/gds.py
+	$(call merge_gds,$(ECO_DIR)/6_final.def,$(FLOW_DIR)/7_eco_gds.log)
+	ln -sf 7_eco/6_final.gds $(FLOW_DIR)/7_eco.gds
+
+eco-check: $(ECO_DIR)/6_final.gds
+	signoff run signoff/sundress_tpd.toml -D layout=$(ECO_DIR) --only slack,electrical,clocks,routing,antenna \
+	  --out $(ECO_CHECK)
 
 doc/layout_routed.png: $(FLOW_DIR)/6_final.def flow/picture_routed.tcl
 	$(call picture_run,flow/picture_routed.tcl,$(FLOW_DIR)/picture_routed.log)

@@ -131,3 +131,15 @@ set antenna_cell     sg13g2_antennanp
 set antenna_margin   30
 set antenna_rounds   3
 set fill_cells       {sg13g2_fill_1 sg13g2_fill_2}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Timed on sign-off's own parasitics, so the margins only cover the wires of
+# the new cells, which are estimated until the next extraction.
+set eco_setup_margin     0.08
+set eco_hold_margin      0.04
+set eco_slew_margin      10
+set eco_cap_margin       10
+set eco_port_buffer      sg13g2_buf_2
+set eco_corner_spefs     {slow slow_1p08V_125C fast fast_1p32V_m40C}
