@@ -84,6 +84,9 @@ foreach port [get_ports scan_in*] {
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_eco_timing $eco_setup_margin $eco_hold_margin
+# The hold buffers come after the limit repair, and one at an SRAM data input
+# broke its slew limit, so the limits are repaired once more.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports scan_en]
 report_corners ${eco_name}_repaired
 

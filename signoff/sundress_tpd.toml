@@ -6,9 +6,10 @@
 include = "signoff/sundress_tpd.limits.toml"
 design  = "design.json"
 
-# The layout to judge; -D layout=FOLDER judges a saved copy of a run
+# The layout to judge, after the ECO stage; -D layout=FOLDER judges a saved
+# copy of a run
 [vars]
-layout = "build/flow"
+layout = "build/flow/7_eco"
 
 [files]
 synth = "$layout/synth/sundress_tpd.v"
