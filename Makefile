@@ -216,7 +216,7 @@ clock-report: $(FLOW_DIR)/6_final.odb flow/clock_report.tcl flow/clock_measure.t
 # SIGNOFF_SCRIPTS must exist, and a missing one fails the run by name.
 SIGNOFF_SCRIPTS ?= scan-shift reset-xcheck loop-latency utilization
 
-signoff: gds
+signoff: eco
 	@status=0; \
 	signoff run signoff/sundress_tpd.toml --out build/signoff/full || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
