@@ -62,3 +62,12 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - 1,888
      - 0
      - 658,141
+   * - `05 <05_signoff_pass.rst>`_
+     - 38847bd
+     - sign-off pass
+     - +0.291
+     - 0
+     - +0.040
+     - 1,888
+     - 0
+     - 656,568
