@@ -68,6 +68,6 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - +0.291
      - 0
      - +0.040
-     - 1,888
+     - 2,128
      - 0
      - 656,568
