@@ -544,8 +544,10 @@ A read is captured by the register at the macro's pins one edge after the
 address is sampled. At the slow corner the macro's clock-to-output is 6.90 ns
 with its load and 5% derate, against 8.47 - 0.25 = 8.22 ns less the capture
 flop's setup of 0.33 ns. The placed slack of this path is +0.85 ns with
-ideal clocks (flow run of commit b00d840). The macro clock pins are to be
-advanced by about 0.5 ns against the register tree, which adds that much.
+ideal clocks (flow run of commit b00d840). The clock tree puts the macro
+clock pins 0.60 ns ahead of the registers' mean arrival at the slow corner
+and 0.26 ns at the fast corner (run 05), which adds that much to the read
+path and takes it from the hold of the macro inputs.
 
 9.4 Outline
 -----------
@@ -562,6 +564,7 @@ which at an aspect ratio of 1.6, on the site grid of 0.48 um by 3.78 um,
 gives a core of 2,143.20 um by 1,338.12 um (354 rows, aspect 1.602). The final
 revision then starts at 48.1% and the base revision, at 593,782 um2, at
 43.6%. Both revisions keep this outline, the macro placement and the pins.
+The outline and the RTL were frozen together, at RTL commit bd06ac4.
 
 10. Final revision
 ==================
