@@ -210,6 +210,65 @@ clock-report: $(FLOW_DIR)/6_final.odb flow/clock_report.tcl flow/clock_measure.t
 	CORNER=fast STAGE_INPUT=$(FLOW_DIR)/6_final.odb $(call pnr_run,flow/clock_report.tcl,$(FLOW_DIR)/clock_fast.log)
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The views are written from the signed-off layout and its sign-off SPEF as
+# they stand, so make signoff must have run first. These rules never rebuild
+# the layout: a stamp of its files stands in for it.
+HANDOFF_DIR      := build/handoff
+HANDOFF_LAYOUT   := $(FLOW_DIR)/7_eco.odb
+HANDOFF_SPEF_DIR ?= build/signoff/full05/parasitics
+HANDOFF_CORNERS  := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+HANDOFF_MODES    := func shift
+HANDOFF_INPUTS   := $(HANDOFF_LAYOUT) $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds \
+                    $(addprefix $(HANDOFF_SPEF_DIR)/,$(addsuffix .spef,$(HANDOFF_CORNERS)))
+export HANDOFF_DIR HANDOFF_LAYOUT HANDOFF_SPEF_DIR
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/sundress_tpd,.gds .lef .v) \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sundress_tpd_$(corner).lib $(HANDOFF_DIR)/sundress_tpd_$(corner).spef) \
+                 $(addprefix $(HANDOFF_DIR)/sdc/,$(notdir $(SDC_FILES)) $(addsuffix .written.sdc,$(HANDOFF_MODES)))
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/check.log
+
+$(HANDOFF_DIR)/layout.hash: FORCE
+	@mkdir -p $(@D)/reports $(@D)/sdc
+	@sha256sum $(HANDOFF_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_DIR)/sundress_tpd.gds: $(HANDOFF_DIR)/layout.hash
+	cp $(ECO_DIR)/6_final.gds $@
+
+$(HANDOFF_DIR)/sundress_tpd_%.spef: $(HANDOFF_DIR)/layout.hash
+	cp $(HANDOFF_SPEF_DIR)/$*.spef $@
+
+$(HANDOFF_DIR)/sundress_tpd.lef $(HANDOFF_DIR)/sundress_tpd.v &: $(HANDOFF_DIR)/layout.hash flow/handoff_abstract.tcl flow/settings.tcl
+	$(call pnr_run,flow/handoff_abstract.tcl,$(HANDOFF_DIR)/abstract.log)
+
+$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc $(HANDOFF_DIR)/layout.hash
+	cp $< $@
+
+# The timing views take the functional constraints without the port drivers.
+$(HANDOFF_DIR)/func_view.sdc: constraints/func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/sundress_tpd_%.lib: $(HANDOFF_DIR)/layout.hash $(HANDOFF_DIR)/func_view.sdc constraints/crossings.sdc flow/handoff.tcl flow/settings.tcl
+	HANDOFF_CORNER=$(firstword $(subst _, ,$*)) HANDOFF_SDC=$(HANDOFF_DIR)/func_view.sdc \
+	  $(call pnr_run,flow/handoff.tcl,$(HANDOFF_DIR)/view_$*.log)
+
+$(HANDOFF_DIR)/sdc/%.written.sdc: $(HANDOFF_DIR)/layout.hash constraints/%.sdc constraints/crossings.sdc flow/handoff_constraints.tcl flow/settings.tcl
+	HANDOFF_MODE=$* $(call pnr_run,flow/handoff_constraints.tcl,$(HANDOFF_DIR)/constraints_$*.log)
+
+$(HANDOFF_DIR)/check.log: $(HANDOFF_VIEWS) flow/handoff_check.py
+	python3 flow/handoff_check.py --top sundress_tpd --netlist $(HANDOFF_DIR)/sundress_tpd.v \
+	  --def $(ECO_DIR)/6_final.def --lef $(HANDOFF_DIR)/sundress_tpd.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),--lib $(HANDOFF_DIR)/sundress_tpd_$(corner).lib) \
+	  --clock clk --clock ring_clk --constant scan_en --constant test_mode \
+	  --no-hold rst_n --no-hold ring_rst_n --supply-layer TopMetal1 \
+	  --blocked Metal1,Metal2,Metal3,Metal4,Metal5 > $@.new; status=$$?; cat $@.new; \
+	  test $$status -eq 0 && mv $@.new $@
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # The full sign-off, then the project's own checks. Every target named in
