@@ -250,6 +250,7 @@ $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc $(HANDOFF_DIR)/layout.hash
 
 # The timing views take the functional constraints without the port drivers.
 $(HANDOFF_DIR)/func_view.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 $(HANDOFF_DIR)/sundress_tpd_%.lib: $(HANDOFF_DIR)/layout.hash $(HANDOFF_DIR)/func_view.sdc constraints/crossings.sdc flow/handoff.tcl flow/settings.tcl
