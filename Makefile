@@ -217,7 +217,7 @@ clock-report: $(FLOW_DIR)/6_final.odb flow/clock_report.tcl flow/clock_measure.t
 # the layout: a stamp of its files stands in for it.
 HANDOFF_DIR      := build/handoff
 HANDOFF_LAYOUT   := $(FLOW_DIR)/7_eco.odb
-HANDOFF_SPEF_DIR ?= build/signoff/full05/parasitics
+HANDOFF_SPEF_DIR ?= build/signoff/full/parasitics
 HANDOFF_CORNERS  := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 HANDOFF_MODES    := func shift
 HANDOFF_INPUTS   := $(HANDOFF_LAYOUT) $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds \

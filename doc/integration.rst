@@ -45,7 +45,8 @@ File                                  Contents
 The views are written from the signed-off layout and the SPEF that sign-off
 extracted from it. ``make handoff`` never rebuilds the layout, so
 ``make signoff`` must have passed first. The sign-off run that supplies the
-SPEF is set by ``HANDOFF_SPEF_DIR`` and is run 05 by default.
+SPEF is set by ``HANDOFF_SPEF_DIR`` and is that of ``make signoff`` by
+default.
 
 Each timing view is written in a session of its own, with only that
 corner's cell and macro libraries loaded, because a session with several
