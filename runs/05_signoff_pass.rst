@@ -80,6 +80,12 @@ cycles, utilization 43.62% at the start of placement, and the floorplan
 check. The macro clock advance is 0.60 ns at the slow corner and 0.26 ns at
 the fast corner.
 
+The same layout then passed the release bars (``signoff run
+signoff/sundress_tpd.toml --release``, SIGNOFF PASS with 30 checks), and a
+``make signoff`` from a clean checkout of commit 3b0fd5c rebuilt it from the
+RTL in 10 minutes 55 seconds and passed again, with the record within its
+2% of ``runs/signoff.csv``.
+
 3. Not run or left out
 ======================
 
