@@ -102,3 +102,13 @@ max    = 6600
 [[goal]]
 figure = "bench_pair_latency_spread_cycles"
 max    = 0
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# die of 2,163.36 by 1,360.80 um around the frozen core, within 1%
+[[goal]]
+figure = "die_area_um2"
+min    = 2915000
+max    = 2973000
