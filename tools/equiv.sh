@@ -5,8 +5,10 @@
 # ============================================================================
 set -e
 top=sundress_tpd
-netlist=$(realpath build/flow/3_place.v)
-stages=$(realpath build/flow/synth/stages)
+flow_dir=${FLOW_DIR:-build/flow}
+netlist=$(realpath $flow_dir/3_place.v)
+stages=$(realpath $flow_dir/synth/stages)
+rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('${DESIGN_FILE:-design.json}'))['files']))")
 lib_ref=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_lib=$lib_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram_lib=$lib_ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -22,7 +24,7 @@ cp -r "$stages" "$work/in/stages"
 # ----------------------------------------------------------------------------
 # scan_out leaves both sides, because the chains drive it only in the layout.
 gatesyn ref --top $top --lib "$cell_lib" --lib "$sram_lib" --remove-port scan_out \
-  -o "$work/in/ref.v" --findings "$work/in/ref.findings" rtl/*.sv
+  -o "$work/in/ref.v" --findings "$work/in/ref.findings" $rtl_files
 
 python3 - "$netlist" "$work/in/net.v" <<'EDIT'
 import re
