@@ -10,8 +10,33 @@ export PDK_ROOT FLOW_HOME
 
 include tools/tools.mk
 
-FLOW_DIR  := build/flow
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# REVISION=base builds the base revision, REVISION=drop the final revision.
+# Each has its own design file, build folder, sign-off configuration and
+# sign-off folder; the flow's scripts and settings are shared.
+REVISION ?= base
+ifeq ($(REVISION),base)
+DESIGN_FILE    := design.json
+FLOW_DIR       := build/flow
+SIGNOFF_CONFIG := signoff/sundress_tpd.toml
+SIGNOFF_OUT    := build/signoff/full
+HANDOFF_DIR    := build/handoff
+PICTURE_ROUTED := doc/layout_routed.png
+FLOORPLAN_PINS :=
+FLOORPLAN_BASE :=
+else ifeq ($(REVISION),drop)
+DESIGN_FILE    := design_drop.json
+FLOW_DIR       := build/flow_drop
+SIGNOFF_CONFIG := signoff/sundress_tpd_drop.toml
+SIGNOFF_OUT    := build/signoff/full_drop
+HANDOFF_DIR    := build/handoff_drop
+PICTURE_ROUTED := doc/layout_routed_drop.png
+FLOORPLAN_PINS := build/flow/pins.tcl
+FLOORPLAN_BASE := build/flow/1_floorplan.def
+else
+$(error REVISION must be base or drop, not $(REVISION))
+endif
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
+export REVISION DESIGN_FILE FLOORPLAN_PINS
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_TCL  := flow/settings.tcl flow/setup.tcl flow/checks.tcl $(PNR_HOOKS)
 
@@ -20,7 +45,7 @@ export NETLIST := $(FLOW_DIR)/synth/sundress_tpd.v
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed eco eco-check clock-report signoff signoff-scripts picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
+.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed eco eco-check clock-report signoff signoff-drop signoff-scripts picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -36,7 +61,7 @@ routed-repair: $(FLOW_DIR)/5_3_routed_repair.odb
 final:     $(FLOW_DIR)/6_final.odb
 gds:       $(FLOW_DIR)/6_final.gds
 eco:       $(FLOW_DIR)/7_eco/6_final.gds
-picture-routed: doc/layout_routed.png
+picture-routed: $(PICTURE_ROUTED)
 early-def: $(FLOW_DIR)/3_place.def
 picture:   $(FLOW_DIR)/sundress_tpd.png
 
@@ -51,10 +76,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(FLOW_DIR)/synth.hash: tools/synth.tcl $(RTL_FILES) $(SDC_FILES) FORCE
+$(FLOW_DIR)/synth.hash: tools/synth.tcl $(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES) FORCE
 	$(call stamp)
 
-$(FLOW_DIR)/floorplan.hash: $(NETLIST) flow/floorplan.tcl $(FLOW_TCL) $(SDC_FILES) FORCE
+$(FLOW_DIR)/floorplan.hash: $(NETLIST) flow/floorplan.tcl flow/pdn.tcl $(FLOW_TCL) $(SDC_FILES) $(FLOORPLAN_PINS) FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/scan.hash: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_TCL) FORCE
@@ -63,7 +88,7 @@ $(FLOW_DIR)/scan.hash: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_TCL
 $(FLOW_DIR)/global_place.hash: $(FLOW_DIR)/2_scan.odb flow/global_place.tcl $(FLOW_TCL) FORCE
 	$(call stamp)
 
-$(FLOW_DIR)/stitch.hash: $(FLOW_DIR)/3_1_gplace.odb flow/scan_stitch.tcl $(FLOW_TCL) FORCE
+$(FLOW_DIR)/stitch.hash: $(FLOW_DIR)/3_1_gplace.odb flow/scan_stitch.tcl flow/spares.tcl $(FLOW_TCL) FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/place.hash: $(FLOW_DIR)/3_2_stitch.odb flow/place.tcl flow/report.tcl $(FLOW_TCL) FORCE
@@ -99,8 +124,15 @@ $(NETLIST): $(FLOW_DIR)/synth.hash
 	python3 flow/unit_cells.py $@ > $(FLOW_DIR)/unit_cells.rst
 	@grep -E "FLOW-040|^area|^wns|^tns" $(@D)/synth.log
 
-$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.hash
+$(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/pins.tcl &: $(FLOW_DIR)/floorplan.hash
 	STAGE_INPUT= $(call pnr_run,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+
+# The final revision starts from the base revision's floorplan, which the
+# base's own rules build.
+ifeq ($(REVISION),drop)
+build/flow/pins.tcl build/flow/1_floorplan.def build/flow/1_floorplan.odb &: FORCE
+	$(MAKE) REVISION=base floorplan
+endif
 
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/scan.hash
 	STAGE_INPUT=$(FLOW_DIR)/1_floorplan.odb $(call pnr_run,flow/scan_swap.tcl,$(FLOW_DIR)/2_scan.log)
@@ -159,14 +191,14 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.hash
 # judged ECO layout is a folder of its own that -D layout= can name, with the
 # synthesized netlist linked in.
 ECO_DIR    := $(FLOW_DIR)/7_eco
-ECO_INPUT  := build/signoff/eco_input
-ECO_CHECK  := build/signoff/eco_check
+ECO_INPUT  := build/signoff/eco_input_$(REVISION)
+ECO_CHECK  := build/signoff/eco_check_$(REVISION)
 ECO_SPEFS  := $(addprefix $(ECO_INPUT)/parasitics/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)
 
 # Slack fails on the layout before the ECO, so the run counts as made when
 # it leaves both SPEFs behind.
-$(ECO_SPEFS) &: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(NETLIST) signoff/sundress_tpd.toml
-	signoff run signoff/sundress_tpd.toml -D layout=$(FLOW_DIR) --only parasitics,slack,electrical \
+$(ECO_SPEFS) &: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(NETLIST) $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_DIR) --only parasitics,slack,electrical \
 	  --out $(ECO_INPUT) || true
 	test -s $(word 1,$(ECO_SPEFS)) && test -s $(word 2,$(ECO_SPEFS))
 
@@ -184,10 +216,10 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def flow/gds.py
 	ln -sf 7_eco/6_final.gds $(FLOW_DIR)/7_eco.gds
 
 eco-check: $(ECO_DIR)/6_final.gds
-	signoff run signoff/sundress_tpd.toml -D layout=$(ECO_DIR) --only slack,electrical,clocks,routing,antenna \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(ECO_DIR) --only slack,electrical,clocks,routing,antenna \
 	  --out $(ECO_CHECK)
 
-doc/layout_routed.png: $(FLOW_DIR)/6_final.def flow/picture_routed.tcl
+$(PICTURE_ROUTED): $(FLOW_DIR)/6_final.def flow/picture_routed.tcl
 	$(call picture_run,flow/picture_routed.tcl,$(FLOW_DIR)/picture_routed.log)
 	/usr/bin/convert $(FLOW_DIR)/layout_routed.png -colors 64 $@
 
@@ -197,9 +229,9 @@ $(FLOW_DIR)/sundress_tpd.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-check-floorplan: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/scan_chains.txt
+check-floorplan: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/scan_chains.txt $(FLOORPLAN_BASE)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/settings.tcl \
-	  --chains $(FLOW_DIR)/scan_chains.txt
+	  --chains $(FLOW_DIR)/scan_chains.txt $(if $(FLOORPLAN_BASE),--base-def $(FLOORPLAN_BASE))
 
 equiv: $(FLOW_DIR)/3_place.odb
 	$(call equiv_run,$(FLOW_DIR)/equiv)
@@ -215,9 +247,8 @@ clock-report: $(FLOW_DIR)/6_final.odb flow/clock_report.tcl flow/clock_measure.t
 # The views are written from the signed-off layout and its sign-off SPEF as
 # they stand, so make signoff must have run first. These rules never rebuild
 # the layout: a stamp of its files stands in for it.
-HANDOFF_DIR      := build/handoff
 HANDOFF_LAYOUT   := $(FLOW_DIR)/7_eco.odb
-HANDOFF_SPEF_DIR ?= build/signoff/full/parasitics
+HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 HANDOFF_CORNERS  := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 HANDOFF_MODES    := func shift
 HANDOFF_INPUTS   := $(HANDOFF_LAYOUT) $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds \
@@ -278,7 +309,7 @@ SIGNOFF_SCRIPTS ?= scan-shift reset-xcheck loop-latency utilization
 
 signoff: eco
 	@status=0; \
-	signoff run signoff/sundress_tpd.toml --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
@@ -291,6 +322,10 @@ signoff-scripts:
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi
+
+# The final revision's sign-off, from the same flow
+signoff-drop:
+	$(MAKE) REVISION=drop signoff
 
 ci:
 	bash scripts/ci.sh

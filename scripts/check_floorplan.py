@@ -211,6 +211,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains")
+    parser.add_argument("--base-def", help="a floorplan whose macros and pins this design must keep")
+    parser.add_argument("--max-utilization", type=float, default=MAX_UTILIZATION)
     arguments = parser.parse_args()
 
     design = read_def(arguments.def_file)
@@ -246,8 +248,8 @@ def main():
     utilization = 100.0 * cell_area / (core_area - macro_area)
     width, height = core[2] - core[0], core[3] - core[1]
     print(f"core {width:.1f} x {height:.1f} um, aspect {width / height:.2f}, utilization {utilization:.1f}%")
-    if utilization > MAX_UTILIZATION:
-        faults.append(f"utilization {utilization:.1f}% is above {MAX_UTILIZATION}%")
+    if utilization > arguments.max_utilization:
+        faults.append(f"utilization {utilization:.1f}% is above {arguments.max_utilization}%")
     if not 1.5 <= width / height <= 1.7:
         faults.append(f"aspect {width / height:.2f} is outside 1.5 to 1.7")
 
@@ -270,9 +272,11 @@ def main():
         box = (x / dbu, y / dbu, x / dbu + macro_width, y / dbu + macro_height)
         boxes[name] = box
         middle_y = (core[1] + core[3]) / 2
+        west_channel = float(settings.get("edge_channel_west", 0.0)) + 1.0
+        east_channel = float(settings.get("edge_channel_east", 0.0)) + 1.0
         where = {"north": box[3] > core[3] - row_height, "south": box[1] < core[1] + row_height,
-                 "west": box[0] < core[0] + 1.0 and abs((box[1] + box[3]) / 2 - middle_y) < macro_height,
-                 "east": box[2] > core[2] - 1.0 and abs((box[1] + box[3]) / 2 - middle_y) < macro_height}[place]
+                 "west": box[0] < core[0] + west_channel and abs((box[1] + box[3]) / 2 - middle_y) < macro_height,
+                 "east": box[2] > core[2] - east_channel and abs((box[1] + box[3]) / 2 - middle_y) < macro_height}[place]
         if not where:
             faults.append(f"macro {name} is not in the {place} place")
     for row in WEST_TO_EAST:
@@ -316,7 +320,7 @@ def main():
             faults.append(f"pin {name} is on {sorted(layers)}, not {rule[2]}")
 
     # Scan flops
-    masters = [master for master, *_ in design["components"].values()]
+    masters = [master for name, (master, *_) in design["components"].items() if not name.startswith("spare_")]
     plain = sum(1 for master in masters if FLOP.match(master))
     scan = sum(1 for master in masters if SCAN_FLOP.match(master))
     print(f"scan flops {scan}, plain flops {plain}")
@@ -325,6 +329,22 @@ def main():
 
     if arguments.chains:
         faults += check_chains(design, read_chains(arguments.chains))
+
+    # Macros, pins and outline against the base floorplan
+    if arguments.base_def:
+        base = read_def(arguments.base_def)
+        if base["die"] != design["die"]:
+            faults.append(f"die {design['die']} differs from the base's {base['die']}")
+        for name in MACROS:
+            mine, theirs = design["components"].get(name), base["components"].get(name)
+            if mine is None or theirs is None or mine[1:] != theirs[1:]:
+                faults.append(f"macro {name} stands at {mine and mine[1:]}, the base's at {theirs and theirs[1:]}")
+        moved = [name for name, pin in base["pins"].items()
+                 if not pin[2] and design["pins"].get(name, (None, None))[:2] != pin[:2]]
+        missing = [name for name in design["pins"] if name not in base["pins"]]
+        if moved or missing:
+            faults.append(f"{len(moved)} pins differ from the base's and {len(missing)} are new, such as {(moved + missing)[0]}")
+        print(f"base floorplan: {len(MACROS)} macros and {len(base['pins'])} pins compared")
 
     for fault in faults:
         print(f"FAIL {fault}")
