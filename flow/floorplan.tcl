@@ -98,6 +98,11 @@ set south_y  $core_bottom
 set middle_y [snap_y [expr {($core_bottom + $core_top) / 2.0}]]
 set upper_y  [expr {$middle_y + $macro_halo}]
 set lower_y  [expr {$middle_y - $macro_halo - $macro_height}]
+# The middle row stands back from the core's west and east edges, so that
+# the nets between the northern and southern channels have a routing channel
+# beside it.
+set mid_west_x [snap_x [expr {$west_x + $edge_channel_west}]]
+set mid_east_x [snap_x [expr {$east_x - $edge_channel_east}]]
 
 set macro_places [list \
   u_cube_store/u_bank_0/u_sram       $west_x   $north_y R0 \
@@ -106,10 +111,10 @@ set macro_places [list \
   u_cube_store/u_bank_3/u_sram       $west_x   $south_y MX \
   u_cube_store/u_bank_4/u_sram       $inner_x $south_y MX \
   u_cube_store/u_bank_5/u_sram       $east_x   $south_y MX \
-  u_input_buffer/u_llr_ram_0/u_sram  $west_x   $upper_y MX \
-  u_input_buffer/u_llr_ram_1/u_sram  $west_x   $lower_y R0 \
-  u_cube_store/u_bank_6/u_sram       $east_x   $upper_y MX \
-  u_cube_store/u_bank_7/u_sram       $east_x   $lower_y R0]
+  u_input_buffer/u_llr_ram_0/u_sram  $mid_west_x $upper_y MX \
+  u_input_buffer/u_llr_ram_1/u_sram  $mid_west_x $lower_y R0 \
+  u_cube_store/u_bank_6/u_sram       $mid_east_x $upper_y MX \
+  u_cube_store/u_bank_7/u_sram       $mid_east_x $lower_y R0]
 
 foreach {name x y orientation} $macro_places {
   set inst [$block findInst $name]
@@ -127,6 +132,11 @@ if {[llength $macros] != [expr {[llength $macro_places] / 4}]} {
 # against the macro's edge where its pins cannot be reached.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The edge channels beside the middle row hold wires only.
+foreach {x1 x2} [list $core_left $mid_west_x [expr {$mid_east_x + $macro_width}] $core_right] {
+  odb::dbBlockage_create $block [um $x1] [um $lower_y] [um $x2] [um [expr {$upper_y + $macro_height}]]
+}
+
 # ----------------------------------------------------------------------------
 # SISO and crossbar region
 # ----------------------------------------------------------------------------
@@ -134,9 +144,9 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # row's, between the middle pairs. Other cells may enter it, because repair
 # buffers join no group.
 set region_box [list \
-  [expr {$west_x + $macro_width + $siso_side_gap}] \
+  [expr {$mid_west_x + $macro_width + $siso_side_gap}] \
   [expr {$south_y + $macro_height + $pin_strip}] \
-  [expr {$east_x - $siso_side_gap}] \
+  [expr {$mid_east_x - $siso_side_gap}] \
   [expr {$north_y - $pin_strip}]]
 set region [odb::dbRegion_create $block siso_region]
 odb::dbBox_create $region {*}[lmap value $region_box { um $value }]
@@ -150,6 +160,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "siso_region: $grouped instances in [join $region_box { }]"
+
 join_siso_group
 
 # ----------------------------------------------------------------------------
@@ -166,37 +177,45 @@ set south_channel [list [expr {$south_y + $macro_height + $pin_strip}] [expr {$l
 set north_gap     [list [expr {$inner_x + $macro_width}] $east_x]
 set south_gap     $north_gap
 
-set_io_pin_constraint -pin_names [get_ports {llr_in_*}] -region left:[join $north_channel -]
-set_io_pin_constraint -pin_names [get_ports {hd_out_*}] -region right:[join $south_channel -]
-set_io_pin_constraint -pin_names [get_ports {ring_*}] -region top:[join $north_gap -]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_* test_mode}] -region bottom:[join $south_gap -]
+# The final revision takes the base revision's pins as its floorplan wrote
+# them, so that both share one pin map.
+if {[info exists ::env(FLOORPLAN_PINS)] && $::env(FLOORPLAN_PINS) ne ""} {
+  source $::env(FLOORPLAN_PINS)
+} else {
+  set_io_pin_constraint -pin_names [get_ports {llr_in_*}] -region left:[join $north_channel -]
+  set_io_pin_constraint -pin_names [get_ports {hd_out_*}] -region right:[join $south_channel -]
+  set_io_pin_constraint -pin_names [get_ports {ring_*}] -region top:[join $north_gap -]
+  set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_* test_mode}] -region bottom:[join $south_gap -]
+  
+  place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+}
 
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+# Every signal pin as a place_pin command, for the final revision
+set pin_file [open $flow_dir/pins.tcl w]
+puts $pin_file "# Signal pins of the floorplan, written by the floorplan stage"
+set pin_count 0
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set x  [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y  [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set dx [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+      set dy [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+      puts $pin_file [format "place_pin -pin_name {%s} -layer %s -location {%.3f %.3f} -pin_size {%.3f %.3f}" \
+        [$bterm getName] $layer $x $y $dx $dy]
+      incr pin_count
+    }
+  }
+}
+close $pin_file
+puts "pins: $pin_count written to $flow_dir/pins.tcl"
 
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -inst_pattern {.*u_sram} -pin_pattern {^VDD!$} -power
-add_global_connection -net VDD -inst_pattern {.*u_sram} -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -inst_pattern {.*u_sram} -pin_pattern {^VSS!$} -ground
-global_connect
-
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
-add_pdn_stripe  -grid core_grid -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe  -grid core_grid -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset $strap_tm1_offset
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
-
-# The macros' supply pins run upright on Metal4, so Metal5 straps cross them.
-define_pdn_grid -name sram_grid -macro -cells $sram_master -grid_over_boundary
-add_pdn_stripe  -grid sram_grid -layer Metal5 -width $sram_m5_width -pitch $sram_m5_pitch -offset $sram_m5_offset
-add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
-add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
-
-pdngen
+source flow/pdn.tcl
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -16,7 +16,7 @@ foreach {layer adjustment} $grt_adjust {
 }
 
 # Congestion is reported, not repaired here, so the run ends with its figures.
-global_route -allow_congestion -congestion_report_file $flow_dir/reports/groute.congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations $grt_iterations -congestion_report_file $flow_dir/reports/groute.congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
 # Reports

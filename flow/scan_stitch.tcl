@@ -242,6 +242,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+source flow/spares.tcl
+
 global_connect
 source flow/checks.tcl
 check_supply_pins

@@ -54,6 +54,15 @@ set core_frozen {2143.20 1338.12}
 set macro_halo       5.0
 set pin_strip        20.0
 set siso_side_gap    10.0
+# Routing channels between the core's west and east edges and the middle
+# row of macros. The nets between the northern and southern channels that
+# pass the middle row at the edges overflowed the 10 um die margin by up to
+# 18 tracks a global-route cell (run 05). In the west, the input buffer's
+# 96 read and write data bits must cross, and the final revision needed 17
+# tracks more than a 20 um channel gives.
+set edge_channel_west 30.0
+set edge_channel_east 20.0
+
 
 # Units whose cells the SISO region holds. The crossbar's rotators are left
 # free to sit at the region's sides where the buses arrive, because inside
@@ -83,6 +92,12 @@ set sram_m5_offset   20.0
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# Spare cells, about 1% of the final revision's cells in groups of seven,
+# on a grid of points over the core away from the macros
+set spare_groups        55
+set spare_grid_columns  16
+set spare_grid_rows     12
+
 set place_density    0.60
 set place_seed       1
 set dpl_thread_count 8
@@ -122,6 +137,9 @@ set routed_max_transition  2.25
 # Global route
 # ----------------------------------------------------------------------------
 set grt_adjust {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Rip-up rounds of global routing. At the default of 50 the overflow was
+# still falling by about 5 tracks a round (run 06).
+set grt_iterations 200
 
 # ----------------------------------------------------------------------------
 # Detailed route and fill
