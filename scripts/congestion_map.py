@@ -10,8 +10,11 @@ import zlib
 
 import numpy
 
+from check_floorplan import CELL_LEF, lef_sizes
+
 MACRO_SIZE = (685.49, 219.77)
-SCALE = 0.25
+SCALE = 0.4
+DENSITY_BIN = 20.0
 
 
 def write_png(path, pixels):
@@ -51,11 +54,27 @@ def main():
         total += value
     print(f"overflow {total} in {len(re.findall('congestion:', report))} boxes")
 
+    # Standard-cell density in blue, overflow in red
+    sizes = lef_sizes(CELL_LEF)
+    bins = numpy.zeros((int(die[3] / DENSITY_BIN) + 1, int(die[2] / DENSITY_BIN) + 1))
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for found in re.finditer(r"- \S+ (sg13g2_\w+) .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", components):
+        if found.group(1).startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        cell_width, cell_height = sizes.get(found.group(1), (0.0, 0.0))
+        bins[int(float(found.group(3)) / dbu / DENSITY_BIN), int(float(found.group(2)) / dbu / DENSITY_BIN)] += cell_width * cell_height
+    density = numpy.clip(bins / DENSITY_BIN ** 2, 0.0, 1.0)
+    rows = (numpy.arange(height) / SCALE / DENSITY_BIN).astype(int)
+    columns = (numpy.arange(width) / SCALE / DENSITY_BIN).astype(int)
+    density = density[rows][:, columns]
+
     pixels = numpy.full((height, width, 3), 255.0)
+    pixels[..., 0] -= 150 * density
+    pixels[..., 1] -= 110 * density
     peak = max(overflow.max(), 1.0)
     share = overflow / peak
-    pixels[..., 1] -= 255 * share
-    pixels[..., 2] -= 255 * share
+    hot = share > 0
+    pixels[hot] = numpy.stack([255 - 40 * share[hot], 200 * (1 - share[hot]), 200 * (1 - share[hot])], axis=-1)
 
     # Macro outlines in grey
     for found in re.finditer(r"- \S+ RM_IHPSG13\S+ .*?\+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", text):
@@ -63,6 +82,13 @@ def main():
         right, top = left + MACRO_SIZE[0] * SCALE, bottom + MACRO_SIZE[1] * SCALE
         block = pixels[int(bottom):int(top), int(left):int(right)]
         block[(overflow[int(bottom):int(top), int(left):int(right)] == 0)] = (190, 190, 190)
+
+    # Region outlines in green
+    regions = text[text.index("\nREGIONS"):text.index("END REGIONS")] if "\nREGIONS" in text else ""
+    for found in re.finditer(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", regions):
+        left, bottom, right, top = (int(float(value) / dbu * SCALE) for value in found.groups())
+        pixels[bottom:top, left:left + 2] = pixels[bottom:top, right - 2:right] = (0, 150, 0)
+        pixels[bottom:bottom + 2, left:right] = pixels[top - 2:top, left:right] = (0, 150, 0)
 
     write_png(arguments.png, pixels[::-1])
 
