@@ -1,5 +1,14 @@
+Final revision against the base revision, written by make drop-patch from rtl/ and rtl/drop/
 --- a/rtl/component_siso.sv
 +++ b/rtl/component_siso.sv
+@@ -1,6 +1,6 @@
+ // ===========================================================================
+ // component_siso.sv
+-// A-priori sums and the two row SISOs
++// A-priori sums and the two row SISOs (final revision)
+ // ===========================================================================
+ 
+ module component_siso #(
 @@ -18,7 +18,8 @@
    output logic                out_valid,
    output logic [TAG_BITS-1:0] out_tag,
@@ -80,6 +89,14 @@
    always_ff @(posedge clk or negedge rst_n) begin
 --- a/rtl/extrinsic_update.sv
 +++ b/rtl/extrinsic_update.sv
+@@ -1,6 +1,6 @@
+ // ============================================================================
+ // extrinsic_update.sv
+-// Extrinsic scaling, write-back format and decision output
++// Extrinsic scaling, write-back format and decision output (final revision)
+ // ============================================================================
+ 
+ module extrinsic_update
 @@ -8,11 +8,13 @@
  (
    input  logic                clk,
@@ -198,6 +215,14 @@
    end
 --- a/rtl/parity_siso.sv
 +++ b/rtl/parity_siso.sv
+@@ -1,6 +1,6 @@
+ // ===========================================================================
+ // parity_siso.sv
+-// Min-sum SISO of one single-parity-check row
++// Min-sum SISO of one single-parity-check row (final revision)
+ // ===========================================================================
+ 
+ module parity_siso #(
 @@ -12,10 +12,12 @@
    input  logic                in_valid,
    input  logic [TAG_BITS-1:0] in_tag,
@@ -253,6 +278,14 @@
  endmodule
 --- a/rtl/register_ring.sv
 +++ b/rtl/register_ring.sv
+@@ -1,6 +1,6 @@
+ // ===========================================================================
+ // register_ring.sv
+-// Register ring node with its clock crossings
++// Register ring node with its clock crossings (final revision)
+ // ===========================================================================
+ 
+ module register_ring (
 @@ -16,12 +16,14 @@
    output logic [31:0] ring_out_data,
  
@@ -281,6 +314,14 @@
      .snapshot_ack_sync  (snapshot_ack_sync),
 --- a/rtl/register_ring_core.sv
 +++ b/rtl/register_ring_core.sv
+@@ -1,6 +1,6 @@
+ // ===========================================================================
+ // register_ring_core.sv
+-// Core-domain counters and crossing handshake halves
++// Core-domain counters and crossing handshake halves (final revision)
+ // ===========================================================================
+ 
+ module register_ring_core (
 @@ -9,9 +9,11 @@
  
    input  logic        pair_done,
@@ -353,6 +394,14 @@
  
 --- a/rtl/register_ring_node.sv
 +++ b/rtl/register_ring_node.sv
+@@ -1,6 +1,6 @@
+ // ===========================================================================
+ // register_ring_node.sv
+-// Ring stage, register map and ring-side handshakes
++// Ring stage, register map and ring-side handshakes (final revision)
+ // ===========================================================================
+ 
+ module register_ring_node (
 @@ -13,21 +13,23 @@
    output logic [31:0] ring_out_data,
  
@@ -437,6 +486,14 @@
  
 --- a/rtl/sundress_tpd.sv
 +++ b/rtl/sundress_tpd.sv
+@@ -1,6 +1,6 @@
+ // ============================================================================
+ // sundress_tpd.sv
+-// Product-code decoder top level
++// Product-code decoder top level (final revision)
+ // ============================================================================
+ 
+ module sundress_tpd
 @@ -191,32 +191,38 @@
    logic [TAG_BITS-1:0] siso_out_tag;
    logic [127:0]        siso_out_extrinsic;

@@ -18,7 +18,7 @@ DROP_SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 DROP_NETLIST   := $(DROP_DIR)/synth/sundress_tpd.v
 BASE_NETLIST   := build/flow/synth/sundress_tpd.v
 
-.PHONY: drop-rtl drop-synth drop-area drop-smoke drop-smoke-bad FORCE
+.PHONY: drop-rtl drop-synth drop-area drop-smoke drop-smoke-bad drop-patch drop-patch-check FORCE
 
 drop-rtl:   $(DROP_DIR)/rtl.applied
 drop-synth: $(DROP_NETLIST)
@@ -42,6 +42,33 @@ $(DROP_DIR)/synth.hash: $(DROP_DIR)/rtl.hash tools/synth.tcl $(DROP_SDC_FILES) F
 
 $(DROP_DIR)/smoke.hash: $(DROP_DIR)/rtl.hash eco/drop_smoke_tb.sv model/sundress_drop.py model/sundress_model.py tests/cases/pairs_in.hex FORCE
 	$(call drop_stamp)
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+# The final revision's units stand whole in rtl/drop. The patch is written
+# from them, and a check holds the committed patch and a patched copy of the
+# base RTL equal to them.
+DROP_UNITS := $(sort $(wildcard rtl/drop/*.sv))
+
+define write_drop_patch
+	@echo "Final revision against the base revision, written by make drop-patch from rtl/ and rtl/drop/" > $(1)
+	@for unit in $(notdir $(DROP_UNITS)); do \
+	  diff -u --label a/rtl/$$unit --label b/rtl/$$unit rtl/$$unit rtl/drop/$$unit; test $$? -le 1; \
+	done >> $(1)
+endef
+
+drop-patch:
+	$(call write_drop_patch,eco/drop.patch)
+
+drop-patch-check: $(DROP_DIR)/rtl.applied
+	@mkdir -p $(DROP_DIR)
+	$(call write_drop_patch,$(DROP_DIR)/drop.patch)
+	@cmp eco/drop.patch $(DROP_DIR)/drop.patch || (echo "eco/drop.patch is older than rtl/drop: run make drop-patch"; false)
+	@for unit in $(notdir $(DROP_UNITS)); do \
+	  cmp $(DROP_RTL)/$$unit rtl/drop/$$unit || { echo "patched $$unit differs from rtl/drop/$$unit"; exit 1; }; \
+	done
+	@echo "drop patch matches rtl/drop ($(words $(DROP_UNITS)) units)"
 
 # ----------------------------------------------------------------------------
 # Patched copy of the RTL
