@@ -229,9 +229,10 @@ $(FLOW_DIR)/sundress_tpd.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-check-floorplan: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/scan_chains.txt $(FLOORPLAN_BASE)
+check-floorplan: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/2_scan.odb $(FLOW_DIR)/scan_chains.txt $(FLOORPLAN_BASE)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/settings.tcl \
-	  --chains $(FLOW_DIR)/scan_chains.txt $(if $(FLOORPLAN_BASE),--base-def $(FLOORPLAN_BASE))
+	  --chains $(FLOW_DIR)/scan_chains.txt --start-def $(FLOW_DIR)/2_scan.def \
+	  $(if $(FLOORPLAN_BASE),--base-def $(FLOORPLAN_BASE))
 
 equiv: $(FLOW_DIR)/3_place.odb
 	$(call equiv_run,$(FLOW_DIR)/equiv)

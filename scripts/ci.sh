@@ -35,22 +35,28 @@ step install bash scripts/install.sh
 # Reference model
 step model python3 model/test_model.py
 
-# Specification and testbench
-step signoff_function signoff run signoff/sundress_tpd.toml \
-    --only lock,design,bench,coverage,mutants --out "$out/signoff_function"
+# Final revision's source against its patch
+step drop_patch make drop-patch-check
 
-# Flow through global placement
-step flow make place
-step floorplan_targets make check-floorplan
-step early_def make early-def
-step signoff_early signoff run signoff/sundress_tpd.toml \
-    --early build/flow/3_place.def --out "$out/signoff_early"
-
-# Equivalence of the placed netlist
-step equivalence make equiv
-
-# Own checks: reset, loop delay, utilization and scan shift
-step own_checks make own-checks
+# Both revisions: function sign-off, flow through global placement with its
+# checks, early sign-off, equivalence of the placed netlist, own checks
+for revision in base drop; do
+    config=signoff/sundress_tpd.toml
+    flow=build/flow
+    if [ "$revision" = drop ]; then
+        config=signoff/sundress_tpd_drop.toml
+        flow=build/flow_drop
+    fi
+    step "${revision}_signoff_function" signoff run "$config" \
+        --only lock,design,bench,coverage,mutants --out "$out/${revision}_signoff_function"
+    step "${revision}_flow" make REVISION=$revision place
+    step "${revision}_floorplan_targets" make REVISION=$revision check-floorplan
+    step "${revision}_early_def" make REVISION=$revision early-def
+    step "${revision}_signoff_early" signoff run "$config" \
+        --early "$flow/3_place.def" --out "$out/${revision}_signoff_early"
+    step "${revision}_equivalence" make REVISION=$revision equiv
+    step "${revision}_own_checks" make REVISION=$revision own-checks
+done
 
 echo
 for name in "${failures[@]}"; do
