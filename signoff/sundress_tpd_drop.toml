@@ -25,7 +25,7 @@ extra_rules = false
 # outline, pins and pin order. make floorplan builds the start from the
 # committed base RTL and flow.
 [frozen]
-start  = "build/flow/1_floorplan.odb"
+start  = "build/flow/1_floorplan.def"
 keep   = ["pins", "pin_order", "outline"]
 reason = "the outline and pins were frozen for the final revision, which must fit the base revision's floorplan"
 
