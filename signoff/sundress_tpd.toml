@@ -3,23 +3,19 @@
 # Sign-off configuration of the base revision
 # ----------------------------------------------------------------------------
 
-include = "signoff/sundress_tpd.limits.toml"
+include = ["signoff/sundress_tpd.limits.toml", "signoff/decks_$decks.toml"]
 design  = "design.json"
 
 # The layout to judge, after the ECO stage; -D layout=FOLDER judges a saved
 # copy of a run
 [vars]
+decks  = "main"
 layout = "build/flow/7_eco"
 
 [files]
 synth = "$layout/synth/sundress_tpd.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
-
-# The kit's extra DRC rules take over an hour on this die and are left out,
-# as they are at a release of over 10,000 cells.
-[decks]
-extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -3,23 +3,19 @@
 # Sign-off configuration of the final revision
 # ----------------------------------------------------------------------------
 
-include = "signoff/sundress_tpd_drop.limits.toml"
+include = ["signoff/sundress_tpd_drop.limits.toml", "signoff/decks_$decks.toml"]
 design  = "design_drop.json"
 
 # The layout to judge, after the ECO stage; -D layout=FOLDER judges a saved
 # copy of a run
 [vars]
+decks  = "main"
 layout = "build/flow_drop/7_eco"
 
 [files]
 synth = "$layout/synth/sundress_tpd.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
-
-# The kit's extra DRC rules take over an hour on this die and are left out,
-# as they are at a release of over 10,000 cells.
-[decks]
-extra_rules = false
 
 # The final revision is laid out in the base revision's floorplan: same
 # outline, pins and pin order. make floorplan builds the start from the
