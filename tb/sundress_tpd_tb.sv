@@ -16,6 +16,8 @@ module sundress_tpd_tb;
   localparam int  MAX_PAIRS         = 16;
   localparam int  LATENCY_LIMIT     = 6600;
   localparam int  PERIOD_LIMIT      = 6400;
+  localparam int  PAIR_LATENCY      = 6291;
+  localparam int  PAIR_PERIOD       = 6281;
   localparam int  LINE_SLACK        = 12;
   localparam int  RESET_EDGES       = 2;
   localparam int  FIRST_READY_EDGE  = 3;
@@ -30,6 +32,9 @@ module sundress_tpd_tb;
   localparam real CLEAR_LIMIT_NS    = 2000.0;
   localparam int  CLEAR_POLLS       = 48;
   localparam int  CLEAR_AGAIN_MIN   = 3;
+  localparam real LAG_NS            = 1050.0;
+  localparam int  MIXED             = 1 << 16;
+  localparam int  SIZE_BITS         = 4096;
 
   localparam logic [3:0]  NODE           = 4'h6;
   localparam logic [7:0]  ADDR_IDENT     = 8'h00;
@@ -39,14 +44,29 @@ module sundress_tpd_tb;
   localparam logic [7:0]  ADDR_SCRATCH   = 8'h04;
   localparam logic [7:0]  ADDR_CORRECTED = 8'h10;
   localparam logic [7:0]  ADDR_FAILED    = 8'h11;
-  localparam logic [15:0] IDENT_VALUE    = 16'h7D01;
 
   localparam int CHECK_NONE   = 0;
   localparam int CHECK_RETURN = 1;
   localparam int CHECK_MODEL  = 2;
   localparam int CHECK_SET    = 3;
+  localparam int CHECK_COUNT  = 4;
 
   localparam logic [7:0] UNMAPPED [8] = '{8'h05, 8'h06, 8'h0F, 8'h12, 8'h20, 8'h7F, 8'h80, 8'hFF};
+
+  // ==========================================================================
+  // Revision
+  // ==========================================================================
+
+`ifdef SUNDRESS_FINAL
+  localparam bit          FINAL       = 1'b1;
+  localparam logic [15:0] IDENT_VALUE = 16'h7D02;
+  localparam string       BEATS_FILE  = "pairs_out_drop.hex";
+`else
+  localparam bit          FINAL       = 1'b0;
+  localparam logic [15:0] IDENT_VALUE = 16'h7D01;
+  localparam string       BEATS_FILE  = "pairs_out.hex";
+`endif
+  localparam string       COUNTS_FILE = "pairs_counts_drop.hex";
 
   // ==========================================================================
   // Ports and design
@@ -169,35 +189,100 @@ module sundress_tpd_tb;
   // ==========================================================================
 
   // Bit 32 stays set where the file gave no word, which counts the pairs.
-  logic [32:0] case_in  [MAX_PAIRS * BEATS_IN];
-  logic [32:0] case_out [MAX_PAIRS * BEATS_OUT];
+  logic [32:0] case_in     [MAX_PAIRS * BEATS_IN];
+  logic [32:0] case_out    [MAX_PAIRS * BEATS_OUT];
+  logic [32:0] case_counts [MAX_PAIRS * 4];
   int          pair_total = 0;
 
-  task automatic load_cases();
+  // Counts of the final revision, four words a pair: corrected bits of
+  // frames 0 and 1, then their uncorrected flags
+  function automatic logic [15:0] case_corrected(int case_pair, int frame);
+    return case_counts[case_pair * 4 + frame][15:0];
+  endfunction
+
+  function automatic logic case_flag(int case_pair, int frame);
+    return case_counts[case_pair * 4 + 2 + frame][0];
+  endfunction
+
+  string cases_folder = "tests/cases";
+  int    check_first  = 0;
+  int    check_total  = 0;
+
+  // Pairs from check_first on are the final revision's frame-check pairs,
+  // read from their own files.
+  task automatic check_case(int p, string beats_file, string counts_file);
     logic [31:0] word;
     int          y;
     int          x;
     int          frame;
-    for (int i = 0; i < MAX_PAIRS * BEATS_IN; i++) case_in[i] = {1'b1, 32'h0};
-    for (int i = 0; i < MAX_PAIRS * BEATS_OUT; i++) case_out[i] = {1'b1, 32'h0};
-    $readmemh("tests/cases/pairs_in.hex", case_in);
-    $readmemh("tests/cases/pairs_out.hex", case_out);
-    while (pair_total < MAX_PAIRS && case_in[pair_total * BEATS_IN + BEATS_IN - 1][32] == 1'b0)
-      pair_total++;
-    if (pair_total == 0) fail("no pairs in tests/cases/pairs_in.hex");
-    for (int p = 0; p < pair_total; p++) begin
-      for (int j = 0; j < BEATS_OUT; j++) begin
-        if (case_out[p * BEATS_OUT + j][32] !== 1'b0)
-          fail($sformatf("pairs_out.hex lacks beat %0d of pair %0d", j, p));
-        word  = case_out[p * BEATS_OUT + j][31:0];
-        y     = j / 32;
-        x     = (j / 2) % 16;
-        frame = j % 2;
-        if (word[31:16] !== {7'd0, 4'(y), 4'(x), 1'(frame)})
-          fail($sformatf("pairs_out.hex beat %0d of pair %0d has header %h", j, p, word[31:16]));
-      end
+    bit          last;
+    for (int j = 0; j < BEATS_OUT; j++) begin
+      if (case_out[p * BEATS_OUT + j][32] !== 1'b0)
+        fail($sformatf("%s lacks beat %0d of pair %0d", beats_file, j, p));
+      word  = case_out[p * BEATS_OUT + j][31:0];
+      y     = j / 32;
+      x     = (j / 2) % 16;
+      frame = j % 2;
+      last  = (j >= BEATS_OUT - 2);
+      if (word[31:26] !== 6'd0 || word[24:16] !== {4'(y), 4'(x), 1'(frame)})
+        fail($sformatf("%s beat %0d of pair %0d has header %h", beats_file, j, p, word[31:16]));
+      if (word[25] && !(FINAL && last))
+        fail($sformatf("%s beat %0d of pair %0d has bit 25 set", beats_file, j, p));
+    end
+    if (!FINAL) return;
+    for (int k = 0; k < 4; k++) begin
+      if (case_counts[p * 4 + k][32] !== 1'b0)
+        fail($sformatf("%s lacks word %0d of pair %0d", counts_file, k, p));
+    end
+    for (int f = 0; f < 2; f++) begin
+      if (case_counts[p * 4 + f][31:0] > SIZE_BITS || case_counts[p * 4 + 2 + f][31:1] != 0)
+        fail($sformatf("%s pair %0d frame %0d is out of range", counts_file, p, f));
+      if (case_out[p * BEATS_OUT + BEATS_OUT - 2 + f][25] !== case_flag(p, f))
+        fail($sformatf("%s and %s disagree on the flag of pair %0d frame %0d", beats_file, counts_file, p, f));
     end
   endtask
+
+  task automatic load_cases();
+    for (int i = 0; i < MAX_PAIRS * BEATS_IN; i++) case_in[i] = {1'b1, 32'h0};
+    for (int i = 0; i < MAX_PAIRS * BEATS_OUT; i++) case_out[i] = {1'b1, 32'h0};
+    for (int i = 0; i < MAX_PAIRS * 4; i++) case_counts[i] = {1'b1, 32'h0};
+    void'($value$plusargs("cases=%s", cases_folder));
+    $readmemh({cases_folder, "/pairs_in.hex"}, case_in);
+    while (pair_total < MAX_PAIRS && case_in[pair_total * BEATS_IN + BEATS_IN - 1][32] == 1'b0)
+      pair_total++;
+    if (pair_total == 0) fail($sformatf("no pairs in %s/pairs_in.hex", cases_folder));
+    $readmemh({cases_folder, "/", BEATS_FILE}, case_out);
+    if (FINAL) begin
+      $readmemh({cases_folder, "/", COUNTS_FILE}, case_counts);
+      check_first = pair_total;
+      $readmemh({cases_folder, "/check_in.hex"}, case_in, check_first * BEATS_IN);
+      $readmemh({cases_folder, "/check_out_drop.hex"}, case_out, check_first * BEATS_OUT);
+      $readmemh({cases_folder, "/check_counts_drop.hex"}, case_counts, check_first * 4);
+      while (check_first + check_total < MAX_PAIRS &&
+             case_in[(check_first + check_total) * BEATS_IN + BEATS_IN - 1][32] == 1'b0)
+        check_total++;
+      if (check_total == 0) fail($sformatf("no pairs in %s/check_in.hex", cases_folder));
+    end
+    for (int p = 0; p < pair_total; p++) check_case(p, BEATS_FILE, COUNTS_FILE);
+    for (int p = check_first; p < check_first + check_total; p++)
+      check_case(p, "check_out_drop.hex", "check_counts_drop.hex");
+  endtask
+
+  // A mixed pair takes frame 0 from one case and frame 1 from another. The
+  // frames decode apart, so each keeps its case's beats and counts.
+  function automatic int mixed_pair(int frame_0_case, int frame_1_case);
+    return MIXED + frame_0_case * MAX_PAIRS + frame_1_case;
+  endfunction
+
+  function automatic int frame_case(int pair, int frame);
+    if (pair < MIXED) return pair;
+    return frame ? (pair - MIXED) % MAX_PAIRS : (pair - MIXED) / MAX_PAIRS;
+  endfunction
+
+  function automatic string case_name(int pair);
+    if (pair < MIXED) return $sformatf("%0d", pair);
+    return $sformatf("%0d/%0d", frame_case(pair, 0), frame_case(pair, 1));
+  endfunction
 
   // ==========================================================================
   // Reset tracking
@@ -295,14 +380,21 @@ module sundress_tpd_tb;
     return (phase < period - phase) ? phase : period - phase;
   endfunction
 
+  real core_fall_ns  = 0.0;
+  real core_rise_ns  = -1.0e9;
+  real ring_rise_ns  = -1.0e9;
+
   task automatic set_core_reset(logic level);
     if (edge_distance(clk_period_ns, clk_period_ns / 2.0) < EDGE_GUARD_NS) #(2.0 * EDGE_GUARD_NS);
     rst_n = level;
+    if (level) core_rise_ns = $realtime;
+    else core_fall_ns = $realtime;
   endtask
 
   task automatic set_ring_reset(logic level);
     if (edge_distance(2.0 * RING_HALF_NS, ring_phase_ns + RING_HALF_NS) < EDGE_GUARD_NS) #(2.0 * EDGE_GUARD_NS);
     ring_rst_n = level;
+    if (level) ring_rise_ns = $realtime;
   endtask
 
   // ==========================================================================
@@ -410,7 +502,7 @@ module sundress_tpd_tb;
 
   function automatic beat_t make_beat(int pair, int beat, int gap, longint not_before);
     beat_t item;
-    item.data       = case_in[pair * BEATS_IN + beat][31:0];
+    item.data       = case_in[frame_case(pair, beat / BEATS_OUT) * BEATS_IN + beat][31:0];
     item.first      = (beat == 0);
     item.pair       = pair;
     item.beat       = beat;
@@ -453,15 +545,85 @@ module sundress_tpd_tb;
   endtask
 
   // ==========================================================================
+  // Counter model
+  // ==========================================================================
+
+  // CORRECTED_BITS and FAILED_FRAMES of the final revision. Each span holds
+  // the range that a counter can cover from its time to the next span's, so
+  // an output pair in progress gives the range from the count before it to
+  // the count after it.
+  typedef struct {
+    real         start_ns;
+    logic [15:0] corrected_low;
+    logic [15:0] corrected_high;
+    logic [15:0] failed_low;
+    logic [15:0] failed_high;
+  } span_t;
+
+  logic [15:0] model_corrected = 16'h0;
+  logic [15:0] model_failed    = 16'h0;
+  span_t       counter_spans [$];
+
+  function automatic void add_span(logic [15:0] corrected_high, logic [15:0] failed_high);
+    counter_spans.push_back('{$realtime, model_corrected, corrected_high, model_failed, failed_high});
+    while (counter_spans.size() > 2 && counter_spans[1].start_ns < $realtime - 4.0 * LAG_NS - RESET_NS)
+      void'(counter_spans.pop_front());
+  endfunction
+
+  function automatic logic [15:0] pair_corrected(int pair);
+    return case_corrected(frame_case(pair, 0), 0) + case_corrected(frame_case(pair, 1), 1);
+  endfunction
+
+  function automatic logic [15:0] pair_failed(int pair);
+    return 16'(case_flag(frame_case(pair, 0), 0)) + 16'(case_flag(frame_case(pair, 1), 1));
+  endfunction
+
+  function automatic void counters_cleared();
+    logic [15:0] corrected;
+    logic [15:0] failed;
+    corrected       = model_corrected;
+    failed          = model_failed;
+    model_corrected = 16'h0;
+    model_failed    = 16'h0;
+    add_span(corrected, failed);
+  endfunction
+
+  // A copy may show any value that its counter held within the lag. A core
+  // reset keeps the last copy until the first refresh after release, so the
+  // window then reaches back from the reset. After a ring reset the copies
+  // read 0 until the first refresh.
+  function automatic bit counter_seen(bit failed, logic [15:0] value, real read_ns);
+    real         window_ns;
+    real         end_ns;
+    logic [15:0] low;
+    logic [15:0] high;
+    window_ns = read_ns - LAG_NS;
+    if ((core_fall_ns > core_rise_ns || core_rise_ns > window_ns) && core_fall_ns - LAG_NS < window_ns)
+      window_ns = core_fall_ns - LAG_NS;
+    if (value === 16'h0 && ring_rise_ns > read_ns - LAG_NS) return 1;
+    for (int i = 0; i < counter_spans.size(); i++) begin
+      end_ns = (i + 1 < counter_spans.size()) ? counter_spans[i + 1].start_ns : read_ns;
+      if (end_ns >= window_ns && counter_spans[i].start_ns <= read_ns) begin
+        low  = failed ? counter_spans[i].failed_low : counter_spans[i].corrected_low;
+        high = failed ? counter_spans[i].failed_high : counter_spans[i].corrected_high;
+        if (16'(value - low) <= 16'(high - low)) return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // ==========================================================================
   // Output checker
   // ==========================================================================
 
   task automatic end_of_pair();
     longint latency;
     latency = cycle - out_accept;
-    $display("pair %0d (case %0d) out at cycle %0d, latency %0d", pairs_done, out_pair, cycle, latency);
+    $display("pair %0d (case %s) out at cycle %0d, latency %0d", pairs_done, case_name(out_pair), cycle, latency);
     if (latency > LATENCY_LIMIT)
       fail($sformatf("pair latency %0d over %0d cycles", latency, LATENCY_LIMIT));
+    if (latency != PAIR_LATENCY)
+      fail($sformatf("pair latency %0d cycles, not the fixed %0d", latency, PAIR_LATENCY));
     if (latency_fixed < 0) latency_fixed = latency;
     else if (latency != latency_fixed)
       fail($sformatf("pair latency %0d differs from %0d", latency, latency_fixed));
@@ -469,6 +631,7 @@ module sundress_tpd_tb;
     if (latency < latency_min) latency_min = latency;
     last_beat_cycle.push_back(cycle);
     last_beat_time = $realtime;
+    add_span(model_corrected, model_failed);
     pairs_done++;
     pairs_counted++;
     out_active = 0;
@@ -479,6 +642,7 @@ module sundress_tpd_tb;
   initial begin : output_checker
     logic [31:0] expected;
     pending_t    head;
+    int          frame;
     forever begin
       @(negedge clk);
       if (core_low_edges >= RESET_EDGES) core_checking = 1;
@@ -492,7 +656,10 @@ module sundress_tpd_tb;
           out_hold = 32'h0;
           if (core_low_edges == RESET_EDGES) begin
             expected_pairs.delete();
-            out_active = 0;
+            out_active      = 0;
+            model_corrected = 16'h0;
+            model_failed    = 16'h0;
+            add_span(16'h0, 16'h0);
           end
 
         // output beats
@@ -504,26 +671,35 @@ module sundress_tpd_tb;
             out_accept = head.accept_cycle;
             out_index  = 0;
             out_active = 1;
+            add_span(model_corrected + pair_corrected(out_pair), model_failed + pair_failed(out_pair));
           end
-          expected = case_out[out_pair * BEATS_OUT + out_index][31:0];
+          frame    = out_index % 2;
+          expected = case_out[frame_case(out_pair, frame) * BEATS_OUT + out_index][31:0];
+          if (hd_out_data[25] !== expected[25])
+            fail($sformatf("pair %0d (case %s) beat %0d: bit 25 is %b, expected %b",
+                           pairs_done, case_name(out_pair), out_index, hd_out_data[25], expected[25]));
           if (hd_out_data !== expected)
-            fail($sformatf("pair %0d (case %0d) beat %0d: got %h, expected %h",
-                           pairs_done, out_pair, out_index, hd_out_data, expected));
+            fail($sformatf("pair %0d (case %s) beat %0d: got %h, expected %h",
+                           pairs_done, case_name(out_pair), out_index, hd_out_data, expected));
+          if (out_index >= BEATS_OUT - 2) begin
+            model_corrected += case_corrected(frame_case(out_pair, frame), frame);
+            model_failed    += 16'(case_flag(frame_case(out_pair, frame), frame));
+          end
           out_hold = hd_out_data;
           out_index++;
           if (out_index == BEATS_OUT) end_of_pair();
         end else begin
           if (out_active)
-            fail($sformatf("hd_out_valid low at beat %0d of pair %0d (case %0d)",
-                           out_index, pairs_done, out_pair));
+            fail($sformatf("hd_out_valid low at beat %0d of pair %0d (case %s)",
+                           out_index, pairs_done, case_name(out_pair)));
           if (hd_out_data !== out_hold)
             fail($sformatf("hd_out_data %h with hd_out_valid low, last beat %h", hd_out_data, out_hold));
         end
 
         if (!out_active && expected_pairs.size() > 0 && core_low_edges == 0 &&
             cycle - expected_pairs[0].accept_cycle > LATENCY_LIMIT)
-          fail($sformatf("case %0d: no output %0d cycles after its last beat",
-                         expected_pairs[0].pair, LATENCY_LIMIT));
+          fail($sformatf("case %s: no output %0d cycles after its last beat",
+                         case_name(expected_pairs[0].pair), LATENCY_LIMIT));
       end
     end
   end
@@ -618,6 +794,10 @@ module sundress_tpd_tb;
           fail($sformatf("request %h answered %h, expected %h, %h or %h", sent.data, value,
                          sent.allowed_0, sent.allowed_1, sent.allowed_2));
         check_poll_order(sent, value);
+      end else if (sent.check == CHECK_COUNT) begin
+        if (!counter_seen(sent.data[23:16] == ADDR_FAILED, value, $realtime - RING_HALF_NS))
+          fail($sformatf("request %h answered %h, a value that the counter did not hold within the lag (model %h)",
+                         sent.data, value, sent.data[23:16] == ADDR_FAILED ? model_failed : model_corrected));
       end
     end
     if (sent.id >= 0) begin
@@ -723,6 +903,8 @@ module sundress_tpd_tb;
         default: packet.data = request_word(word[16], 8'h05 + 8'(random_below(ring_random, 250)), word[15:0]);
       endcase
       packet.data[25:24] = word[19:18];
+      if (FINAL && (packet.data[23:16] == ADDR_CORRECTED || packet.data[23:16] == ADDR_FAILED))
+        packet.check = CHECK_COUNT;
       return packet;
     end
     if (ring_background || ring_dense) begin
@@ -755,13 +937,14 @@ module sundress_tpd_tb;
     end
   end
 
-  function automatic int ring_post(bit write, logic [7:0] address, logic [15:0] data, logic [1:0] zero = 2'b00);
+  function automatic int ring_post(bit write, logic [7:0] address, logic [15:0] data, logic [1:0] zero = 2'b00,
+                                   int check = CHECK_RETURN);
     packet_t packet;
     packet.valid     = 1'b1;
     packet.data      = request_word(write, address, data);
     packet.data[25:24] = zero;
     packet.id        = ring_next_id;
-    packet.check     = CHECK_RETURN;
+    packet.check     = check;
     packet.allowed_0 = 16'h0;
     packet.allowed_1 = 16'h0;
     packet.allowed_2 = 16'h0;
@@ -795,9 +978,23 @@ module sundress_tpd_tb;
       fail($sformatf("%s %h: got %h, expected %h", write ? "write" : "read", address, value, expected));
   endtask
 
+  // The final revision's counters are read against the model
+  task automatic expect_counter(logic [7:0] address);
+    int          id;
+    logic [15:0] value;
+    bit          answered;
+    id = ring_post(0, address, 16'h0, 2'b00, CHECK_COUNT);
+    ring_wait(id, value, answered);
+    if (!answered) fail($sformatf("request to %h not answered", address));
+  endtask
+
   task automatic expect_counts(int pairs, int drops);
     ring_expect(0, ADDR_PAIRS, 16'h0, 16'(pairs));
     ring_expect(0, ADDR_DROPS, 16'h0, 16'(drops));
+    if (FINAL) begin
+      expect_counter(ADDR_CORRECTED);
+      expect_counter(ADDR_FAILED);
+    end
   endtask
 
   // CLEAR must read 1 right after the write and drop by itself within the limit.
@@ -810,6 +1007,7 @@ module sundress_tpd_tb;
     real         start;
     start    = $realtime;
     write_id = ring_post(1, ADDR_CONTROL, 16'hFFFF);
+    counters_cleared();
     zero_id  = check_pending ? ring_post(1, ADDR_CONTROL, 16'h0) : -1;
     read_id  = check_pending ? ring_post(0, ADDR_CONTROL, 16'h0) : -1;
     ring_wait(write_id, value, answered);
@@ -821,6 +1019,7 @@ module sundress_tpd_tb;
       if (!answered || value !== 16'h1) fail($sformatf("pending CLEAR read as %h", value));
     end
     wait_clear_done(start);
+    add_span(16'h0, 16'h0);
   endtask
 
   // Ring cycles for which CONTROL reads 1 after back-to-back CLEAR writes,
@@ -831,6 +1030,7 @@ module sundress_tpd_tb;
     logic [15:0] value;
     bit          answered;
     for (int w = 0; w < writes; w++) write_id[w] = ring_post(1, ADDR_CONTROL, 16'h1);
+    counters_cleared();
     for (int r = 0; r < CLEAR_POLLS; r++) read_id[r] = ring_post(0, ADDR_CONTROL, 16'h0);
     for (int w = 0; w < writes; w++) begin
       ring_wait(write_id[w], value, answered);
@@ -844,6 +1044,7 @@ module sundress_tpd_tb;
       if (value !== (r < busy ? 16'h1 : 16'h0)) fail($sformatf("CONTROL read %h after %0d reads of 1", value, busy));
     end
     if (busy == CLEAR_POLLS) fail("CLEAR did not return to 0");
+    add_span(16'h0, 16'h0);
   endtask
 
   task automatic wait_clear_done(real start);
@@ -951,6 +1152,8 @@ module sundress_tpd_tb;
     for (int p = 1; p < last_beat_cycle.size(); p++) begin
       period = last_beat_cycle[p] - last_beat_cycle[p - 1];
       if (period > period_max) period_max = period;
+      if (period != PAIR_PERIOD)
+        fail($sformatf("pair period %0d cycles with the source always ready, not %0d", period, PAIR_PERIOD));
     end
     $display("FIGURE pair_cycles %0d", period_max);
     $display("FIGURE pair_latency_cycles %0d", latency_max);
@@ -1204,6 +1407,7 @@ module sundress_tpd_tb;
   // Offsets count from the edge on which the CLEAR write is driven, half a
   // ring cycle before the node samples it.
   function automatic int post_clear();
+    counters_cleared();
     return ring_post(1, ADDR_CONTROL, 16'h1);
   endfunction
 
@@ -1373,6 +1577,16 @@ module sundress_tpd_tb;
     expect_counts(1, 0);
     ring_expect(0, ADDR_SCRATCH, 16'h0, 16'h5A3C);
 
+    // one uncorrected frame beside a clean one, each way round
+    queue_pair(mixed_pair(8 % pair_total, 1 % pair_total), 0);
+    queue_pair(mixed_pair(2 % pair_total, 7 % pair_total), 0);
+    wait_decoded();
+    wait_ns(SETTLE_NS);
+    expect_counts(3, 0);
+    ring_expect(1, ADDR_CORRECTED, 16'hFFFF, FINAL ? model_corrected : 16'h0);
+    ring_expect(1, ADDR_FAILED, 16'hFFFF, FINAL ? model_failed : 16'h0);
+    if (FINAL && model_failed != 16'd2) fail($sformatf("bench expects %0d uncorrected frames, not 2", model_failed));
+
     // A CLEAR written while one is pending runs once more, so CONTROL reads 1
     // for at least another request and acknowledge round trip.
     clear_busy(1, busy_single);
@@ -1385,6 +1599,16 @@ module sundress_tpd_tb;
     if (busy_double < busy_single + CLEAR_AGAIN_MIN)
       fail($sformatf("second CLEAR did not run: busy %0d cycles after two writes, %0d after one",
                      busy_double, busy_single));
+
+    // frames that fail on x weight, x index or y parity alone
+    if (FINAL) begin
+      for (int p = 0; p < check_total; p++) queue_pair(check_first + p, 0);
+      wait_decoded();
+      wait_ns(SETTLE_NS);
+      expect_counts(check_total, 0);
+      if (model_failed != 16'(2 * check_total))
+        fail($sformatf("bench expects %0d uncorrected frames, not %0d", model_failed, 2 * check_total));
+    end
   endtask
 
   // ==========================================================================
@@ -1399,8 +1623,9 @@ module sundress_tpd_tb;
     ring_random   = ring_random ^ (seed * 32'h85EB_CA6B);
     test_random   = test_random ^ (seed * 32'hC2B2_AE35);
     load_cases();
-    $display("test %s, seed %0d, %0d pairs, clk %0.3f ns, ring_clk phase %0.2f ns",
-             test_name, seed, pair_total, clk_period_ns, ring_phase_ns);
+    add_span(16'h0, 16'h0);
+    $display("test %s, seed %0d, %0d pairs, clk %0.3f ns, ring_clk phase %0.2f ns, %s revision",
+             test_name, seed, pair_total, clk_period_ns, ring_phase_ns, FINAL ? "final" : "base");
 
     case (test_name)
       "workload":     cycle_limit = 50000;
@@ -1411,7 +1636,7 @@ module sundress_tpd_tb;
       "ring_reset":   cycle_limit = 30000;
       "both_resets":  cycle_limit = 45000;
       "reset_sweep":  cycle_limit = 60000;
-      "registers":    cycle_limit = 35000;
+      "registers":    cycle_limit = 75000;
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
