@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. README.rst
-.. Final revision of SUNDRESS-TPD as a patch
+.. Final revision of SUNDRESS-TPD
 .. ===========================================================================
 
 ==============================
@@ -11,16 +11,16 @@ The final revision adds the quality check of the specification (section 10)
 to the base RTL. Pass 12 checks the syndrome of every x row and the parity of
 every y row of each frame's decisions, sets bit 25 of the frame's last output
 beat when any of them is not zero, and counts corrected bits and uncorrected
-frames for the register ring. The base RTL in ``rtl/`` is not changed. The
-revision is the patch ``eco/drop.patch``, which make applies to a copy in
-``build/drop/rtl``.
+frames for the register ring. Its seven changed units stand whole in
+``rtl/drop``, and ``design_drop.json`` lists them with the unchanged units of
+``rtl/``. The base revision builds from ``design.json`` and ``rtl/`` alone.
 
 1. Changes by unit
 ==================
 
-The patch changes the units given in the table below. The pair period
-(6,281 cycles) and the pair latency (6,291 cycles) are unchanged, because the
-flag is registered with the beat's decisions in the existing output stage.
+The changed units are given in the table below. The pair period (6,281
+cycles) and the pair latency (6,291 cycles) are unchanged, because the flag is
+registered with the beat's decisions in the existing output stage.
 
 =====================  ======================================================
 Unit                   Change
@@ -29,6 +29,7 @@ Component SISO         The sign bits of the 16 channel LLRs (ch < 0) are
                        registered with the a-priori values and carried down
                        the parity path to the output register, 64 flops. The
                        Hamming path is unchanged, since pass 12 is a z pass.
+Parity SISO            Carries the channel signs with its rows.
 Extrinsic update       Running x syndromes (two entries of 16 x 5 bits), y
                        parities (32 entries of 16 bits) and a failed bit per
                        frame, kept in shift registers behind one clock gate
@@ -48,97 +49,86 @@ Top level              Wiring of the channel signs, the differing bits and
                        the failed-frame pulse.
 =====================  ======================================================
 
-The new paths have ample slack. Timed without wires at the slow corner, the
-flag into ``hd_out_data[25]`` has 4.76 ns of slack, the syndrome and parity
-shifts 5.0 ns or more and the corrected-bit counter 3.15 ns.
+The two new ring-side copies (``corrected_bits_copy`` and
+``failed_frames_copy``) are bounded like the other copies by the crossing
+constraints, which name every ``*_copy*`` register, and the final revision's
+sign-off configuration lists them under the qualified crossing of the held
+snapshot.
 
-2. Make targets
+2. Patch
+========
+
+The difference to the base revision is also kept as ``eco/drop.patch``,
+written by ``make drop-patch`` from ``rtl/`` and ``rtl/drop``. Make applies
+it to a copy of the base RTL in ``build/drop/rtl`` for the smoke test, and
+``make drop-patch-check`` (in CI) fails when the committed patch or the
+patched copy differs from ``rtl/drop``.
+
+3. Make targets
 ===============
 
-The targets of ``eco/eco.mk`` are given in the table below. The file is
-included by the top Makefile and can also be run alone with
-``make -f eco/eco.mk``.
+The final revision is built by the same flow as the base revision with
+``REVISION=drop``: ``make REVISION=drop gds`` lays it out in
+``build/flow_drop`` from the base revision's floorplan, and
+``make signoff-drop`` rebuilds it through the ECO stage and signs it off with
+``signoff/sundress_tpd_drop.toml``. The targets of ``eco/eco.mk`` are given in
+the table below.
 
-==================  ==========================================================
-Target              Result
-==================  ==========================================================
-``drop-rtl``        Copies ``rtl/`` to ``build/drop/rtl`` and applies the
-                    patch. A hash of the patch and the base RTL decides
-                    whether it reruns.
-``drop-synth``      Synthesizes the copy with the base revision's script and
-                    constraints into ``build/drop/synth/sundress_tpd.v``, and
-                    writes ``build/drop/unit_cells.rst``.
-``drop-area``       Prints the cells and area per unit of both revisions,
-                    their growth, and the area at the start of placement.
-``drop-smoke``      Builds and runs the smoke test in Verilator.
-``drop-smoke-bad``  Runs the smoke test against the base revision's beats,
-                    which must fail.
-==================  ==========================================================
+====================  ========================================================
+Target                Result
+====================  ========================================================
+``drop-patch``        Writes ``eco/drop.patch`` from ``rtl/`` and
+                      ``rtl/drop``.
+``drop-patch-check``  Holds the committed patch and the patched copy equal to
+                      ``rtl/drop``.
+``drop-rtl``          Copies ``rtl/`` to ``build/drop/rtl`` and applies the
+                      patch.
+``drop-synth``        Synthesizes the patched copy into
+                      ``build/drop/synth/sundress_tpd.v``.
+``drop-area``         Prints the cells and area per unit of both revisions,
+                      their growth, and the area at the start of placement.
+``drop-smoke``        Builds and runs the smoke test in Verilator.
+``drop-smoke-bad``    Runs the smoke test against the base revision's beats,
+                      which must fail.
+====================  ========================================================
 
-The area at the start of placement counts every flop as its scan twin, with
-the cell sizes of the LEF and the flop list of the floorplan stage. For the
-base netlist it gives 593,782 um2, the figure of the floorplan's outline
-report.
-
-3. Area
+4. Area
 =======
 
 The cells and the Liberty area per unit are given in the table below, from
-the synthesis of ``drop-synth`` against the base revision's netlist.
+``make drop-area`` (synthesis of both revisions with the same script and
+constraints).
 
 ======================  ======  ==========  ======  ==========  ======
 Unit                    Base    Base (um2)  Drop    Drop (um2)  Growth
 ======================  ======  ==========  ======  ==========  ======
-Input buffer               404       9,077     396       9,032   -0.5%
-Cube store               2,670      46,025   2,661      46,130    0.2%
-Access crossbar          3,428      52,728   3,468      53,476    1.4%
-Component SISO          27,903     379,506  26,706     375,903   -0.9%
-Extrinsic update         1,415      21,012   2,435      58,110  176.6%
-Sequencer                   83       1,441      81       1,442    0.1%
-Register ring              547      11,107   1,028      19,811   78.4%
-Top level                  151       1,372     162       1,689   23.1%
-Total                   36,601     522,267  36,937     565,592    8.3%
+Input buffer               404       9,077     403       9,072   -0.1%
+Cube store               2,670      46,025   2,698      45,935   -0.2%
+Access crossbar          3,428      52,728   3,462      52,880    0.3%
+Component SISO          27,903     379,506  28,004     382,711    0.8%
+Extrinsic update         1,415      21,012   2,557      58,675  179.2%
+Sequencer                   83       1,441      79       1,410   -2.1%
+Register ring              547      11,107   1,006      18,992   71.0%
+Top level                  151       1,372     125       1,165  -15.1%
+Total                   36,601     522,267  38,334     570,840    9.3%
 ======================  ======  ==========  ======  ==========  ======
 
-The registers grow from 4,913 to 5,764. The 691 flops of the frame check and
-its outputs take most of the added area. The SISO gains only 64 flops in the
-RTL, yet its cell count differs by about 1,300 between the two syntheses of
-the drop below (26,706 and 28,004), so a change of that size in the SISO is
-not a result of the patch.
+The registers grow from 4,913 to 5,764. At the start of placement, scan flops
+included, the base revision takes 593,782 um2 (43.6% of the frozen core) and
+the final revision 654,712 um2 (48.1%). The outline was frozen from the final
+revision's figure, as the specification states.
 
-The area at the start of placement, scan flops included, is given in the
-table below. The utilization is taken in the provisional outline of the
-specification (section 9.4), a core of 2,133.12 um by 1,334.34 um.
-
-==============================  ==========  ==========  ======
-Figure                          Base        Drop        Growth
-==============================  ==========  ==========  ======
-Start of placement (um2)           593,782     649,454    9.4%
-Utilization in the outline           44.3%       48.5%
-==============================  ==========  ==========  ======
-
-The drop's area is above the 8% growth that the provisional outline assumed,
-so the drop starts at 48.5% rather than 48%. The outline is frozen from the
-drop's measured area, as the specification states.
-
-The ring-side copies of the two new counters are not yet named in the
-crossing constraints, so their loads from the held snapshot are timed as
-ordinary ``clk`` to ``ring_clk`` paths and miss by 0.84 ns. With the copies
-added to the crossing bound in a local copy of the constraints, the same RTL
-synthesized to 38,334 cells and 570,840 um2 (9.3%), 654,712 um2 at the start
-of placement (10.3%, 48.9% in the outline), and ``clk`` met by the estimate
-of the layout.
-
-4. Expected results
+5. Expected results
 ===================
 
-``python3 model/sundress_drop.py --output build/drop`` decodes the pairs of
-``tests/cases/pairs_in.hex`` with the reference model and writes
-``pairs_out_drop.hex`` (the beats with bit 25) and ``pairs_counts.hex`` (per
-pair, corrected bits and then uncorrected frames). It stops if the beats with
-bit 25 cleared differ from ``pairs_out.hex``. The results per pair are given
-in the table below, the same for both frames of a pair unless two figures are
-shown.
+``python3 model/sundress_drop.py --bench`` decodes the pairs of
+``tests/cases/pairs_in.hex`` with the reference model and writes the final
+revision's expected beats and counts into ``tests/cases`` for the top-level
+testbench (``tests/cases/README.rst``). Without ``--bench`` it writes
+``pairs_out_drop.hex`` and ``pairs_counts.hex`` into a folder of the smoke
+test. It stops if the beats with bit 25 cleared differ from
+``pairs_out.hex``. The results per pair are given in the table below, the
+same for both frames of a pair unless two figures are shown.
 
 ====  ==========  ===========  ==============
 Pair  Kind        Uncorrected  Corrected bits
@@ -159,29 +149,22 @@ Pair 8 leaves 52 and 92 wrong decisions, and the check finds both frames.
 Where a frame decodes to its codeword, the corrected bits equal its channel
 errors.
 
-5. Smoke test
-=============
+6. Verification
+===============
 
-The smoke test ``eco/drop_smoke_tb.sv`` is a small testbench of its own. The
-top-level testbench checks IDENT, the two reserved addresses and the header
-of every expected beat against the base revision, so it cannot run on the
-drop without changes in several places, and the smoke test checks only what
-the drop adds. It drives all nine pairs back to back and then checks:
-
-* every output beat against ``pairs_out_drop.hex``, with the period and the
-  latency of every pair (6,281 and 6,291 cycles),
-* IDENT (0x7D02), and CORRECTED_BITS and FAILED_FRAMES at 0 after reset,
-* PAIR_COUNT, CORRECTED_BITS and FAILED_FRAMES after the nine pairs
-  (0x0009, 0x0E5E and 0x0006),
-* both counters at 0 after CLEAR, and pair 4 alone after that (0x02B9 and
-  0x0002).
-
-The runs are given in the table below.
+The top-level testbench runs all twelve of its runs on both revisions, the
+final one with the define ``SUNDRESS_FINAL`` (``tb/README.rst``). It checks
+bit 25 on every beat, CORRECTED_BITS and FAILED_FRAMES wherever the counters
+are read, and IDENT 0x7D02, and it is the bench of the final revision's
+sign-off. The smoke test ``eco/drop_smoke_tb.sv`` stays as a quick test of
+what the final revision adds: all nine pairs back to back, IDENT, the two
+counters after reset, after the nine pairs (0x0009, 0x0E5E and 0x0006) and
+after CLEAR. Its runs are given in the table below.
 
 ==============================================  ===========================================
 Run                                             Result
 ==============================================  ===========================================
-``make -f eco/eco.mk drop-smoke``               SMOKE PASS, 10 pairs, latency 6,291, period
+``make drop-smoke``                             SMOKE PASS, 10 pairs, latency 6,291, period
                                                 6,281
 Base beats (``drop-smoke-bad``)                 SMOKE FAIL at pair 4, beat 510: bit 25 set
                                                 where the base expects 0
@@ -189,10 +172,5 @@ FAILED_FRAMES of pair 7 lowered by one in a     SMOKE FAIL: FAILED_FRAMES read 0
 copy of ``pairs_counts.hex``                    expected 0005
 ==============================================  ===========================================
 
-6. Not done
-===========
-
-The following was not run on the drop: the top-level testbench, the
-four-state simulation, equivalence, the scan swap, placement and any sign-off
-check. The crossing constraints still lack the two new counter copies
-(section 3).
+The layout of the final revision, its sign-off and the project's own checks
+on it are recorded in ``runs/``.
