@@ -23,7 +23,7 @@ else
 UTILIZATION_LIMIT ?=
 endif
 
-.PHONY: own-checks reset-xcheck loop-latency utilization scan-shift
+.PHONY: own-checks reset-xcheck loop-latency utilization scan-shift groute-overflow
 
 own-checks: reset-xcheck loop-latency utilization scan-shift
 
@@ -50,3 +50,10 @@ utilization: $(FLOW_DIR)/2_scan.odb
 	python3 scripts/utilization.py --def $(FLOW_DIR)/2_scan.def --outline $(FLOW_DIR)/reports/outline.rpt \
 	    --placed $(FLOW_DIR)/3_place.def $(if $(UTILIZATION_LIMIT),--limit $(UTILIZATION_LIMIT)) \
 	    --result $(OWN_DIR)/utilization.txt
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Overflow against the adjusted capacity, before detailed routing
+groute-overflow: $(FLOW_DIR)/5_1_groute.odb
+	python3 scripts/groute_overflow.py --log $(FLOW_DIR)/5_1_groute.log
