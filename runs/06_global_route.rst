@@ -89,8 +89,8 @@ adopted flow (base revision first).
 
 .. image:: 06_congestion_drop.png
 
-The nets there are the SISO's own nets and their repair buffers (about two
-thirds), the SISO's outputs to the extrinsic update, and the clock: the roots
+The nets there are the SISO's own nets and their repair buffers (about half
+of them), the SISO's outputs to the extrinsic update, and the clock: the roots
 of the four gated SISO trees stand at the region's east edge, and a quarter
 of the nets in the upright hot spot are clock nets. Global routes of the same
 placement after each stage show where the overflow is added (base revision,
