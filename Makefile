@@ -45,7 +45,7 @@ export NETLIST := $(FLOW_DIR)/synth/sundress_tpd.v
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed eco eco-check clock-report signoff signoff-drop signoff-scripts picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
+.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed eco eco-check clock-report signoff signoff-drop signoff-scripts worst-paths picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -313,6 +313,10 @@ signoff: eco
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
+
+# Worst setup and hold paths of the last full sign-off, for its run record
+worst-paths:
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT) "Worst paths" --output $(SIGNOFF_OUT)/worst_paths.rst
 
 signoff-scripts:
 	@failed=""; \
