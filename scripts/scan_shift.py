@@ -81,6 +81,12 @@ def main():
     except (OSError, ValueError) as error:
         return finish("scan-shift", False, "chain list unreadable", [str(error)], arguments.result)
     scan, plain = netlist_flops(arguments.netlist)
+
+    # Spare flops stand outside the chains by design
+    spares = {name for name in plain if re.match(r"spare_\d+_\d+$", name)}
+    plain -= spares
+    if spares:
+        print(f"{len(spares)} spare flops outside the chains")
     if sorted(chains) != list(range(CHAINS)):
         faults.append(f"chains {sorted(chains)} listed, expected 0 to {CHAINS - 1}")
     listed = [flop for chain in chains.values() for flop in chain["flops"]]
