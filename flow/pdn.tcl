@@ -1,6 +1,6 @@
 # ============================================================================
 # pdn.tcl
-# Power grid of the core and the macros, sourced by the floorplan stage
+# Power grid of the core and the macros
 # ============================================================================
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -12,6 +12,9 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# No Metal5 straps over the cells. Their drop lies in the rails and the rail
+# via stacks, which Metal5 straps running along the rails cannot shorten, and
+# Metal5 is left to the signals.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe  -grid core_grid -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe  -grid core_grid -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset $strap_tm1_offset
