@@ -466,9 +466,100 @@ clock entry in a gap of the south row.
 --------------------
 
 Signals route on Metal1 to Metal5. The power grid uses Metal5 and TopMetal1,
-with Metal5 straps crossing the macros' Metal4 supply pins and ``VDDARRAY``
-joined to ``VDD``. The block's supply pins are on TopMetal1, and TopMetal2 is
-left to the chip.
+with ``VDDARRAY`` joined to ``VDD``, and the block's supply pins are its
+TopMetal1 straps. TopMetal2 is left to the chip, which feeds the grid from its
+own TopMetal2 straps where they cross the block's straps of the same net. The
+grid is made of the shapes given in the table below.
+
+=========  =====================================  =======  =============  ==============================
+Layer      Shapes                                 Width    Pitch per net  Joined to
+=========  =====================================  =======  =============  ==============================
+Metal1     rails along every row                  0.44 um  7.56 um        TopMetal1, by via stacks
+Metal5     horizontal straps over each macro      3.0 um   40 um          macro pins on Metal4,
+                                                                          TopMetal1
+TopMetal1  upright straps over the core's height  2.2 um   75.6 um        Metal1, Metal5, the chip's
+                                                                          TopMetal2
+=========  =====================================  =======  =============  ==============================
+
+The static drop limit of 3% per rail, 36 mV at 1.20 V, covers the chip and the
+block together, because their drops add. It is shared as given in the table
+below.
+
+=====  ======  =====  ==============================================================
+Level  Share   Drop   From and to
+=====  ======  =====  ==============================================================
+Chip   2%      24 mV  its supply pads to the TopVia2 cuts on the block's straps
+Block  1%      12 mV  the block's TopMetal1 straps to the pins of its cells and macros
+=====  ======  =====  ==============================================================
+
+The block draws 107.0 mW at the typical corner in the testbench's workload
+(flow run of commit 7bac921), 89.2 mA per rail. The final revision is
+planned at 10% more, 98.1 mA, and this current sizes the grid.
+
+The chip is assumed to cross the block with horizontal TopMetal2 straps 10 um
+wide at a pitch of 200 um per net. VSS and VDD straps alternate every 100 um,
+placed symmetrically about the block's mid-height, so that the first VSS
+strap lies at y = 30.4 um and the first VDD strap at y = 130.4 um. A strap
+fed from both of the block's edges carries the current of a 200 um band of
+the block and drops most at the block's middle, by
+
+  dV = I x Rs x L x P / (8 x H x W)
+     = 98.1 mA x 0.0145 ohm x 2,163.4 um x 200 um / (8 x 1,360.8 um x 10 um)
+     = 5.7 mV
+
+where Rs is the sheet resistance of TopMetal2, L and H are the die's width
+and height, and P and W are the strap pitch and width. This is under a quarter
+of the chip's share, which leaves the chip 18 mV for its pads and its grid up
+to the block's edges. Only the ratio P / W sets this drop, and at 20 the straps
+take 10% of TopMetal2. Each strap end carries 7.2 mA, or 0.7 mA per um of
+width against the kit's limit of 16 mA per um. A crossing holds one column of
+five TopVia2 cuts (0.9 um cuts at 1.06 um space, 0.5 um inside both metals),
+0.44 ohm, which is counted in the chip's share.
+
+Each TopMetal1 strap carries 3.5 mA at the final revision's current, against
+the kit's limit of 33 mA for its width. Between feed points 200 um apart, a
+strap that is loaded evenly drops 0.13 mV. A rail meets a TopMetal1 strap of
+its net every 75.6 um through a via stack of five cuts on each of Via1 to Via4
+and two on TopVia1, about 18 ohm, which carries the current of 75.6 um of row.
+Most of the block's drop therefore lies in the rails and their stacks, and it
+is highest where registers and clock buffers are packed densely.
+
+The grid has no Metal5 straps over the standard cells. Metal5 runs
+horizontally like the rails, so a Metal5 strap over the cells could only join
+TopMetal1 straps to one another and would shorten neither the rails nor their
+stacks. With every strap fed along its whole length, which makes TopMetal1
+ideal, the worst drop falls by only 0.03 mV on VDD and 0.13 mV on VSS, and
+that is all that Metal5 straps over the cells could gain. The global route
+already fills 19% of Metal5, which is left to the signals. Over the macros,
+where Metal1 to Metal4 are blocked, the Metal5 straps cross the macros' Metal4
+supply pins and take 13% of Metal5 there, 7% of the core.
+
+The drop that sign-off's ir check computes with the chip's feed points is
+given in the table below for the base revision (flow run of commit 7bac921),
+with the drop for straps fed along their whole length beside it.
+
+====  ===================  ===================  ==========================
+Rail  Chip's feed points   Whole straps fed     Worst point, x and y (um)
+====  ===================  ===================  ==========================
+VDD   2.69 mV (0.22%)      2.67 mV (0.22%)      1,437.4 and 922.3
+VSS   1.52 mV (0.13%)      1.39 mV (0.12%)      1,441.0 and 895.9
+====  ===================  ===================  ==========================
+
+Both worst points lie beside the north-west corner of ``u_bank_6``, among
+clock buffers of the SISO, and the drop is under a quarter of the block's
+share. The grid passes sign-off's grid, routing and DRC checks in the same
+run, whose DRC left out the kit's extra rules and the density rules. The final
+revision draws 108.0 mW in the same workload and, with the same feed points,
+drops 1.72 mV (0.14%) on VDD and 1.51 mV (0.13%) on VSS (flow run of commit
+7bac921 with ``REVISION=drop``).
+
+``scripts/feed_points.py`` writes the feed points into
+``signoff/power_sources.toml``, which both sign-off configurations include. It
+reads the floorplan's DEF and puts a point at every crossing of a chip strap
+with a TopMetal1 pin of the same net, 200 on VDD and 203 on VSS. It stops when
+a point falls off the routed straps of its net or lies on a strap of the other
+net, and when a chip strap crosses the end of a pin. Every supply shape is
+made in the floorplan stage, so the points change only with the floorplan.
 
 8. Sizing
 =========
