@@ -107,32 +107,54 @@ South       Metal4    ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,      x 1,3
 3. Supplies
 ===========
 
-The block has one supply net and one ground net. Their pins are the
-TopMetal1 straps of its grid, 2.2 um wide at a pitch of 75.6 um per net, and
-running from y = 11.12 um to y = 1,349.68 um. They are given in the table
-below.
+The block has one supply net and one ground net. Their pins are the upright
+TopMetal1 straps of its grid, 2.2 um wide at a pitch of 75.6 um per net, given
+in the table below with their centres.
 
-=======  ======  ==========  ============================  ======================
-Pin      Use     Straps      First strap, x (um)           Macro pins joined
-=======  ======  ==========  ============================  ======================
-``VDD``  power   28          60.38                         ``VDD!``, ``VDDARRAY!``
-``VSS``  ground  29          22.58                         ``VSS!``
-=======  ======  ==========  ============================  ======================
+=======  ======  ===============================  ===============  ======================
+Pin      Use     Straps, y (um)                   x (um)           Macro pins joined
+=======  ======  ===============================  ===============  ======================
+``VDD``  power   28, 11.12 to 1,349.68            61.48 to         ``VDD!``, ``VDDARRAY!``
+                                                  2,102.68
+                 2, 445.41 to 915.39, in the      17.42 and
+                 channels beside the middle row   2,149.22
+``VSS``  ground  29, 11.12 to 1,349.68 (10.71     23.68 to         ``VSS!``
+                 to 1,350.09 at x = 1,460.08)     2,140.48
+=======  ======  ===============================  ===============  ======================
 
-The chip must connect every strap from TopMetal2, which the block leaves
-free. The block's IR-drop share is 3% per rail. Its own static drop in run 05
-is given in the table below. It was computed at the typical supply of 1.20 V
-with every strap fed along its whole length, so the chip's drop to the straps
-comes on top.
+The chip must join the straps from its own TopMetal2 straps, with TopVia2
+cuts at every crossing of the same net. The block is verified with the chip
+grid given in the table below, and a grid of wider or closer straps serves as
+well.
 
-=======  ===============  =========
-Rail     Worst drop       Of supply
-=======  ===============  =========
-VDD      1.44 mV          0.12%
-VSS      1.36 mV          0.11%
-=======  ===============  =========
+==========================  ===============================================
+Figure                      Assumed chip grid
+==========================  ===============================================
+Layer and direction         TopMetal2, horizontal, across the whole block
+Strap width                 10 um
+Pitch per net               200 um, VSS and VDD alternating every 100 um
+First strap, y (um)         VSS at 30.4, VDD at 130.4
+Feed points                 200 on VDD and 203 on VSS, listed in
+                            ``signoff/power_sources.toml``
+==========================  ===============================================
 
-The block draws 105.3 mW in the testbench's workload (run 05).
+The static drop limit of 3% per rail (36 mV at 1.20 V) is shared between the
+chip and the block. The chip takes 2% (24 mV) from its pads to the TopVia2
+cuts on the block's straps, and the assumed TopMetal2 straps use 5.7 mV of
+it across the block at the final revision's current (specification, section
+7.2). The block takes 1% (12 mV). Its own static drop, computed by sign-off
+at the typical supply of 1.20 V with the feed points above, is given in the
+table below for both revisions (flow run of commit 7bac921).
+
+=========  =========  ===============  ===============  ===========
+Revision   Power      VDD worst drop   VSS worst drop   Block share
+=========  =========  ===============  ===============  ===========
+Base       107.0 mW   2.69 mV (0.22%)  1.52 mV (0.13%)  12 mV
+Final      108.0 mW   1.72 mV (0.14%)  1.51 mV (0.13%)  12 mV
+=========  =========  ===============  ===============  ===========
+
+The power is that of the testbench's workload. Every worst point lies within
+20 um of the pin edge of ``u_bank_4`` or ``u_bank_6``, among clock buffers.
 
 4. Clocks and resets
 ====================
