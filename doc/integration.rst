@@ -8,24 +8,90 @@ SUNDRESS-TPD Integration Notes
 ===================================
 
 SUNDRESS-TPD is delivered as a hardened block (``sundress_tpd``) on IHP
-SG13G2. It is implemented flat, contains ten SRAM macros and two clock
-domains, and is signed off at the slow, fast and typical corners (run 05).
-The chip places it as a black box from its abstract and times it from its
-Liberty views.
+SG13G2. It is implemented flat and contains ten SRAM macros and two clock
+domains. The chip places it as a black box from its abstract and times it
+from its Liberty views.
+
+Release 1.0 is the final revision. It adds to the base revision an
+uncorrected-frame flag in bit 25 of the decision output and two quality
+counters on the register ring. Either revision fits the same place in the
+chip, because both have the same outline, macro placement, pins and
+constraints. The base revision is described beside the final one wherever
+they differ.
+
+Where no other run is named, the layout figures of this note come from the
+layouts of both revisions built from commit b975e5f, before their sign-off.
+The final revision's sign-off will be recorded in run 07, with its timing
+slacks, IR drop and power. The base revision was signed off in run 05, in
+the floorplan that preceded the edge channels of section 2.2.
 
 1. Hand-off
 ===========
 
-1.1 Contents
+1.1 Revisions
+-------------
+
+The two revisions are compared in the table below. Both are built by the same
+flow and scripts, each from its own design file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Final revision (release 1.0)
+     - Base revision
+   * - RTL
+     - ``rtl/`` with the seven units of ``rtl/drop``
+     - ``rtl/``
+   * - Design file
+     - ``design_drop.json``
+     - ``design.json``
+   * - Sign-off configuration
+     - ``signoff/sundress_tpd_drop.toml``
+     - ``signoff/sundress_tpd.toml``
+   * - Layout
+     - ``build/flow_drop``
+     - ``build/flow``
+   * - Hand-off views
+     - ``build/handoff_drop``, from ``make REVISION=drop handoff``
+     - ``build/handoff``, from ``make handoff``
+   * - IDENT
+     - 0x7D02
+     - 0x7D01
+   * - Bit 25 of ``hd_out_data``
+     - uncorrected-frame flag on each frame's last beat (section 9.1)
+     - always 0
+   * - Ring registers 0x10 and 0x11
+     - CORRECTED_BITS and FAILED_FRAMES (section 9.2)
+     - read 0
+   * - Cells after synthesis
+     - 38,334
+     - 36,601
+   * - Utilization at the start of placement
+     - 48.1%
+     - 43.6%
+   * - Scan flip-flops
+     - 5,764
+     - 4,913
+
+The cell counts are those of the specification (section 10.3), and the
+utilization is read from each layout's floorplan.
+
+1.2 Contents
 ------------
 
-``make handoff`` writes the views into ``build/handoff/`` in about 15 s.
-They are listed in the table below.
+``make REVISION=drop handoff`` writes the final revision's views into
+``build/handoff_drop/``, and ``make handoff`` writes the base revision's into
+``build/handoff/``. Both folders hold the files listed in the table below.
+The views of both revisions name the block ``sundress_tpd``, and the chip
+reads the views of one revision at a time.
 
 ====================================  =========================================
 File                                  Contents
 ====================================  =========================================
-``sundress_tpd.gds``                  signed-off layout, cells and macros merged
+``sundress_tpd.gds``                  layout after the ECO stage, cells and
+                                      macros merged
 ``sundress_tpd.lef``                  abstract: size, pins, blockages
 ``sundress_tpd.v``                    final netlist without supply pins
 ``sundress_tpd_slow_1p08V_125C.lib``  timing view, slow corner
@@ -33,37 +99,53 @@ File                                  Contents
 ``sundress_tpd_typ_1p20V_25C.lib``    timing view, typical corner
 ``sundress_tpd_<corner>.spef``        extracted parasitics of each corner
 ``sdc/func.sdc``, ``sdc/shift.sdc``   the block's own constraints by mode
-``sdc/crossings.sdc``                 crossing bounds, read by ``func.sdc``
+``sdc/crossings.sdc``                 crossing bounds, read by both modes
 ``sdc/<mode>.written.sdc``            each mode's constraints as the timer
                                       reads them on the final layout
-``check.log``                         result of the view check (section 1.3)
+``check.log``                         result of the view check (section 1.4)
 ====================================  =========================================
 
-1.2 Build
+1.3 Build
 ---------
 
-The views are written from the signed-off layout and the SPEF that sign-off
-extracted from it. ``make handoff`` never rebuilds the layout, so
-``make signoff`` must have passed first. The sign-off run that supplies the
-SPEF is set by ``HANDOFF_SPEF_DIR`` and is that of ``make signoff`` by
-default.
+The views are written from the layout after the ECO stage
+(``build/flow_drop/7_eco`` for the final revision) and from the SPEF that the
+revision's full sign-off extracted from it. ``make signoff-drop``
+(``make signoff`` for the base revision) must have passed first, because the
+hand-off never rebuilds the layout. The sign-off run that supplies the SPEF is set by
+``HANDOFF_SPEF_DIR``. By default it is
+``build/signoff/full_drop/parasitics`` for the final revision and
+``build/signoff/full/parasitics`` for the base.
 
-Each timing view is written in a session of its own, with only that
-corner's cell and macro libraries loaded, because a session with several
-corners writes the slow clock-to-output into every view. The functional
-constraints are read with the clock trees built, so the port budgets count
-from the mean clock arrival at the registers. The port driving cells are
-left out for the views, because the view would otherwise add the driver's
-delay to every arc. The views therefore describe the functional mode only.
-Shift timing is covered by the block's own sign-off.
+Make copies the GDS, the SPEF and the constraints, and writes the other views
+with the scripts given in the table below.
+
+==================================  ==========================================
+Script                              Views
+==================================  ==========================================
+``flow/handoff_abstract.tcl``       abstract LEF and netlist
+``flow/handoff.tcl``                one timing view, run once per corner
+``flow/handoff_constraints.tcl``    one mode's written constraints, run once
+                                    per mode
+``flow/handoff_check.py``           the check of section 1.4
+==================================  ==========================================
+
+Each timing view is written in a session of its own, with only that corner's
+cell and SRAM libraries loaded, because a session with several corners
+writes the slow clock-to-output into every view. The functional constraints
+are read with the clock trees built, so the port budgets count from the mean
+clock arrival at the registers. The port driving cells are left out for the
+views, because the view would otherwise add the driver's delay to every arc.
+The views therefore describe the functional mode only. Shift timing is
+covered by the block's own sign-off.
 
 The abstract blocks Metal1 to Metal5 over the whole die. TopMetal1 carries
 only the supply pins, so it is not blocked.
 
-1.3 Checks
+1.4 Checks
 ----------
 
-``make handoff`` fails unless the checks in the table below pass.
+The hand-off fails unless the checks in the table below pass.
 
 =================================  ============================================
 Check                              Rule
@@ -76,11 +158,11 @@ Blockages                          Metal1 to Metal5
 Size                               the abstract's size equals the die
 Pins of each timing view           same names and directions as the netlist's
                                    ports
-Arcs of each timing view           ``clk`` and ``ring_clk`` are clocks; every
+Arcs of each timing view           ``clk`` and ``ring_clk`` are clocks, every
                                    clocked input has setup and hold arcs
                                    (setup only for ``rst_n`` and
-                                   ``ring_rst_n``), every output a clock-to-
-                                   output arc
+                                   ``ring_rst_n``), and every output has a
+                                   clock-to-output arc
 =================================  ============================================
 
 ``scan_en`` and ``test_mode`` carry no arcs, because they are held at 0 in
@@ -89,20 +171,286 @@ the functional mode.
 2. Outline and pins
 ===================
 
-The die is 2,163.36 um by 1,360.80 um (2.944 mm2), with a core of 2,143.20 um
-by 1,338.12 um. The pins lie on the die edge, in the block's unrotated
-orientation, as given in the table below.
+2.1 Outline
+-----------
 
-==========  ========  ==================================================  =======================
-Edge        Layer     Ports                                               Span (um)
-==========  ========  ==================================================  =======================
-West        Metal3    ``llr_in_*``                                        y 925.2 to 961.3
-East        Metal3    ``hd_out_*``                                        y 254.8 to 435.4
-North       Metal4    ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,         x 1,398.1 to 1,467.3
-                      ``ring_out_*``
-South       Metal4    ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,      x 1,391.4 to 1,466.3
+The outline was frozen from the final revision's area (specification section
+9.4) and is the same in both revisions. The final revision's sign-off holds
+its outline, pins and pin order to the base revision's floorplan. The
+outline is given in the table below. Coordinates are in um, from the lower
+left corner of the die, with the block unrotated.
+
+======================================  ======================================
+Figure                                  Value
+======================================  ======================================
+Die                                     2,163.36 by 1,360.80 (2.944 mm2)
+Core                                    2,143.20 by 1,338.12, from
+                                        (10.08, 11.34) to (2,153.28, 1,349.46)
+Rows                                    354, of 3.78 um on sites of 0.48 um
+Signal routing                          Metal1 to Metal5
+Supply pins                             TopMetal1 (section 3)
+Left free for the chip                  TopMetal2
+======================================  ======================================
+
+2.2 Macros
+----------
+
+The block contains ten ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros, each
+685.49 um by 219.77 um and two-port with 512 words of 32 bits. They are
+placed as given in the table below, in the DEF's orientations, and are the
+same in both revisions.
+
+=====================================  ==================  ===========  =========
+Instance                               Lower left (um)     Orientation  Pins face
+=====================================  ==================  ===========  =========
+``u_cube_store/u_bank_0/u_sram``       10.08, 1,126.44     N            south
+``u_cube_store/u_bank_1/u_sram``       705.60, 1,126.44    N            south
+``u_cube_store/u_bank_2/u_sram``       1,467.36, 1,126.44  N            south
+``u_input_buffer/u_llr_ram_0/u_sram``  40.32, 685.40       FS           north
+``u_cube_store/u_bank_6/u_sram``       1,447.20, 685.40    FS           north
+``u_input_buffer/u_llr_ram_1/u_sram``  40.32, 455.63       N            south
+``u_cube_store/u_bank_7/u_sram``       1,447.20, 455.63    N            south
+``u_cube_store/u_bank_3/u_sram``       10.08, 11.34        FS           north
+``u_cube_store/u_bank_4/u_sram``       705.60, 11.34       FS           north
+``u_cube_store/u_bank_5/u_sram``       1,467.36, 11.34     FS           north
+=====================================  ==================  ===========  =========
+
+The middle row stands 30.24 um off the core's west edge and 20.59 um off its
+east edge. These edge channels carry the nets that pass the middle row
+between the northern and southern channels, and placement blockages keep
+them free of cells (run 06). The SISO region spans (735.81, 251.11) to
+(1,437.20, 1,106.44) between the middle pairs.
+
+The built-in self-test ports of the macros are tied off, so the block gives
+no access to the self-test. The merged GDS holds the layouts of the macros.
+
+2.3 Pins
+--------
+
+The 158 signal pins lie on the die edge where no macro covers it, as given in
+the table below. Each pin is 0.20 um wide and reaches 0.72 um in from the die
+edge. The pins of the west and east edges stand on Metal3 at 0.84 um or a
+multiple of it, and those of the north and south edges on Metal4 at 0.96 um
+or a multiple of it. Spans are of the pin centres.
+
+==========  ========  ================================================  =====  =====================
+Edge        Layer     Ports                                             Pins   Span (um)
+==========  ========  ================================================  =====  =====================
+West        Metal3    ``llr_in_valid``, ``llr_in_first``,               35     y 925.26 to 966.42
+                      ``llr_in_data``, ``llr_in_ready``
+East        Metal3    ``hd_out_valid``, ``hd_out_data``                 33     y 280.14 to 435.54
+North       Metal4    ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,  68     x 1,399.20 to 1,467.36
+                      ``ring_in_data``, ``ring_out_valid``,
+                      ``ring_out_data``
+South       Metal4    ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,   22     x 1,391.52 to 1,466.40
                       ``scan_in``, ``scan_out``
-==========  ========  ==================================================  =======================
+==========  ========  ================================================  =====  =====================
+
+The LLR input stands at the west end of the northern channel and the
+decisions at the east end of the southern channel. The ring pins fill the gap
+between ``u_bank_1`` and ``u_bank_2``, and the clock, reset and scan pins the
+gap between ``u_bank_4`` and ``u_bank_5``.
+
+The base revision's floorplan places the pins and writes them to
+``build/flow/pins.tcl``, and the final revision's floorplan places them from
+that file. The routed DEFs of the two revisions hold the same pins. A pin map
+taken from run 05's layout is out of date, because the pins moved when the
+edge channels were added.
+
+2.4 Pin order
+-------------
+
+The pins along each edge are given in the tables below, the west and east
+edges from south to north and the north and south edges from west to east.
+The pin placer ordered them by wire length, so no bus is in bit order. The
+abstract gives the exact shapes.
+
+The west edge holds the LLR input, as given in the table below.
+
+===================  ======  ==========
+Port                 Dir     y (um)
+===================  ======  ==========
+``llr_in_data[0]``   in      925.26
+``llr_in_data[11]``  in      926.10
+``llr_in_data[10]``  in      926.94
+``llr_in_data[12]``  in      927.78
+``llr_in_data[13]``  in      928.62
+``llr_in_data[14]``  in      929.46
+``llr_in_data[21]``  in      930.30
+``llr_in_data[15]``  in      931.14
+``llr_in_data[20]``  in      931.98
+``llr_in_data[17]``  in      932.82
+``llr_in_data[31]``  in      933.66
+``llr_in_data[28]``  in      934.50
+``llr_in_data[16]``  in      935.34
+``llr_in_data[19]``  in      936.18
+``llr_in_data[23]``  in      937.02
+``llr_in_data[22]``  in      937.86
+``llr_in_data[29]``  in      938.70
+``llr_in_data[25]``  in      939.54
+``llr_in_data[27]``  in      940.38
+``llr_in_data[24]``  in      941.22
+``llr_in_data[26]``  in      942.06
+``llr_in_data[30]``  in      942.90
+``llr_in_data[18]``  in      943.74
+``llr_in_data[1]``   in      944.58
+``llr_in_data[2]``   in      945.42
+``llr_in_data[6]``   in      946.26
+``llr_in_data[8]``   in      947.10
+``llr_in_data[4]``   in      947.94
+``llr_in_data[7]``   in      948.78
+``llr_in_data[9]``   in      949.62
+``llr_in_data[5]``   in      950.46
+``llr_in_data[3]``   in      951.30
+``llr_in_first``     in      952.14
+``llr_in_valid``     in      964.74
+``llr_in_ready``     out     966.42
+===================  ======  ==========
+
+The east edge holds the decision output, as given in the table below.
+
+===================  ======  ==========
+Port                 Dir     y (um)
+===================  ======  ==========
+``hd_out_data[3]``   out     280.14
+``hd_out_data[2]``   out     285.18
+``hd_out_data[1]``   out     299.46
+``hd_out_data[0]``   out     301.98
+``hd_out_data[5]``   out     319.62
+``hd_out_data[4]``   out     374.22
+``hd_out_data[31]``  out     399.42
+``hd_out_data[28]``  out     400.26
+``hd_out_data[30]``  out     407.82
+``hd_out_data[25]``  out     411.18
+``hd_out_data[7]``   out     414.54
+``hd_out_data[6]``   out     416.22
+``hd_out_data[29]``  out     418.74
+``hd_out_data[27]``  out     419.58
+``hd_out_data[24]``  out     420.42
+``hd_out_data[26]``  out     421.26
+``hd_out_data[17]``  out     422.10
+``hd_out_valid``     out     422.94
+``hd_out_data[23]``  out     423.78
+``hd_out_data[18]``  out     424.62
+``hd_out_data[19]``  out     425.46
+``hd_out_data[16]``  out     426.30
+``hd_out_data[21]``  out     427.14
+``hd_out_data[20]``  out     427.98
+``hd_out_data[22]``  out     428.82
+``hd_out_data[11]``  out     429.66
+``hd_out_data[10]``  out     430.50
+``hd_out_data[12]``  out     431.34
+``hd_out_data[13]``  out     432.18
+``hd_out_data[15]``  out     433.02
+``hd_out_data[8]``   out     433.86
+``hd_out_data[14]``  out     434.70
+``hd_out_data[9]``   out     435.54
+===================  ======  ==========
+
+The north edge holds the register ring, as given in the table below.
+
+=====================  ======  ==========
+Port                   Dir     x (um)
+=====================  ======  ==========
+``ring_in_data[20]``   in      1,399.20
+``ring_in_data[21]``   in      1,400.16
+``ring_in_data[22]``   in      1,401.12
+``ring_in_data[23]``   in      1,403.04
+``ring_clk``           in      1,404.00
+``ring_in_data[16]``   in      1,404.96
+``ring_in_data[17]``   in      1,405.92
+``ring_in_data[18]``   in      1,406.88
+``ring_out_data[20]``  out     1,407.84
+``ring_out_data[21]``  out     1,408.80
+``ring_out_data[22]``  out     1,409.76
+``ring_out_data[4]``   out     1,410.72
+``ring_out_data[3]``   out     1,411.68
+``ring_out_data[10]``  out     1,412.64
+``ring_out_data[5]``   out     1,413.60
+``ring_out_data[2]``   out     1,414.56
+``ring_in_data[3]``    in      1,415.52
+``ring_out_data[23]``  out     1,416.48
+``ring_out_data[16]``  out     1,417.44
+``ring_in_data[19]``   in      1,418.40
+``ring_in_data[4]``    in      1,419.36
+``ring_in_data[5]``    in      1,420.32
+``ring_in_data[2]``    in      1,421.28
+``ring_in_valid``      in      1,422.24
+``ring_in_data[31]``   in      1,423.20
+``ring_in_data[13]``   in      1,424.16
+``ring_out_data[18]``  out     1,425.12
+``ring_out_data[17]``  out     1,426.08
+``ring_in_data[10]``   in      1,427.04
+``ring_in_data[30]``   in      1,428.00
+``ring_out_valid``     out     1,428.96
+``ring_out_data[19]``  out     1,429.92
+``ring_in_data[6]``    in      1,430.88
+``ring_out_data[7]``   out     1,431.84
+``ring_in_data[7]``    in      1,432.80
+``ring_out_data[6]``   out     1,433.76
+``ring_out_data[31]``  out     1,434.72
+``ring_in_data[29]``   in      1,435.68
+``ring_in_data[9]``    in      1,436.64
+``ring_in_data[27]``   in      1,437.60
+``ring_in_data[12]``   in      1,438.56
+``ring_in_data[1]``    in      1,439.52
+``ring_out_data[30]``  out     1,440.48
+``ring_out_data[13]``  out     1,441.44
+``ring_in_data[14]``   in      1,442.40
+``ring_in_data[28]``   in      1,443.36
+``ring_in_data[0]``    in      1,444.32
+``ring_in_data[11]``   in      1,445.28
+``ring_in_data[15]``   in      1,446.24
+``ring_in_data[26]``   in      1,447.20
+``ring_in_data[8]``    in      1,448.16
+``ring_out_data[14]``  out     1,449.12
+``ring_in_data[24]``   in      1,450.08
+``ring_out_data[27]``  out     1,451.04
+``ring_out_data[29]``  out     1,452.00
+``ring_out_data[9]``   out     1,452.96
+``ring_rst_n``         in      1,453.92
+``ring_out_data[28]``  out     1,454.88
+``ring_out_data[1]``   out     1,455.84
+``ring_in_data[25]``   in      1,456.80
+``ring_out_data[26]``  out     1,457.76
+``ring_out_data[0]``   out     1,458.72
+``ring_out_data[15]``  out     1,459.68
+``ring_out_data[24]``  out     1,461.60
+``ring_out_data[8]``   out     1,464.48
+``ring_out_data[11]``  out     1,465.44
+``ring_out_data[12]``  out     1,466.40
+``ring_out_data[25]``  out     1,467.36
+=====================  ======  ==========
+
+The south edge holds the clock, the core reset and the scan ports, as given
+in the table below.
+
+===============  ======  ==========
+Port             Dir     x (um)
+===============  ======  ==========
+``clk``          in      1,391.52
+``scan_en``      in      1,392.48
+``scan_out[0]``  out     1,441.44
+``scan_out[1]``  out     1,442.40
+``scan_out[2]``  out     1,443.36
+``scan_out[3]``  out     1,444.32
+``scan_out[4]``  out     1,445.28
+``scan_out[5]``  out     1,446.24
+``scan_out[6]``  out     1,448.16
+``scan_out[7]``  out     1,449.12
+``scan_out[8]``  out     1,451.04
+``test_mode``    in      1,452.96
+``scan_in[0]``   in      1,453.92
+``scan_in[1]``   in      1,454.88
+``scan_in[2]``   in      1,455.84
+``rst_n``        in      1,459.68
+``scan_in[3]``   in      1,461.60
+``scan_in[4]``   in      1,462.56
+``scan_in[5]``   in      1,463.52
+``scan_in[6]``   in      1,464.48
+``scan_in[7]``   in      1,465.44
+``scan_in[8]``   in      1,466.40
+===============  ======  ==========
 
 3. Supplies
 ===========
@@ -156,36 +504,103 @@ Final      108.0 mW   1.72 mV (0.14%)  1.51 mV (0.13%)  12 mV
 The power is that of the testbench's workload. Every worst point lies within
 20 um of the pin edge of ``u_bank_4`` or ``u_bank_6``, among clock buffers.
 
-4. Clocks and resets
+4. Metal fill and density
+=========================
+
+The layout of the block holds filler cells (``sg13g2_fill_1`` and
+``sg13g2_fill_2``) in every free site of its rows, besides the layouts of the
+macros. It holds no other fill, so there is no metal fill on Metal1 to
+Metal5 or TopMetal1 and no Activ or GatPoly fill. The kit's density rules
+have not been run on the block in any sign-off run of either revision, and
+its density is unchecked on every layer.
+
+The chip must add the kit's fill over the block and run the kit's density
+rules, global and per window, on the merged chip layout. The fill must be
+generated on the merged GDS, not on the abstract, because the abstract
+blocks Metal1 to Metal5 over the whole die and does not show where the
+block's wires leave room.
+
+DRC of the block has run the kit's main rules only. The kit's extra rules
+have not been run on either revision.
+
+5. Clocks and resets
 ====================
 
-4.1 Clocks
+5.1 Clocks
 ----------
 
 The chip must provide the clocks given in the table below. The two clocks
-are asynchronous to each other in the functional mode, and every crossing is
-synchronized inside the block.
+are asynchronous to each other in the functional mode. They cross only
+inside the register ring, through synchronizers and request and acknowledge
+handshakes that the block's own constraints bound (``crossings.sdc``). The
+chip adds no constraint for them.
 
-=============  =========  =========  ==============================================
-Clock          func       shift      Insertion delay, slow / fast corner (ns)
-=============  =========  =========  ==============================================
-``clk``        8.47 ns    20 ns      1.18 to 2.29 / 0.52 to 1.09
-``ring_clk``   50 ns      20 ns      0.29 to 0.30 / 0.13 to 0.14
-=============  =========  =========  ==============================================
+=============  =================  =========  ==========
+Clock          func               shift      Pin edge
+=============  =================  =========  ==========
+``clk``        8.47 ns (118 MHz)  20 ns      south
+``ring_clk``   50 ns (20 MHz)     20 ns      north
+=============  =================  =========  ==========
 
-The insertion delays are the timing views' shortest and longest clock tree
-paths at zero input slew. The ``clk`` range covers the registers and the
-SRAM clock pins, which are advanced against the registers by 0.60 ns at the
-slow corner and 0.26 ns at the fast corner. Setup uncertainty
-is 0.25 ns and hold uncertainty 0.05 ns in both modes.
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on both clocks in
+both modes.
 
-4.2 Resets
+5.2 Clock trees
+---------------
+
+The clock trees of the final revision were measured with
+``make clock-report`` on its routed layout before the ECO stage, at the slow
+corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C) with the flow's
+own extraction. The figures are given in the table below, in ns. Arrivals count
+from the clock port, which is driven by ``sg13g2_buf_4`` as in the
+constraints. The tree of ``clk`` reaches 5,697 registers (the 55 spare
+flip-flops of section 8 among them) and the 20 macro clock pins, and the tree
+of ``ring_clk`` reaches 122 registers. Run 07 will record the figures of the
+signed-off layout.
+
+==================================================  ===============  ===============
+Figure                                              Slow             Fast
+==================================================  ===============  ===============
+``clk`` insertion delay, mean                       2.049            0.905
+``clk`` insertion delay, shortest to longest        1.715 to 2.447   0.735 to 1.121
+``clk`` skew of the 106 port registers from mean    0.332            0.167
+Macro clock pins, mean                              1.565            0.689
+Macro clock pins, shortest to longest               1.514 to 1.717   0.654 to 0.795
+Macro clock advance                                 0.484            0.216
+``ring_clk`` insertion delay, shortest to longest   0.500 to 0.506   0.214 to 0.217
+``ring_clk`` skew of the 52 port registers          0.004            0.002
+==================================================  ===============  ===============
+
+The macro clock pins (``A_CLK`` and ``B_CLK`` of the ten macros) are built
+to run ahead of the registers, which gives the macro reads more time and
+reduces the hold buffering at the macro inputs. The advance is the mean
+arrival at the registers less the mean arrival at the macro clock pins. The
+tree builder
+is asked for 0.35 ns (``macro_clock_advance`` in the layout settings) to
+reach about 0.5 ns at the slow corner. None of this is seen at the ports,
+because the port budgets count from the registers' mean arrival.
+
+5.3 Resets
 ----------
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both
 are active low and asynchronous to both clocks, and each enters only the
-first stage of its domain's reset synchronizer. The chip must meet the rules
-in the table below.
+first stage of its domain's reset synchronizer, which synchronizes both its
+assertion and its release. The two resets are given in the table below.
+
+==================  ============  =====================  ==================================================
+Reset               Domain        Synchronizer           Effect of this reset alone
+==================  ============  =====================  ==================================================
+``rst_n``           ``clk``       ``u_core_reset_sync``  aborts the pair being decoded and the pair being
+                                                         received, ``llr_in_ready`` and ``hd_out_valid``
+                                                         are low, and the ring keeps forwarding and
+                                                         answering
+``ring_rst_n``      ``ring_clk``  ``u_ring_reset_sync``  returns the ring registers to their reset values,
+                                                         packets are still forwarded, the node answers
+                                                         no request, and decoding goes on
+==================  ============  =====================  ==================================================
+
+The chip must meet the rules in the table below (specification section 6.3).
 
 ===========================  =====================================================
 Rule                         Value
@@ -194,53 +609,99 @@ Clock during reset           the domain's clock must run, because assertion and
                              release are both synchronized
 Shortest reset pulse         510 ns for either reset
 Wire bound from the port     one period of its domain (8.47 ns and 50 ns)
-Order of the two resets      free; each domain can be reset alone
+Order of the two resets      free, and each domain can be reset alone
 ===========================  =====================================================
 
 A domain is in reset from the second rising edge of its clock after the
 input falls, and the logic acts again from the third edge after it rises.
-In ``test_mode`` the synchronizers are bypassed.
+No port accepts a transfer while the logic behind it is in reset. In
+``test_mode`` the synchronizers are bypassed.
 
-5. Port budgets
+6. Port budgets
 ===============
+
+6.1 Functional mode
+-------------------
 
 The functional-mode budgets of the ports are given in the table below. They
 are the delays that the chip may take outside the block, and they count from
 the block's mean clock arrival at its registers, so the chip's clock
 insertion to the block's clock pin is not part of them. Every minimum delay
-is 0 ns.
+is 0 ns. The constraints (``func.sdc``) and the sign-off configurations of
+both revisions hold the same budgets.
 
-=============================================  =========  =====================
-Ports                                          Clock      Budget outside (ns)
-=============================================  =========  =====================
-``llr_in_valid``, ``llr_in_first``,            ``clk``    input 3.8
+=============================================  ============  =====================
+Ports                                          Clock         Budget outside (ns)
+=============================================  ============  =====================
+``llr_in_valid``, ``llr_in_first``,            ``clk``       input 3.8
 ``llr_in_data``
-``llr_in_ready``                               ``clk``    output 3.8
-``hd_out_valid``, ``hd_out_data``              ``clk``    output 4.2
-``ring_in_valid``, ``ring_in_data``            ring_clk   input 20.0
-``ring_out_valid``, ``ring_out_data``          ring_clk   output 20.0
-``scan_in[7:0]``, ``scan_out[7:0]``            ``clk``    6.0 in and out
-``scan_in[8]``, ``scan_out[8]``                ring_clk   6.0 in and out
-``rst_n``, ``ring_rst_n``                      none       see section 4.2
-``scan_en``, ``test_mode``                     none       held at 0
-=============================================  =========  =====================
+``llr_in_ready``                               ``clk``       output 3.8
+``hd_out_valid``, ``hd_out_data``              ``clk``       output 4.2
+``ring_in_valid``, ``ring_in_data``            ``ring_clk``  input 20.0
+``ring_out_valid``, ``ring_out_data``          ``ring_clk``  output 20.0
+``scan_in[7:0]``, ``scan_out[7:0]``            ``clk``       6.0 in and out
+``scan_in[8]``, ``scan_out[8]``                ``ring_clk``  6.0 in and out
+``rst_n``, ``ring_rst_n``                      none          see section 5.3
+``scan_en``, ``test_mode``                     none          held at 0
+=============================================  ============  =====================
 
-The constraints assume a driver of the strength of ``sg13g2_buf_4`` on every
-input and loads of 10 fF (20 fF on ``hd_out_*``) on the outputs.
+The scan ports keep their shift budget in this mode, because the chip's test
+controller still drives them from ``clk`` in the capture cycle.
 
-6. Scan
+6.2 Shift mode
+--------------
+
+In the shift mode both clocks run at 20 ns, and every port of either clock
+has a budget of 6.0 ns outside the block, as given in the table below. Every
+minimum delay is 0 ns. Because ``test_mode`` bypasses the reset
+synchronizers, ``rst_n`` and ``ring_rst_n`` reach the clears of the
+flip-flops directly in this mode and are timed as inputs of their clocks.
+
+=================================================  ============  =====================
+Ports                                              Clock         Budget outside (ns)
+=================================================  ============  =====================
+``rst_n``, ``llr_in_*``, ``scan_in[7:0]``          ``clk``       input 6.0
+``llr_in_ready``, ``hd_out_*``, ``scan_out[7:0]``  ``clk``       output 6.0
+``ring_rst_n``, ``ring_in_*``, ``scan_in[8]``      ``ring_clk``  input 6.0
+``ring_out_*``, ``scan_out[8]``                    ``ring_clk``  output 6.0
+``scan_en``, ``test_mode``                         none          held at 1
+=================================================  ============  =====================
+
+6.3 Drivers and loads
+---------------------
+
+The constraints assume the drivers and loads given in the table below. The
+timing views leave the drivers out (section 1.3).
+
+=========  ===============================================  ==========================================
+Mode       Inputs                                           Outputs
+=========  ===============================================  ==========================================
+func       ``sg13g2_buf_4`` on every input but ``scan_en``  10 fF, and 20 fF on ``hd_out_*``
+           and ``test_mode``
+shift      ``sg13g2_buf_4`` on every input                  10 fF on every output
+=========  ===============================================  ==========================================
+
+7. Scan
 =======
 
-Scan is full, with the chains given in the table below. They were stitched by
-location after a first placement, hold from 90 to 603 flops each, and none
-ends on the first stage of a synchronizer.
+Scan is full, with the chains given in the table below. They were stitched
+by location after a first placement, and their contents and order differ
+between the revisions and between layouts. No chain ends on the first stage
+of a synchronizer, and no spare flip-flop is in a chain.
 
-=========  ================  =================  ============
-Chains     Input             Output             Clock
-=========  ================  =================  ============
-0 to 7     ``scan_in[7:0]``  ``scan_out[7:0]``  ``clk``
-8          ``scan_in[8]``    ``scan_out[8]``    ``ring_clk``
-=========  ================  =================  ============
+=========  ================  =================  ============  ============  ============
+Chains     Input             Output             Clock         Flops, final  Flops, base
+=========  ================  =================  ============  ============  ============
+0 to 7     ``scan_in[7:0]``  ``scan_out[7:0]``  ``clk``       705 or 706    602 or 603
+8          ``scan_in[8]``    ``scan_out[8]``    ``ring_clk``  122           90
+Total                                                         5,764         4,913
+=========  ================  =================  ============  ============  ============
+
+In the final revision chains 3 and 7 hold 706 flip-flops and the other
+chains of ``clk`` hold 705. In the base revision chain 0 holds 602 and the
+other chains of ``clk`` hold 603. The layout flow writes each revision's
+chain list, from scan input to scan output, to ``scan_chains.txt`` in its
+layout folder. The list is not among the hand-off views.
 
 In the shift mode ``scan_en`` and ``test_mode`` are both 1 and both clocks
 run at 20 ns. ``test_mode`` enables every clock gate and bypasses the reset
@@ -248,45 +709,196 @@ synchronizers, and the SRAM enables are held low while ``scan_en`` is high.
 Both must be held at 0 in the functional mode. The chip may join the block's
 chains to its own, or bring them to pins of their own.
 
-7. Macros
-=========
+8. Spare cells
+==============
 
-The block contains the ten SRAM macros given in the table below. They are
-covered by the abstract's blockages, and the merged GDS holds their layouts.
+The block holds 55 groups of spare cells for metal-only changes, in both
+revisions. They were added after the scan chains were stitched, and their
+outputs are unconnected. The cells of a group are given in the table below.
 
-===================================  =====  ======================================
-Macro                                Count  Instances
-===================================  =====  ======================================
-``RM_IHPSG13_2P_512x32_c2_bm_bist``  10     ``u_bank_0`` to ``u_bank_7`` (cube
-                                            store), ``u_llr_ram_0`` and
-                                            ``u_llr_ram_1`` (input buffer)
-===================================  =====  ======================================
+=========  ===================  =================================================
+Index      Master               Inputs
+=========  ===================  =================================================
+0, 1       ``sg13g2_inv_2``     ``A`` tied low
+2          ``sg13g2_nand2_2``   ``A``, ``B`` tied low
+3          ``sg13g2_nor2_2``    ``A``, ``B`` tied low
+4          ``sg13g2_mux2_2``    ``A0``, ``A1``, ``S`` tied low
+5          ``sg13g2_dfrbpq_1``  ``CLK`` on ``clk``, ``D`` and ``RESET_B`` tied low
+tie        ``sg13g2_tielo``     drives the group's tie net
+=========  ===================  =================================================
 
-Each is 685.49 um by 219.77 um and two-port, with 512 words of 32 bits.
-Their built-in self-test ports are tied off, so the block gives no access
-to it.
+The cells are named ``spare_<group>_<index>`` and ``spare_<group>_tie``, for
+groups 0 to 54, and the net that ties a group's inputs low is
+``spare_tie_<group>``. In all, the groups hold 275 gates, 55 flip-flops and
+55 tie cells. The gates are left out of timing repair. The flip-flops are placed as
+``sg13g2_dfrbpq_2``, and timing repair resized them to ``sg13g2_dfrbpq_1``
+and put a buffer between the tie net and each flip-flop's ``D`` and
+``RESET_B``. Because ``RESET_B`` is tied low, a spare flip-flop is held in
+reset, and a change that uses one must reconnect ``RESET_B`` as well as
+``D``.
 
-8. Points for the chip
-======================
+The groups were set on a grid of 16 by 12 points over the core, on the 92
+points that lie at least 15 um from the macros, their halos and the edge
+channels, and then legalized. Legalization moved the 28 groups that the grid
+put inside the SISO region out to its edges, and it spread the cells of each
+group. In the final revision 85% of the gates and flip-flops stand within
+30 um of their tie cell, and the farthest stands 185 um away. The groups are
+counted by the place of their tie cell in the table below.
+
+=============================================================  =======  ======
+Place                                                          Final    Base
+=============================================================  =======  ======
+Northern channel, between the north row and the middle row     24       24
+Southern channel, between the middle row and the south row     26       24
+Gap of the north row, between ``u_bank_1`` and ``u_bank_2``    1        1
+Gap of the south row, between ``u_bank_4`` and ``u_bank_5``    2        2
+Between the input buffer's macros and the SISO region          2        4
+SISO region                                                    0        0
+Edge channels                                                  0        0
+Total                                                          55       55
+=============================================================  =======  ======
+
+9. Output and registers
+=======================
+
+9.1 Uncorrected-frame flag
+--------------------------
+
+The fields of an output beat are given in the table below (specification
+section 2.4). Only bit 25 differs between the revisions.
+
+=======  ==========  ====================================================  ===========
+Bits     Field       Final revision                                        Base
+=======  ==========  ====================================================  ===========
+15:0     decision    bit z is the decision of position z                   the same
+16       frame       0 or 1                                                the same
+20:17    x           x of the row                                          the same
+24:21    y           y of the row                                          the same
+25       flag        1 on a frame's last beat (x = 15, y = 15) when the    0
+                     frame is uncorrected, and 0 on every other beat
+31:26    spare       0                                                     0
+=======  ==========  ====================================================  ===========
+
+A frame is uncorrected when its decisions leave the syndrome of an x row or
+the parity of a y row not zero. z rows are not checked (specification
+section 10.1). The last beats of frames 0 and 1 are beats 511 and 512 of the
+512 output beats of a pair, and the deframer must read bit 25 on those two
+beats only. The flag is registered with the beat's decisions, so the pair latency
+of 6,291 cycles and the pair period of 6,281 cycles are the same in both
+revisions (base revision in run 05's sign-off, final revision in the smoke
+test of ``make drop-smoke``).
+
+9.2 Register ring
+-----------------
+
+The ring node answers requests for node identity 4'h6 in both revisions. The
+registers of the final revision are given in the table below (specification
+sections 5.2 and 10.2). They are 16 bits wide, and IDENT tells the revisions
+apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 8 9 35 22
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Final revision
+     - Base revision
+   * - 0x00
+     - IDENT
+     - RO
+     - 0x7D02
+     - block code 0x7D, revision 0x02
+     - reads 0x7D01
+   * - 0x01
+     - CONTROL
+     - RW
+     - 0x0000
+     - bit 0 CLEAR: write 1 to clear the four counters
+     - CLEAR clears PAIR_COUNT and DROP_COUNT
+   * - 0x02
+     - PAIR_COUNT
+     - RO
+     - 0x0000
+     - pairs whose last decision was sent, mod 65536
+     - the same
+   * - 0x03
+     - DROP_COUNT
+     - RO
+     - 0x0000
+     - partial pairs dropped, mod 65536
+     - the same
+   * - 0x04
+     - SCRATCH
+     - RW
+     - 0x0000
+     - no function
+     - the same
+   * - 0x10
+     - CORRECTED_BITS
+     - RO
+     - 0x0000
+     - decisions that differ from the hard decision of the channel LLR,
+       over every frame, mod 65536
+     - reads 0
+   * - 0x11
+     - FAILED_FRAMES
+     - RO
+     - 0x0000
+     - uncorrected frames, mod 65536
+     - reads 0
+
+Other addresses read 0 and ignore writes. The four counters count in the
+core domain and are copied to the ring by a handshake. While the core is out
+of reset, a read returns a copy that lags the count by at most 1 us. After
+a core reset the copies read 0 from the first refresh.
+
+10. Points for the chip
+=======================
 
 The points in the table below must be confirmed or settled at the chip
 level.
 
-================================  ============================================
-Point                             What must be confirmed
-================================  ============================================
-Hamming position order            The transmitter's encoder must use the
-                                  position order of the x rows given in the
-                                  specification (section 1.1): position x
-                                  has the check column {1, x[3], x[2], x[1],
-                                  x[0]}, with parity at x = 0, 1, 2, 4 and 8.
-                                  Another order would decode wrongly, and
-                                  the block cannot detect it.
-Supply feed                       every TopMetal1 strap is joined, and the
-                                  chip's own drop leaves the block within 3%
-Clock insertion                   the chip balances its clocks to the
-                                  insertion delays of section 4.1
-Scan order                        the chain contents are the flow's chain
-                                  list, which is not part of the hand-off
-Shift timing                      the views cover the functional mode only
-================================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Point
+     - What must be confirmed
+   * - Hamming position order
+     - The transmitter's encoder must use the position order of the x rows
+       given in the specification (section 1.1): position x has the check
+       column {1, x[3], x[2], x[1], x[0]}, with parity at x = 0, 1, 2, 4
+       and 8. Another order would decode wrongly, and the block cannot
+       detect it.
+   * - Revision
+     - The chip reads the views of one revision, and release 1.0 reads
+       IDENT 0x7D02.
+   * - Uncorrected-frame flag
+     - The deframer takes bit 25 only from the last beat of each frame
+       (section 9.1).
+   * - Pin map
+     - The chip routes to the pins of this release's abstract. They have
+       moved since run 05's layout, and no bus is in bit order (section 2.4).
+   * - Supply feed
+     - The chip feeds the supply pins as section 3 requires.
+   * - Metal fill and density
+     - The chip adds fill over the block and runs the kit's density rules
+       on the merged layout (section 4).
+   * - Extra DRC rules
+     - The chip's run of the kit's extra DRC rules covers the block, which
+       has been checked with the main rules only.
+   * - Clock insertion
+     - The chip balances its clocks to the insertion delays of the timing
+       views of the signed-off layout (section 5.2).
+   * - Resets
+     - Each reset is held low for at least 510 ns with its clock running
+       (section 5.3).
+   * - Scan order
+     - The chain contents are the flow's chain list, which is not part of
+       the hand-off (section 7).
+   * - Shift timing
+     - The views cover the functional mode only. The shift budgets of
+       section 6.2 hold at the ports.
