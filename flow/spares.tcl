@@ -55,14 +55,26 @@ if {[llength $points] < $spare_groups} {
 # clock, so that a change can use them without a new clock branch.
 set clock_net [[$block findBTerm clk] getNet]
 set step [expr {[llength $points] / double($spare_groups)}]
+set siso_group [$block findGroup siso_group]
+set siso_boxes {}
+foreach box [[$block findRegion siso_region] getBoundaries] {
+  lappend siso_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set spare_count 0
 for {set group 0} {$group < $spare_groups} {incr group} {
   lassign [lindex $points [expr {int($group * $step)}]] x y
+  # Groups in the SISO region join its group, or legalization moves them out
+  set in_region 0
+  foreach box $siso_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} { set in_region 1 }
+  }
   set tie_net [odb::dbNet_create $block spare_tie_$group]
   set tie [odb::dbInst_create $block [$db findMaster $spare_tie] spare_${group}_tie]
   [$tie findITerm L_LO] connect $tie_net
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
+  if {$in_region} { $siso_group addInst $tie }
   set offset [[$tie getMaster] getWidth]
   set index 0
   foreach master_name $spare_masters {
@@ -77,6 +89,7 @@ for {set group 0} {$group < $spare_groups} {incr group} {
     }
     $inst setLocation [expr {$x + $offset}] $y
     $inst setPlacementStatus PLACED
+    if {$in_region} { $siso_group addInst $inst }
     set offset [expr {$offset + [$master getWidth]}]
     incr index
     incr spare_count
@@ -91,4 +104,4 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
-puts "spares: $spare_groups groups, $spare_count cells, [llength $points] free grid points"
+puts "spares: $spare_groups groups, $spare_count cells, [llength $points] free grid points, [llength [lsearch -all [lmap inst [$siso_group getInsts] {string match spare_* [$inst getName]}] 1]] cells in the SISO region"
