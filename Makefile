@@ -304,11 +304,27 @@ $(HANDOFF_DIR)/check.log: $(HANDOFF_VIEWS) flow/handoff_check.py
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+# Feed points of the chip's TopMetal2 straps, from the base floorplan's grid,
+# which both revisions share. The file is committed, and the check holds it
+# equal to what the floorplan gives.
+POWER_SOURCES := signoff/power_sources.toml
+
+.PHONY: power-sources power-sources-check
+power-sources: build/flow/1_floorplan.def scripts/feed_points.py
+	python3 scripts/feed_points.py --def build/flow/1_floorplan.def --out $(POWER_SOURCES)
+
+power-sources-check: build/flow/1_floorplan.def scripts/feed_points.py
+	@mkdir -p build/signoff
+	python3 scripts/feed_points.py --def build/flow/1_floorplan.def --out build/signoff/power_sources.toml
+	@cmp $(POWER_SOURCES) build/signoff/power_sources.toml \
+	  || (echo "$(POWER_SOURCES) differs from the floorplan's feed points: run make power-sources"; false)
+	@echo "power sources match the floorplan"
+
 # The full sign-off, then the project's own checks. Every target named in
 # SIGNOFF_SCRIPTS must exist, and a missing one fails the run by name.
 SIGNOFF_SCRIPTS ?= scan-shift reset-xcheck loop-latency utilization
 
-signoff: eco
+signoff: eco power-sources-check
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \

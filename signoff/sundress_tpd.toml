@@ -3,7 +3,7 @@
 # Sign-off configuration of the base revision
 # ----------------------------------------------------------------------------
 
-include = ["signoff/sundress_tpd.limits.toml", "signoff/decks_$decks.toml"]
+include = ["signoff/sundress_tpd.limits.toml", "signoff/decks_$decks.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 # The layout to judge, after the ECO stage; -D layout=FOLDER judges a saved

@@ -3,7 +3,7 @@
 # Sign-off configuration of the final revision
 # ----------------------------------------------------------------------------
 
-include = ["signoff/sundress_tpd_drop.limits.toml", "signoff/decks_$decks.toml"]
+include = ["signoff/sundress_tpd_drop.limits.toml", "signoff/decks_$decks.toml", "signoff/power_sources.toml"]
 design  = "design_drop.json"
 
 # The layout to judge, after the ECO stage; -D layout=FOLDER judges a saved
