@@ -747,5 +747,6 @@ Check                  Rule
 =====================  ============================================================
 
 The block is implemented flat, so flat timing across a hierarchy does not
-apply to it. Its IR-drop limit of 3% per rail is the block's share of the
-chip's budget.
+apply to it. Its IR-drop limit of 3% per rail is shared with the chip, and
+the block's share is 1% (section 7.2). Sign-off judges the drop against the
+whole 3%, and the block's figures are read against its 1% share.
