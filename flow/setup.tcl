@@ -139,6 +139,30 @@ proc require_constrained {name} {
   set handle [open $report.all]
   set lines [lsearch -all -inline -not [split [read $handle] \n] {*EST-0329*}]
   close $handle
+  # Spare flops have their clocks tied low on purpose. Their pins are left
+  # out, and so is a heading under which nothing else is listed.
+  set kept {}
+  set heading {}
+  set dropped 0
+  foreach line [concat $lines [list END]] {
+    if {[regexp {^\s+spare_\d+_\d+/} $line]} {
+      incr dropped
+      continue
+    }
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^\S} $line]} {
+      if {$heading ne "" && !$dropped} { lappend kept $heading }
+      set heading [expr {$line eq "END" ? "" : $line}]
+      set dropped 0
+      continue
+    }
+    if {$heading ne ""} {
+      lappend kept $heading
+      set heading {}
+    }
+    lappend kept $line
+  }
+  set lines $kept
   file delete $report.all
   set handle [open $report w]
   puts -nonewline $handle [string trim [join $lines \n]]

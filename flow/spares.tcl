@@ -4,7 +4,8 @@
 # ============================================================================
 
 # Sourced by the stitch stage once the chains are built, so that no spare
-# flop joins a chain. Each group stands on a point of a grid over the core,
+# flop joins a chain. Every input is tied low, the spare flops' clocks too,
+# so that they are no sinks of the clock tree. Each group stands on a point of a grid over the core,
 # in the SISO region or a channel, and the next legalization moves it onto
 # free sites.
 set spare_masters {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_2 sg13g2_dfrbpq_2}
@@ -51,9 +52,7 @@ if {[llength $points] < $spare_groups} {
   error "spares: only [llength $points] free grid points for $spare_groups groups"
 }
 
-# Groups, spread evenly over the free points. The flops hang on the core
-# clock, so that a change can use them without a new clock branch.
-set clock_net [[$block findBTerm clk] getNet]
+# Groups, spread evenly over the free points
 set step [expr {[llength $points] / double($spare_groups)}]
 set siso_group [$block findGroup siso_group]
 set siso_boxes {}
@@ -81,9 +80,7 @@ for {set group 0} {$group < $spare_groups} {incr group} {
     set master [$db findMaster $master_name]
     set inst [odb::dbInst_create $block $master spare_${group}_$index]
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
-        [$inst findITerm [$mterm getName]] connect $clock_net
-      } elseif {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
         [$inst findITerm [$mterm getName]] connect $tie_net
       }
     }
