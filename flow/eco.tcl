@@ -87,6 +87,23 @@ repair_eco_timing $eco_setup_margin $eco_hold_margin
 # The hold buffers come after the limit repair, and one at an SRAM data input
 # broke its slew limit, so the limits are repaired once more.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# Hold ends that the repair leaves short at the fast corner get a delay cell
+# at the load pin, where the slow corner's setup slack pays for it.
+set mended 0
+foreach end [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_floor \
+               -group_path_count 200 -endpoint_path_count 1] {
+  set pin  [get_property $end endpoint]
+  set late [find_timing_paths -to $pin -path_delay max -corner slow]
+  if {[llength $late] && [get_property [lindex $late 0] slack] < $eco_hold_setup_room} {
+    puts "$eco_name: hold end [get_full_name $pin] left, too little setup slack"
+    continue
+  }
+  insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin] \
+    -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+  incr mended
+}
+puts "$eco_name: $mended hold ends given a delay cell"
 set_case_analysis 0 [get_ports scan_en]
 report_corners ${eco_name}_repaired
 

@@ -157,6 +157,11 @@ set fill_cells       {sg13g2_fill_1 sg13g2_fill_2}
 # the new cells, which are estimated until the next extraction.
 set eco_setup_margin     0.08
 set eco_hold_margin      0.04
+# Ends still below this hold slack after the repair get a delay cell, where
+# their slow-corner setup slack exceeds the room given.
+set eco_hold_floor       0.02
+set eco_hold_setup_room  1.0
+set eco_hold_cell        sg13g2_dlygate4sd1_1
 set eco_slew_margin      10
 set eco_cap_margin       10
 set eco_port_buffer      sg13g2_buf_2
