@@ -137,7 +137,7 @@ zero at the start of a pair, so lambda = ch in pass 1. lambda lies in -22 to
 3.3 Hamming SISO
 ----------------
 
-The cost of bit value v at position i is |lambda(i)| when v differs from the
+The cost of bit value v at position i is abs(lambda(i)) when v differs from the
 hard decision h(i) of lambda(i), and 0 otherwise. The cost of a codeword is
 the sum over its positions. For each position i and value v, M(i, v) is the
 least cost of any codeword with bit i equal to v. The raw extrinsic is
@@ -165,7 +165,7 @@ in 8 bits.
 
 For a y or z row the raw extrinsic is
 
-  e(i) = s(i) x min over j /= i of |lambda(j)|
+  e(i) = s(i) x min over j /= i of abs(lambda(j))
 
 where s(i) is -1 when the XOR of h(j) over j /= i is 1, and +1 otherwise.
 This is exact min-sum for the single-parity-check code. e(i) lies within -22
@@ -177,7 +177,7 @@ to +22.
 The stored extrinsic is the raw extrinsic scaled by 3/4 with rounding of the
 magnitude and saturated:
 
-  m = min(7, (3 |e| + 2) >> 2),   stored = m with the sign of e
+  m = min(7, (3 abs(e) + 2) >> 2),   stored = m with the sign of e
 
 so e = 1 gives 1, e = 3 gives 2 and e = 10 gives 7.
 
@@ -360,12 +360,12 @@ unchanged.
 
 The clocks and modes are given in the table below.
 
-=======  =========================  =========  ===================
+=======  ==========================  =========  ===================
 Mode     ``scan_en``, ``test_mode``  ``clk``    ``ring_clk``
-=======  =========================  =========  ===================
+=======  ==========================  =========  ===================
 func     0, 0                        8.47 ns    50 ns, asynchronous
 shift    1, 1                        20 ns      20 ns
-=======  =========================  =========  ===================
+=======  ==========================  =========  ===================
 
 Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock.
 

@@ -130,19 +130,19 @@ test. It stops if the beats with bit 25 cleared differ from
 ``pairs_out.hex``. The results per pair are given in the table below, the
 same for both frames of a pair unless two figures are shown.
 
-====  ==========  ===========  ==============
-Pair  Kind        Uncorrected  Corrected bits
-====  ==========  ===========  ==============
-0     zero        no           0, 0
-1     awgn 4 dB   no           174, 164
-2     awgn 3.5 dB no           227, 217
-3     awgn 3 dB   no           245, 262
-4     awgn 2 dB   yes          351, 346
-5     saturated   no           24, 24
-6     erased      no           211, 214
-7     uncoded     yes          451, 440
-8     strong      yes          162, 166
-====  ==========  ===========  ==============
+====  ===========  ===========  ==============
+Pair  Kind         Uncorrected  Corrected bits
+====  ===========  ===========  ==============
+0     zero         no           0, 0
+1     awgn 4 dB    no           174, 164
+2     awgn 3.5 dB  no           227, 217
+3     awgn 3 dB    no           245, 262
+4     awgn 2 dB    yes          351, 346
+5     saturated    no           24, 24
+6     erased       no           211, 214
+7     uncoded      yes          451, 440
+8     strong       yes          162, 166
+====  ===========  ===========  ==============
 
 Pair 7 carries random LLRs and no codeword, so its decisions fail the check.
 Pair 8 leaves 52 and 92 wrong decisions, and the check finds both frames.
