@@ -77,7 +77,7 @@ Placement with the global router's congestion model        462, 525, 802        
 Non-default rule only on the clock tree's root             826, 617              600
 Clock gates moved to the centre of their registers         1,001, 582            588
 Layer adjustment of 0.2 on Metal2 to Metal5                13 to 30              9, 13
-Adopted flow with spare cells (runs 07 and 08)             1,047                 1,099
+Adopted flow with spare cells (runs 08 and 07)             660                   675
 =========================================================  ====================  ==========================
 
 The edge channels removed the overflow beside the middle row in every seed
@@ -85,14 +85,14 @@ and both revisions. What is left sits along the SISO region's east edge at
 the inner corners of ``u_bank_6`` and ``u_bank_7``, shown below for the
 adopted flow (base revision first).
 
-.. image:: 06_congestion_base.png
+.. image:: 08_congestion.png
 
-.. image:: 06_congestion_drop.png
+.. image:: 07_congestion.png
 
 The nets there are the SISO's own nets and their repair buffers (about half
 of them), the SISO's outputs to the extrinsic update, and the clock: the roots
 of the four gated SISO trees stand at the region's east edge, and a quarter
-of the nets in the upright hot spot are clock nets. Global routes of the same
+of the nets in the upright hot spot are clock nets. Global routes of one
 placement after each stage show where the overflow is added (base revision,
 seed 1, with spare cells):
 
@@ -115,11 +115,11 @@ of the die above 100%, so the reserve on Metal2 for pin access is kept.
 4. Result
 =========
 
-The edge overflow is gone. The adopted flow leaves 1,047 tracks (base) and
-1,099 tracks (final revision) against the adjusted capacity, every one of
-them on an edge that still has free tracks. The router's estimate puts the
-tightest area at 106% and 107% of what detailed routing can fill, and 0.2%
-and 0.1% of the die above 100%, against 141% and 0.4% in run 05. Detailed
+The edge overflow is gone. The adopted flow leaves 660 tracks (base, run 08)
+and 675 tracks (final revision, run 07) against the adjusted capacity, every
+one of them on an edge that still has free tracks. The router's estimate
+puts the tightest area at 103% and 102% of what detailed routing can fill,
+and 0.1% and none of the die above 100%, against 141% and 0.4% in run 05. Detailed
 routing of both revisions ends with 0 violations (runs 07 and 08).
 
 The overflow is not zero, so ``groute-overflow`` fails and the item stays in

@@ -71,3 +71,30 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - 2,128
      - 0
      - 656,568
+   * - `06 <06_global_route.rst>`_
+     - 8dd26f8
+     - global route (trials)
+     - n/a
+     - n/a
+     - n/a
+     - 2,124 to 369
+     - not run
+     - n/a
+   * - `07 <07_final_revision.rst>`_
+     - 09770fe
+     - sign-off pass (final revision)
+     - +0.040
+     - 0
+     - +0.024
+     - 675
+     - 0
+     - 741,021
+   * - `08 <08_base_revision.rst>`_
+     - 09770fe
+     - sign-off pass (base)
+     - +0.079
+     - 0
+     - +0.032
+     - 660
+     - 0
+     - 670,020
