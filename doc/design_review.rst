@@ -14,7 +14,8 @@ The plan was reviewed against the requirements before design work. Each
 fault below came with a case that fails on the plan as first written. The plan was then fixed, and every fault is
 covered by a testbench run, an assertion or a layout run. Cases 11 to 13 came
 from a second reading of the plan and the requirements, in which nothing was
-run.
+run. Cases 14 to 17 came from a reading of run 05's records, layout pictures,
+constraints and flow.
 
 2. Findings
 ===========
@@ -140,3 +141,44 @@ names are those of the top-level testbench (``+test=NAME``) or of the flow.
        is 0 on every other beat, in both revisions.
      - every run checks bit 25 as part of the beat; the final revision's flag
        is drafted as a patch and passes its own smoke test
+   * - 14
+     - Global routing estimated 1,925 to 2,128 tracks of overflow in runs 03
+       to 05, and detailed routing was started anyway. 1,738 of run 05's
+       tracks lay in the 10 um margin beside the middle row of macros, where
+       the nets between the northern and southern channels pass, and the
+       final revision at 48% would add to them.
+     - high
+     - The middle row stands 30 um (west) and 20 um (east) off the core's
+       edges, with routing channels free of cells. The overflow along the
+       SISO region's east edge is not yet zero and is listed as open.
+     - run 06 (each trial judged at global route, both revisions),
+       ``groute-overflow`` in runs 07 and 08
+   * - 15
+     - Static IR drop was computed with every TopMetal1 strap fed along its
+       whole length, so it read 0.12% and showed little. Over the standard
+       cells the grid joined Metal1 straight to TopMetal1, while the
+       requirements give the grid Metal5 and TopMetal1.
+     - medium
+     - Sign-off feeds the grid only where the chip's assumed TopMetal2
+       straps cross the block's TopMetal1 straps, and the specification
+       derives the grid from the current and the 3% budget.
+     - the ``ir`` check of runs 07 and 08
+   * - 16
+     - The run records gave no worst paths and no congestion map, so a
+       reader could not see what limits the block.
+     - medium
+     - Every sign-off run record holds the five worst setup and hold paths
+       of each mode as the report gives them, from ``scripts/worst_paths.py``,
+       and the congestion map of global route.
+     - runs 05, 07 and 08
+   * - 17
+     - The final revision existed only as a patch applied to a copy under
+       ``build/``, the top-level testbench could not run on it, and its notes
+       still said that the crossing constraints lacked the two new counter
+       copies.
+     - high
+     - The final revision's units stand whole in ``rtl/drop`` and
+       ``design_drop.json`` lists them. The testbench runs all twelve runs on
+       both revisions, and the patch is written from the source and checked
+       against it.
+     - CI (``drop_patch``, ``drop_signoff_function``), run 07
