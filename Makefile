@@ -256,7 +256,7 @@ HANDOFF_INPUTS   := $(HANDOFF_LAYOUT) $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.
                     $(addprefix $(HANDOFF_SPEF_DIR)/,$(addsuffix .spef,$(HANDOFF_CORNERS)))
 export HANDOFF_DIR HANDOFF_LAYOUT HANDOFF_SPEF_DIR
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/sundress_tpd,.gds .lef .v) \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/sundress_tpd,.gds .lef .v) $(HANDOFF_DIR)/scan_chains.txt \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sundress_tpd_$(corner).lib $(HANDOFF_DIR)/sundress_tpd_$(corner).spef) \
                  $(addprefix $(HANDOFF_DIR)/sdc/,$(notdir $(SDC_FILES)) $(addsuffix .written.sdc,$(HANDOFF_MODES)))
 
@@ -270,6 +270,9 @@ $(HANDOFF_DIR)/layout.hash: FORCE
 
 $(HANDOFF_DIR)/sundress_tpd.gds: $(HANDOFF_DIR)/layout.hash
 	cp $(ECO_DIR)/6_final.gds $@
+
+$(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_DIR)/layout.hash
+	cp $(FLOW_DIR)/scan_chains.txt $@
 
 $(HANDOFF_DIR)/sundress_tpd_%.spef: $(HANDOFF_DIR)/layout.hash
 	cp $(HANDOFF_SPEF_DIR)/$*.spef $@
