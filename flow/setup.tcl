@@ -84,6 +84,8 @@ proc join_siso_group {} {
   set parents {}
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    # Spare cells keep the place that their grid point gives them
+    if {[string match spare_* [$inst getName]]} continue
     if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] || ![string match {*/*} [$inst getName]]} {
       dict set parents $inst $inst
     }
