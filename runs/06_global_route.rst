@@ -77,7 +77,7 @@ Placement with the global router's congestion model        462, 525, 802        
 Non-default rule only on the clock tree's root             826, 617              600
 Clock gates moved to the centre of their registers         1,001, 582            588
 Layer adjustment of 0.2 on Metal2 to Metal5                13 to 30              9, 13
-Adopted flow with spare cells (runs 08 and 07)             660                   675
+Adopted flow with spare cells (runs 08 and 07)             850                   999
 =========================================================  ====================  ==========================
 
 The edge channels removed the overflow beside the middle row in every seed
@@ -115,11 +115,13 @@ of the die above 100%, so the reserve on Metal2 for pin access is kept.
 4. Result
 =========
 
-The edge overflow is gone. The adopted flow leaves 660 tracks (base, run 08)
-and 675 tracks (final revision, run 07) against the adjusted capacity, every
+The edge overflow is gone. The adopted flow leaves 850 tracks (base, run 08)
+and 999 tracks (final revision, run 07) against the adjusted capacity, every
 one of them on an edge that still has free tracks. The router's estimate
-puts the tightest area at 103% and 102% of what detailed routing can fill,
-and 0.1% and none of the die above 100%, against 141% and 0.4% in run 05. Detailed
+puts the tightest area at 104% and 107% of what detailed routing can fill,
+and 0.1% of the die above 100% in both, against 141% and 0.4% in run 05.
+Between builds of the adopted flow that differ only in the spare cells, the
+count moved between 512 and 1,099 tracks. Detailed
 routing of both revisions ends with 0 violations (runs 07 and 08).
 
 The overflow is not zero, so ``groute-overflow`` fails and the item stays in

@@ -11,10 +11,10 @@ Run 08: Base Revision on the Shared Flow
 ===============
 
 The base revision (``design.json``, IDENT 0x7D01) was rebuilt from the flow
-of commit 09770fe with ``make eco``, the same flow as the final revision's
+of commit e5657f3 with ``make eco``, the same flow as the final revision's
 run 07: the edge channels beside the middle row of macros, the spare cells,
 200 global-route rounds and the ECO's delay cells for hold ends left short
-(5 minutes 29 seconds). The whole sign-off then ran with ``signoff run
+(3 minutes 20 seconds). The whole sign-off then ran with ``signoff run
 signoff/sundress_tpd.toml --record`` (8 minutes), with the grid fed at the
 chip's TopMetal2 crossings, and the project's own scripts with ``make
 signoff-scripts``. The routed layout is shown below.
@@ -38,7 +38,8 @@ The ECO's hold repair had left two ends short of its margin. The ECO stage
 now gives every end still below 0.02 ns at the fast corner a delay cell at
 its load pin, where the slow corner's setup slack at that end is over 1 ns
 (commit 09770fe). In run 08 the repair reached its margin at every end, and
-no delay cell was needed.
+no delay cell was needed. Runs 07 and 08 also carry the spare-cell changes
+that run 07's record gives.
 
 3. Results
 ==========
@@ -63,10 +64,10 @@ given in the table below.
 =======================  ===========  ===========  ==============
 Figure                   Before ECO   After ECO    Sign-off
 =======================  ===========  ===========  ==============
-Setup, func, slow        +0.089 ns    +0.089 ns    +0.079 ns
-Hold, func, fast         -0.043 ns    +0.040 ns    +0.032 ns
-Setup, shift, slow                                 +4.166 ns
-Hold, shift, fast                                  +0.032 ns
+Setup, func, slow        +0.184 ns    +0.184 ns    +0.141 ns
+Hold, func, fast         +0.003 ns    +0.041 ns    +0.038 ns
+Setup, shift, slow                                 +4.581 ns
+Hold, shift, fast                                  +0.038 ns
 =======================  ===========  ===========  ==============
 
 The main figures, recorded in ``runs/signoff.csv`` under ``sundress_tpd``,
@@ -75,18 +76,18 @@ are given in the table below beside run 05's.
 ====================================  ==========================  ==================
 Figure                                Run 08                      Run 05
 ====================================  ==========================  ==================
-Setup slack, func, slow / fast        +0.079 / +1.492 ns          +0.291 / +1.657 ns
-Hold slack, func, fast / slow         +0.032 / +0.168 ns          +0.040 / +0.199 ns
-Power, workload                       106.7 mW                    105.3 mW
-Static IR drop                        VDD 1.71 mV, VSS 1.74 mV    1.44 mV, every
-                                      (0.14%), chip's feed        strap fed along
+Setup slack, func, slow / fast        +0.141 / +1.676 ns          +0.291 / +1.657 ns
+Hold slack, func, fast / slow         +0.038 / +0.182 ns          +0.040 / +0.199 ns
+Power, workload                       106.1 mW                    105.3 mW
+Static IR drop                        VDD 1.76 mV, VSS 2.45 mV    1.44 mV, every
+                                      (0.20%), chip's feed        strap fed along
                                       points                      its length
-Clock latency, clk, slow              2.94 ns                     1.97 ns
-Port skew                             0.23 ns                     0.32 ns
-Clock-pin slew, typical               105 ps                      127 ps
-Cell area                             670,020 um2                 656,568 um2
-Wire length                           3.01 m                      2.96 m
-Global-route overflow                 660 tracks                  2,128 tracks
+Clock latency, clk, slow              2.57 ns                     1.97 ns
+Port skew                             0.25 ns                     0.32 ns
+Clock-pin slew, typical               133 ps                      127 ps
+Cell area                             667,233 um2                 656,568 um2
+Wire length                           2.98 m                      2.96 m
+Global-route overflow                 850 tracks                  2,128 tracks
 Coverage, lines and branches          100%, 99.4%                 100%, 99.4%
 Mutants caught, all and control       96.7%, 85%                  96.7%, 85%
 ====================================  ==========================  ==================
@@ -100,17 +101,17 @@ clock report gives the figures below.
 ===============================  ==========  ==========
 Figure                           Slow        Fast
 ===============================  ==========  ==========
-``clk`` insertion, mean          2.746 ns    1.205 ns
-``clk`` insertion, range         2.633 to    1.121 to
-                                 2.903 ns    1.292 ns
-Skew at the port registers       0.122 ns    0.086 ns
-Macro clock advance              0.428 ns    0.193 ns
-``ring_clk`` insertion           0.373 to    0.166 to
-                                 0.377 ns    0.169 ns
+``clk`` insertion, mean          2.425 ns    1.052 ns
+``clk`` insertion, range         2.159 to    0.949 to
+                                 2.752 ns    1.219 ns
+Skew at the port registers       0.240 ns    0.100 ns
+Macro clock advance              0.584 ns    0.255 ns
+``ring_clk`` insertion           0.439 to    0.189 to
+                                 0.442 ns    0.191 ns
 ===============================  ==========  ==========
 
-Global routing left 660 tracks of overflow against the adjusted capacity
-(Metal2 275, Metal3 251, Metal5 96), with the tightest area at 103% of what
+Global routing left 850 tracks of overflow against the adjusted capacity
+(Metal2 372, Metal3 303, Metal5 115), with the tightest area at 104% of what
 detailed routing can fill and 0.1% of the die above 100%. Detailed routing
 ended with 0 violations. The map is shown below.
 
@@ -120,7 +121,7 @@ ended with 0 violations. The map is shown below.
 ==========
 
 The kit's extra DRC rules and its density rules were left out
-(``decks.extra_rules = false``). The ``groute-overflow`` check fails (660
+(``decks.extra_rules = false``). The ``groute-overflow`` check fails (850
 tracks) and stays open.
 
 5. Worst paths
@@ -146,48 +147,48 @@ are given in the table below.
      - Clocks
      - What it does
    * - 11 of 20
-     - ``u_access_crossbar/tag_first_q[2]$_DFF_P_``
-     - ``u_cube_store/a_address_q[9]$_DFFE_PP_``
-     - 0.0791
+     - ``u_extrinsic_update/update_half$_DFF_PP0_``
+     - ``u_cube_store/b_address_q[17]$_DFFE_PP_``
+     - 0.1412
      - clk to clk
-     - The crossbar's tag_first_q register into the cube store's bank 1 port A address register.
+     - The extrinsic update's update_half register into the cube store's bank 1 port B address register.
    * - 12 of 20
-     - ``u_cube_store/u_bank_5/u_sram``
-     - ``u_cube_store/bank_data[178]$_DFF_P_``
-     - 0.1662
+     - ``u_extrinsic_update/update_half$_DFF_PP0_``
+     - ``u_cube_store/b_address_q[8]$_DFFE_PP_``
+     - 0.1523
      - clk to clk
-     - Bank 5 SRAM port A read data into the cube store's bank 5 capture register.
+     - The extrinsic update's update_half register into the cube store's bank 0 port B address register.
    * - 13 of 20
-     - ``u_access_crossbar/tag_first_q[2]$_DFF_P_``
-     - ``u_cube_store/a_address_q[0]$_DFFE_PP_``
-     - 0.1691
+     - ``u_access_crossbar/frame1_due_q$_DFF_PP0_``
+     - ``u_access_crossbar/siso_channel[55]$_DFFE_PP_``
+     - 0.2000
      - clk to clk
-     - The crossbar's tag_first_q register into the cube store's bank 0 port A address register.
+     - Crossbar pipeline from the frame1_due_q register into the channel output register.
    * - 14 of 20
-     - ``u_access_crossbar/tag_row_q[21]$_DFF_P_``
-     - ``u_access_crossbar/siso_extrinsic_a[50]$_DFFE_PP_``
-     - 0.1889
+     - ``u_component_siso/out_extrinsic[47]$_DFF_P_``
+     - ``u_extrinsic_update/frame1_q[21]$_DFFE_PP_``
+     - 0.2114
      - clk to clk
-     - Crossbar pipeline from the tag_row_q register into the extrinsic A output register.
+     - The component SISO's output extrinsic register into the extrinsic update's frame1_q register.
    * - 15 of 20
-     - ``u_access_crossbar/tag_first_q[2]$_DFF_P_``
-     - ``u_cube_store/a_address_q[10]$_DFFE_PP_``
-     - 0.1906
+     - ``u_component_siso/out_extrinsic[47]$_DFF_P_``
+     - ``u_extrinsic_update/frame0_q[21]$_DFFE_PP_``
+     - 0.2487
      - clk to clk
-     - The crossbar's tag_first_q register into the cube store's bank 1 port A address register.
+     - The component SISO's output extrinsic register into the extrinsic update's frame0_q register.
 
 The report gives the worst setup path of the func mode as follows.
 
 ::
 
-  Startpoint: u_access_crossbar/tag_first_q[2]$_DFF_P_
+  Startpoint: u_extrinsic_update/update_half$_DFF_PP0_
               (rising edge-triggered flip-flop clocked by clk)
-  Endpoint: u_cube_store/a_address_q[9]$_DFFE_PP_
+  Endpoint: u_cube_store/b_address_q[17]$_DFFE_PP_
             (rising edge-triggered flip-flop clocked by clk)
   Path Group: clk
   Path Type: max
   ...
-                                          0.0791   slack (MET)
+                                          0.1412   slack (MET)
 
 The five worst setup paths of the shift mode at the slow corner (1.08 V, 125
 C) are given in the table below.
@@ -204,46 +205,46 @@ C) are given in the table below.
      - What it does
    * - 1 of 20
      - ``rst_n``
-     - ``u_input_buffer/write_q[1]$_DFF_PP0_``
-     - 4.1656
+     - ``u_cube_store/a_enable_q[4]$_DFF_PP0_``
+     - 4.5810
      - clk to clk
-     - Reset port rst_n into the reset of the input buffer's write_q register (recovery), with the synchronizer bypassed by test_mode.
+     - Reset port rst_n into the reset of the cube store's bank 4 port A enable register (recovery), with the synchronizer bypassed by test_mode.
    * - 2 of 20
      - ``rst_n``
-     - ``u_cube_store/a_enable_q[3]$_DFF_PP0_``
-     - 4.3714
+     - ``u_cube_store/a_write_q[4]$_DFF_PP0_``
+     - 4.5815
      - clk to clk
-     - Reset port rst_n into the reset of the cube store's bank 3 port A enable register (recovery), with the synchronizer bypassed by test_mode.
+     - Reset port rst_n into the reset of the cube store's bank 4 port A write register (recovery), with the synchronizer bypassed by test_mode.
    * - 3 of 20
      - ``rst_n``
-     - ``u_cube_store/b_enable_q[3]$_DFF_PP0_``
-     - 4.3715
+     - ``u_cube_store/b_enable_q[4]$_DFF_PP0_``
+     - 4.5819
      - clk to clk
-     - Reset port rst_n into the reset of the cube store's bank 3 port B enable register (recovery), with the synchronizer bypassed by test_mode.
+     - Reset port rst_n into the reset of the cube store's bank 4 port B enable register (recovery), with the synchronizer bypassed by test_mode.
    * - 4 of 20
      - ``rst_n``
      - ``u_cube_store/a_write_q[3]$_DFF_PP0_``
-     - 4.3723
+     - 4.6373
      - clk to clk
      - Reset port rst_n into the reset of the cube store's bank 3 port A write register (recovery), with the synchronizer bypassed by test_mode.
    * - 5 of 20
      - ``rst_n``
-     - ``u_register_ring/u_core_domain/drop_count[10]$_DFF_PP0_``
-     - 4.5919
+     - ``u_cube_store/a_enable_q[3]$_DFF_PP0_``
+     - 4.8737
      - clk to clk
-     - Reset port rst_n into the reset of the register ring core side's drop_count register (recovery), with the synchronizer bypassed by test_mode.
+     - Reset port rst_n into the reset of the cube store's bank 3 port A enable register (recovery), with the synchronizer bypassed by test_mode.
 
 The report gives the worst setup path of the shift mode as follows.
 
 ::
 
   Startpoint: rst_n (input port clocked by clk)
-  Endpoint: u_input_buffer/write_q[1]$_DFF_PP0_
+  Endpoint: u_cube_store/a_enable_q[4]$_DFF_PP0_
             (recovery check against rising-edge clock clk)
   Path Group: asynchronous
   Path Type: max
   ...
-                                          4.1656   slack (MET)
+                                          4.5810   slack (MET)
 
 The five worst hold paths of the func mode at the fast corner (1.32 V, -40 C)
 are given in the table below.
@@ -259,48 +260,48 @@ are given in the table below.
      - Clocks
      - What it does
    * - 6 of 15
-     - ``u_component_siso/u_hamming_siso/magnitude[6][15][0]$_DFF_P_``
-     - ``u_component_siso/out_apriori[91]$_DFF_P_``
-     - 0.0317
+     - ``u_component_siso/u_parity_siso/apriori_1[67]$_DFF_P_``
+     - ``u_component_siso/u_hamming_siso/hard[5][8]$_DFF_P_``
+     - 0.0379
      - clk to clk
-     - The Hamming SISO's magnitude register into the component SISO's output a-priori register.
+     - Scan chain 3 link from the parity SISO's apriori_1 register into the Hamming SISO's hard register.
    * - 7 of 15
-     - ``u_component_siso/u_hamming_siso/low_sum[3][3][4]$_DFF_P_``
-     - ``u_component_siso/u_parity_siso/apriori_1[61]$_DFF_P_``
-     - 0.0441
+     - ``u_component_siso/u_parity_siso/apriori_2[54]$_DFF_P_``
+     - ``u_component_siso/u_hamming_siso/low_sum[3][2][5]$_DFF_P_``
+     - 0.0409
      - clk to clk
-     - Scan chain 4 link from the Hamming SISO's low_sum register into the parity SISO's apriori_1 register.
+     - Scan chain 3 link from the parity SISO's apriori_2 register into the Hamming SISO's low_sum register.
    * - 8 of 15
-     - ``u_cube_store/b_enable_q[1]$_DFF_PP0_``
-     - ``u_cube_store/u_bank_1/u_sram``
-     - 0.0446
+     - ``u_component_siso/u_parity_siso/apriori_1[54]$_DFF_P_``
+     - ``u_component_siso/u_hamming_siso/through[3][0][3][7]$_DFF_P_``
+     - 0.0415
      - clk to clk
-     - The cube store's bank 1 port B enable register into bank 1 SRAM port B enable.
+     - Scan chain 3 link from the parity SISO's apriori_1 register into the Hamming SISO's through register.
    * - 9 of 15
-     - ``u_component_siso/u_hamming_siso/magnitude[6][4][0]$_DFF_P_``
-     - ``u_component_siso/u_parity_siso/apriori_1[32]$_DFF_P_``
-     - 0.0448
+     - ``u_component_siso/u_parity_siso/apriori_2[57]$_DFF_P_``
+     - ``u_component_siso/u_hamming_siso/high_sum[3][2][5]$_DFF_P_``
+     - 0.0423
      - clk to clk
-     - Scan chain 4 link from the Hamming SISO's magnitude register into the parity SISO's apriori_1 register.
+     - Scan chain 3 link from the parity SISO's apriori_2 register into the Hamming SISO's high_sum register.
    * - 10 of 15
-     - ``u_component_siso/u_hamming_siso/magnitude[3][2][2]$_DFF_P_``
-     - ``u_component_siso/apriori[9]$_DFF_P_``
-     - 0.0448
+     - ``u_component_siso/u_parity_siso/apriori_1[45]$_DFF_P_``
+     - ``u_component_siso/apriori[40]$_DFF_P_``
+     - 0.0440
      - clk to clk
-     - Scan chain 4 link from the Hamming SISO's magnitude register into the component SISO's a-priori register.
+     - Scan chain 4 link from the parity SISO's apriori_1 register into the component SISO's a-priori register.
 
 The report gives the worst hold path of the func mode as follows.
 
 ::
 
-  Startpoint: u_component_siso/u_hamming_siso/magnitude[6][15][0]$_DFF_P_
+  Startpoint: u_component_siso/u_parity_siso/apriori_1[67]$_DFF_P_
               (rising edge-triggered flip-flop clocked by clk)
-  Endpoint: u_component_siso/out_apriori[91]$_DFF_P_
+  Endpoint: u_component_siso/u_hamming_siso/hard[5][8]$_DFF_P_
             (rising edge-triggered flip-flop clocked by clk)
   Path Group: clk
   Path Type: min
   ...
-                                          0.0317   slack (MET)
+                                          0.0379   slack (MET)
 
 The five worst hold paths of the shift mode at the fast corner (1.32 V, -40 C)
 are given in the table below.
@@ -316,45 +317,45 @@ are given in the table below.
      - Clocks
      - What it does
    * - 6 of 15
-     - ``u_component_siso/u_hamming_siso/magnitude[6][15][0]$_DFF_P_``
-     - ``u_component_siso/out_apriori[91]$_DFF_P_``
-     - 0.0318
+     - ``u_component_siso/u_parity_siso/apriori_1[67]$_DFF_P_``
+     - ``u_component_siso/u_hamming_siso/hard[5][8]$_DFF_P_``
+     - 0.0380
      - clk to clk
-     - The Hamming SISO's magnitude register into the component SISO's output a-priori register.
+     - Scan chain 3 link from the parity SISO's apriori_1 register into the Hamming SISO's hard register.
    * - 7 of 15
-     - ``u_component_siso/u_hamming_siso/low_sum[3][3][4]$_DFF_P_``
-     - ``u_component_siso/u_parity_siso/apriori_1[61]$_DFF_P_``
-     - 0.0441
+     - ``u_component_siso/u_parity_siso/apriori_2[54]$_DFF_P_``
+     - ``u_component_siso/u_hamming_siso/low_sum[3][2][5]$_DFF_P_``
+     - 0.0409
      - clk to clk
-     - Scan chain 4 link from the Hamming SISO's low_sum register into the parity SISO's apriori_1 register.
+     - Scan chain 3 link from the parity SISO's apriori_2 register into the Hamming SISO's low_sum register.
    * - 8 of 15
-     - ``u_component_siso/u_hamming_siso/magnitude[6][4][0]$_DFF_P_``
-     - ``u_component_siso/u_parity_siso/apriori_1[32]$_DFF_P_``
-     - 0.0448
+     - ``u_component_siso/u_parity_siso/apriori_1[54]$_DFF_P_``
+     - ``u_component_siso/u_hamming_siso/through[3][0][3][7]$_DFF_P_``
+     - 0.0415
      - clk to clk
-     - Scan chain 4 link from the Hamming SISO's magnitude register into the parity SISO's apriori_1 register.
+     - Scan chain 3 link from the parity SISO's apriori_1 register into the Hamming SISO's through register.
    * - 9 of 15
-     - ``u_component_siso/u_hamming_siso/magnitude[3][2][2]$_DFF_P_``
-     - ``u_component_siso/apriori[9]$_DFF_P_``
-     - 0.0448
+     - ``u_component_siso/u_parity_siso/apriori_2[57]$_DFF_P_``
+     - ``u_component_siso/u_hamming_siso/high_sum[3][2][5]$_DFF_P_``
+     - 0.0423
      - clk to clk
-     - Scan chain 4 link from the Hamming SISO's magnitude register into the component SISO's a-priori register.
+     - Scan chain 3 link from the parity SISO's apriori_2 register into the Hamming SISO's high_sum register.
    * - 10 of 15
-     - ``u_component_siso/u_hamming_siso/hard[1][13]$_DFF_P_``
-     - ``u_component_siso/u_parity_siso/apriori_2[83]$_DFF_P_``
-     - 0.0450
+     - ``u_component_siso/u_parity_siso/apriori_1[45]$_DFF_P_``
+     - ``u_component_siso/apriori[40]$_DFF_P_``
+     - 0.0440
      - clk to clk
-     - Scan chain 5 link from the Hamming SISO's hard register into the parity SISO's apriori_2 register.
+     - Scan chain 4 link from the parity SISO's apriori_1 register into the component SISO's a-priori register.
 
 The report gives the worst hold path of the shift mode as follows.
 
 ::
 
-  Startpoint: u_component_siso/u_hamming_siso/magnitude[6][15][0]$_DFF_P_
+  Startpoint: u_component_siso/u_parity_siso/apriori_1[67]$_DFF_P_
               (rising edge-triggered flip-flop clocked by clk)
-  Endpoint: u_component_siso/out_apriori[91]$_DFF_P_
+  Endpoint: u_component_siso/u_hamming_siso/hard[5][8]$_DFF_P_
             (rising edge-triggered flip-flop clocked by clk)
   Path Group: clk
   Path Type: min
   ...
-                                          0.0318   slack (MET)
+                                          0.0380   slack (MET)

@@ -81,20 +81,20 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - not run
      - n/a
    * - `07 <07_final_revision.rst>`_
-     - 09770fe
+     - e5657f3
      - sign-off pass (final revision)
-     - +0.040
+     - +0.105
      - 0
-     - +0.024
-     - 675
+     - +0.035
+     - 999
      - 0
-     - 741,021
+     - 738,363
    * - `08 <08_base_revision.rst>`_
-     - 09770fe
+     - e5657f3
      - sign-off pass (base)
-     - +0.079
+     - +0.141
      - 0
-     - +0.032
-     - 660
+     - +0.038
+     - 850
      - 0
-     - 670,020
+     - 667,233

@@ -2,32 +2,32 @@ name,figure,value
 sundress_tpd,bench_pair_cycles,6281
 sundress_tpd,bench_pair_latency_cycles,6291
 sundress_tpd,bench_pair_latency_spread_cycles,0
-sundress_tpd,cell_area_um2,670020
+sundress_tpd,cell_area_um2,667233
 sundress_tpd,core_area_um2,2.86786e+06
 sundress_tpd,die_area_um2,2.9439e+06
 sundress_tpd,excepted_endpoints,154
 sundress_tpd,exceptions,18
-sundress_tpd,hold_slack_ns,0.031747
+sundress_tpd,hold_slack_ns,0.037948
 sundress_tpd,max_delays_ns,58.47
 sundress_tpd,period_ns,8.47
-sundress_tpd,power_mw,106.655
-sundress_tpd,setup_slack_ns,0.079063
+sundress_tpd,power_mw,106.082
+sundress_tpd,setup_slack_ns,0.141209
 sundress_tpd,synth_cells,36601
 sundress_tpd,timed_endpoints,20929
-sundress_tpd,wire_length_um,3.00766e+06
+sundress_tpd,wire_length_um,2.98474e+06
 sundress_tpd_drop,bench_pair_cycles,6281
 sundress_tpd_drop,bench_pair_latency_cycles,6291
 sundress_tpd_drop,bench_pair_latency_spread_cycles,0
-sundress_tpd_drop,cell_area_um2,741021
+sundress_tpd_drop,cell_area_um2,738363
 sundress_tpd_drop,core_area_um2,2.86786e+06
 sundress_tpd_drop,die_area_um2,2.9439e+06
 sundress_tpd_drop,excepted_endpoints,282
 sundress_tpd_drop,exceptions,18
-sundress_tpd_drop,hold_slack_ns,0.023592
+sundress_tpd_drop,hold_slack_ns,0.034749
 sundress_tpd_drop,max_delays_ns,58.47
 sundress_tpd_drop,period_ns,8.47
-sundress_tpd_drop,power_mw,108.295
-sundress_tpd_drop,setup_slack_ns,0.039891
+sundress_tpd_drop,power_mw,107.994
+sundress_tpd_drop,setup_slack_ns,0.105151
 sundress_tpd_drop,synth_cells,38334
 sundress_tpd_drop,timed_endpoints,24497
-sundress_tpd_drop,wire_length_um,3.19847e+06
+sundress_tpd_drop,wire_length_um,3.21062e+06
