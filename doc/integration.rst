@@ -20,10 +20,10 @@ constraints. The base revision is described beside the final one wherever
 they differ.
 
 Where no other run is named, the layout figures of this note come from the
-layouts of both revisions built from commit b975e5f, before their sign-off.
-The final revision's sign-off will be recorded in run 07, with its timing
-slacks, IR drop and power. The base revision was signed off in run 05, in
-the floorplan that preceded the edge channels of section 2.2.
+signed-off layouts of both revisions, built from the flow of commit e5657f3:
+run 07 for the final revision and run 08 for the base revision. Both gave
+SIGNOFF PASS, the final revision with +0.105 ns of setup and +0.035 ns of
+hold slack, the base with +0.141 ns and +0.038 ns.
 
 1. Hand-off
 ===========
@@ -102,6 +102,8 @@ File                                  Contents
 ``sdc/crossings.sdc``                 crossing bounds, read by both modes
 ``sdc/<mode>.written.sdc``            each mode's constraints as the timer
                                       reads them on the final layout
+``scan_chains.txt``                   the scan chains, flop by flop, in shift
+                                      order (section 7)
 ``check.log``                         result of the view check (section 1.4)
 ====================================  =========================================
 
@@ -492,17 +494,16 @@ cuts on the block's straps, and the assumed TopMetal2 straps use 5.7 mV of
 it across the block at the final revision's current (specification, section
 7.2). The block takes 1% (12 mV). Its own static drop, computed by sign-off
 at the typical supply of 1.20 V with the feed points above, is given in the
-table below for both revisions (flow run of commit 7bac921).
+table below for both revisions (runs 07 and 08).
 
 =========  =========  ===============  ===============  ===========
 Revision   Power      VDD worst drop   VSS worst drop   Block share
 =========  =========  ===============  ===============  ===========
-Base       107.0 mW   2.69 mV (0.22%)  1.52 mV (0.13%)  12 mV
-Final      108.0 mW   1.72 mV (0.14%)  1.51 mV (0.13%)  12 mV
+Base       106.1 mW   1.76 mV (0.15%)  2.45 mV (0.20%)  12 mV
+Final      108.0 mW   1.73 mV (0.14%)  1.94 mV (0.16%)  12 mV
 =========  =========  ===============  ===============  ===========
 
-The power is that of the testbench's workload. Every worst point lies within
-20 um of the pin edge of ``u_bank_4`` or ``u_bank_6``, among clock buffers.
+The power is that of the testbench's workload.
 
 4. Metal fill and density
 =========================
@@ -549,26 +550,26 @@ both modes.
 ---------------
 
 The clock trees of the final revision were measured with
-``make clock-report`` on its routed layout before the ECO stage, at the slow
-corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C) with the flow's
-own extraction. The figures are given in the table below, in ns. Arrivals count
-from the clock port, which is driven by ``sg13g2_buf_4`` as in the
-constraints. The tree of ``clk`` reaches 5,697 registers (the 55 spare
-flip-flops of section 8 among them) and the 20 macro clock pins, and the tree
-of ``ring_clk`` reaches 122 registers. Run 07 will record the figures of the
-signed-off layout.
+``make clock-report`` on its routed layout of run 07 (the ECO stage after it
+leaves the trees as built), at the slow corner (1.08 V, 125 C) and the fast
+corner (1.32 V, -40 C) with the flow's own extraction. The figures are given
+in the table below, in ns. Arrivals count from the clock port, which is
+driven by ``sg13g2_buf_4`` as in the constraints. The tree of ``clk`` reaches
+5,642 registers and the 20 macro clock pins, and the tree of ``ring_clk``
+reaches 122 registers. The spare flip-flops of section 8 are no sinks of the
+tree.
 
 ==================================================  ===============  ===============
 Figure                                              Slow             Fast
 ==================================================  ===============  ===============
-``clk`` insertion delay, mean                       2.049            0.905
-``clk`` insertion delay, shortest to longest        1.715 to 2.447   0.735 to 1.121
-``clk`` skew of the 106 port registers from mean    0.332            0.167
-Macro clock pins, mean                              1.565            0.689
-Macro clock pins, shortest to longest               1.514 to 1.717   0.654 to 0.795
-Macro clock advance                                 0.484            0.216
-``ring_clk`` insertion delay, shortest to longest   0.500 to 0.506   0.214 to 0.217
-``ring_clk`` skew of the 52 port registers          0.004            0.002
+``clk`` insertion delay, mean                       2.646            1.152
+``clk`` insertion delay, shortest to longest        2.359 to 3.068   1.028 to 1.338
+``clk`` skew of the 106 port registers from mean    0.214            0.109
+Macro clock pins, mean                              1.992            0.873
+Macro clock pins, shortest to longest               1.922 to 2.153   0.823 to 0.934
+Macro clock advance                                 0.654            0.278
+``ring_clk`` insertion delay, shortest to longest   0.505 to 0.511   0.216 to 0.220
+``ring_clk`` skew of the 52 port registers          0.003            0.002
 ==================================================  ===============  ===============
 
 The macro clock pins (``A_CLK`` and ``B_CLK`` of the ten macros) are built
@@ -723,40 +724,37 @@ Index      Master               Inputs
 2          ``sg13g2_nand2_2``   ``A``, ``B`` tied low
 3          ``sg13g2_nor2_2``    ``A``, ``B`` tied low
 4          ``sg13g2_mux2_2``    ``A0``, ``A1``, ``S`` tied low
-5          ``sg13g2_dfrbpq_1``  ``CLK`` on ``clk``, ``D`` and ``RESET_B`` tied low
+5          ``sg13g2_dfrbpq_1``  ``CLK``, ``D`` and ``RESET_B`` tied low
 tie        ``sg13g2_tielo``     drives the group's tie net
 =========  ===================  =================================================
 
 The cells are named ``spare_<group>_<index>`` and ``spare_<group>_tie``, for
 groups 0 to 54, and the net that ties a group's inputs low is
 ``spare_tie_<group>``. In all, the groups hold 275 gates, 55 flip-flops and
-55 tie cells. The gates are left out of timing repair. The flip-flops are placed as
-``sg13g2_dfrbpq_2``, and timing repair resized them to ``sg13g2_dfrbpq_1``
-and put a buffer between the tie net and each flip-flop's ``D`` and
-``RESET_B``. Because ``RESET_B`` is tied low, a spare flip-flop is held in
-reset, and a change that uses one must reconnect ``RESET_B`` as well as
-``D``.
+55 tie cells, 385 cells or 1.0% of the final revision's cells. The gates are
+left out of timing repair. The flip-flops are placed as ``sg13g2_dfrbpq_2``
+and timing repair resized them to ``sg13g2_dfrbpq_1``. A spare flip-flop is
+no sink of the clock tree and is held in reset, so a change that uses one
+must connect ``CLK`` to a leaf of the ``clk`` tree and reconnect ``RESET_B``
+as well as ``D``. No spare flip-flop is in a scan chain.
 
 The groups were set on a grid of 16 by 12 points over the core, on the 92
 points that lie at least 15 um from the macros, their halos and the edge
-channels, and then legalized. Legalization moved the 28 groups that the grid
-put inside the SISO region out to its edges, and it spread the cells of each
-group. In the final revision 85% of the gates and flip-flops stand within
-30 um of their tie cell, and the farthest stands 185 um away. The groups are
-counted by the place of their tie cell in the table below.
+channels, and then legalized. Groups on points inside the SISO region belong
+to its group and stay in it. Every cell of a group stands within 30 um of
+its tie cell. The groups are counted by the place of their tie cell in the
+table below, the same in both revisions.
 
-=============================================================  =======  ======
-Place                                                          Final    Base
-=============================================================  =======  ======
-Northern channel, between the north row and the middle row     24       24
-Southern channel, between the middle row and the south row     26       24
-Gap of the north row, between ``u_bank_1`` and ``u_bank_2``    1        1
-Gap of the south row, between ``u_bank_4`` and ``u_bank_5``    2        2
-Between the input buffer's macros and the SISO region          2        4
-SISO region                                                    0        0
-Edge channels                                                  0        0
-Total                                                          55       55
-=============================================================  =======  ======
+=============================================================  ======
+Place                                                          Groups
+=============================================================  ======
+SISO region                                                    28
+Northern channel, between the north row and the middle row     12
+Southern channel, between the middle row and the south row     12
+Gap of the north row, between ``u_bank_1`` and ``u_bank_2``    1
+Gap of the south row, between ``u_bank_4`` and ``u_bank_5``    2
+Total                                                          55
+=============================================================  ======
 
 9. Output and registers
 =======================
