@@ -160,8 +160,11 @@ names are those of the top-level testbench (``+test=NAME``) or of the flow.
        requirements give the grid Metal5 and TopMetal1.
      - medium
      - Sign-off feeds the grid only where the chip's assumed TopMetal2
-       straps cross the block's TopMetal1 straps, and the specification
-       derives the grid from the current and the 3% budget.
+       straps cross the block's TopMetal1 straps. The specification derives
+       the grid from the current and the 3% budget, shared 2% chip and 1%
+       block, and gives why the cells get no Metal5 straps: the drop lies in
+       the rails and their via stacks, which straps along the rails cannot
+       shorten.
      - the ``ir`` check of runs 07 and 08
    * - 16
      - The run records gave no worst paths and no congestion map, so a
