@@ -132,6 +132,14 @@ ended with 0 violations. The map is shown below.
 
 .. image:: 07_congestion.png
 
+The release bars were then run on the same layout with ``signoff run
+signoff/sundress_tpd_drop.toml --release`` (9 minutes), which left out the kit's extra
+DRC rules as a release of over 10,000 cells does:
+
+::
+
+  SIGNOFF PASS sundress_tpd_drop: 31 passed; not applicable: rebuilt, levels, faults
+
 4. Not run
 ==========
 

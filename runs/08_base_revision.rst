@@ -117,6 +117,14 @@ ended with 0 violations. The map is shown below.
 
 .. image:: 08_congestion.png
 
+The release bars were then run on the same layout with ``signoff run
+signoff/sundress_tpd.toml --release`` (9 minutes), which left out the kit's extra
+DRC rules as a release of over 10,000 cells does:
+
+::
+
+  SIGNOFF PASS sundress_tpd: 30 passed; not applicable: rebuilt, levels, faults
+
 4. Not run
 ==========
 
