@@ -384,3 +384,36 @@ The report gives the worst hold path of the shift mode as follows.
   Path Type: min
   ...
                                           0.0348   slack (MET)
+
+6. Extra DRC rules
+==================
+
+The kit's extra DRC rules, left out of every sign-off run of this size, ran
+once on run 07's GDS (SHA-256 beginning f09dcd8e) in a run of their own,
+outside CI: ``signoff run signoff/sundress_tpd_drop.toml -D decks=extra
+--only drc`` on a copy of the layout. It took 41 minutes, beside other runs,
+and found no marker:
+
+::
+
+  PASS  drc          3 of 3 items passed, 2471 s
+        note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+        note: density was not checked
+
+The deck ran in six parts, given in the table below with their rules and run
+times.
+
+=======  ======================================  =========  ========
+Part     Rules                                   Markers    Time
+=======  ======================================  =========  ========
+0        194, from NW.a (wells and front end)    0          36 min
+1        LU.a (latch-up)                         0          5 min
+2        LU.d                                    0          7 min
+3        LU.d1                                   0          7 min
+4        LU.c, LU.c1                             0          39 min
+5        93, from M1.c (metals and vias)         0          4 min
+=======  ======================================  =========  ========
+
+An earlier layout of the final revision (flow of commit b975e5f) passed the
+same run in 39 minutes. The density rules were not run, because the block
+carries no metal fill.
