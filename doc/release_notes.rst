@@ -19,8 +19,9 @@ and is signed off on the same flow.
 1. Contents
 ===========
 
-The release contains the items given in the table below, all in the
-repository at the release commit named in the README.
+The release commit is 5fb0b8e. The commits after it change documents only,
+and add the records of the runs made on it. The release contains the items
+given in the table below.
 
 ==========================  ==================================================
 Item                        Where
@@ -47,8 +48,10 @@ read, and the scan chain list. The integration notes describe them.
 ===========
 
 Both revisions were built from the flow of commit e5657f3 and gave SIGNOFF
-PASS in a whole sign-off run and again with ``--release``. Their figures are
-given in the table below.
+PASS in a whole sign-off run and again with ``--release``. From a clean
+checkout of the release commit, ``make signoff-drop`` (14 minutes) and
+``make signoff`` (13 minutes) rebuilt them, gave SIGNOFF PASS and reproduced
+every figure (run 09). Their figures are given in the table below.
 
 ====================================  ========================  ========================
 Figure                                Final revision (run 07)   Base revision (run 08)

@@ -98,3 +98,12 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - 850
      - 0
      - 667,233
+   * - `09 <09_clean_checkout.rst>`_
+     - 5fb0b8e
+     - sign-off pass, both revisions from a clean checkout
+     - +0.105 / +0.141
+     - 0
+     - +0.035 / +0.038
+     - 999 / 850
+     - 0
+     - 738,363 / 667,233
