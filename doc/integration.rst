@@ -521,8 +521,9 @@ generated on the merged GDS, not on the abstract, because the abstract
 blocks Metal1 to Metal5 over the whole die and does not show where the
 block's wires leave room.
 
-DRC of the block has run the kit's main rules only. The kit's extra rules
-have not been run on either revision.
+Every sign-off run of the block has run the kit's main DRC rules. The kit's
+extra rules ran once on the final revision's GDS of run 07, in a run of their
+own, and found no marker. They were not run on the base revision.
 
 5. Clocks and resets
 ====================
@@ -886,8 +887,9 @@ level.
      - The chip adds fill over the block and runs the kit's density rules
        on the merged layout (section 4).
    * - Extra DRC rules
-     - The chip's run of the kit's extra DRC rules covers the block, which
-       has been checked with the main rules only.
+     - The chip's run of the kit's extra DRC rules covers the block once
+       fill is added. The block alone passed them once, without fill
+       (section 4).
    * - Clock insertion
      - The chip balances its clocks to the insertion delays of the timing
        views of the signed-off layout (section 5.2).
