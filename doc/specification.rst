@@ -447,11 +447,21 @@ North edge row                         ``u_bank_0``, ``u_bank_1``,         south
                                        ``u_bank_2``
 South edge row                         ``u_bank_3``, ``u_bank_4``,         north
                                        ``u_bank_5``
-Middle band, west edge                 ``u_llr_ram_0`` over                north,
+Middle band, 30 um off the west edge   ``u_llr_ram_0`` over                north,
                                        ``u_llr_ram_1``                     south
-Middle band, east edge                 ``u_bank_6`` over ``u_bank_7``      north,
+Middle band, 20 um off the east edge   ``u_bank_6`` over ``u_bank_7``      north,
                                        south
 =====================================  ==================================  =========
+
+The middle band stands off the core's west and east edges, and the strips
+between it and the edges hold no cells. They carry the nets that join the
+northern and southern channels beside the middle band: in the west the
+input buffer's 32 write-data bits, which reach both LLR macros, and its 64
+frame bits, each read from one macro and used for the banks of both
+channels, and in the east the read and write buses of the east banks. In
+the 10 um die margin alone these nets overflowed global routing by up to 18
+tracks a routing cell (run 06), and the west strip is the wider one because
+the final revision needs 17 tracks more there than a 20 um strip gives.
 
 The SISO takes one region in the centre, from the north row's pin strips to
 the south row's, which other units keep out of. The crossbar's rotators are
@@ -461,6 +471,12 @@ crossbar inside the region its nets crowded the region's south-west corner
 each macro stand along its pin edge. Input logic is placed at the west, the
 output stage at the east, the ring logic in a gap of the north row and the
 clock entry in a gap of the south row.
+
+Spare cells for metal-only changes, 55 groups of two inverters, a NAND, a
+NOR, a multiplexer, a flip-flop and a tie cell (about 1% of the final
+revision's cells), stand on a grid over the SISO region and the channels,
+with every input tied low. They are placed after the scan chains are
+stitched, so no spare flip-flop is in a chain or on the clock tree.
 
 7.2 Layers and power
 --------------------
