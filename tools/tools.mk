@@ -32,6 +32,10 @@ pnr_run = $(PNR) -exit $(1) > $(2) 2>&1; status=$$?; tail -25 $(2); \
 # $(1): script, $(2): log
 picture_run = QT_QPA_PLATFORM=offscreen $(PICTURE) -exit $(1) > $(2) 2>&1
 
+# Selection and highlights are drawn only with the GUI started, here on an
+# offscreen display. $(1): script, $(2): log
+picture_gui_run = QT_QPA_PLATFORM=offscreen $(PICTURE) -gui -exit $(1) > $(2) 2>&1
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
