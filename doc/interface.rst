@@ -65,9 +65,115 @@ Start delay D                        3           accepted beat to pass 1 read
 3. Ring
 =======
 
+3.1 Packets
+-----------
+
 The ring port passes one packet per ``ring_clk`` cycle with a one-cycle
-delay. The packet format, the node identity and the registers are given in
+delay. The packet format, the node identity and the access rules are given in
 the specification (section 5).
+
+3.2 Registers
+-------------
+
+The registers of the three revisions, the base revision, the final revision
+(release 1.0) and the metal revision (release 1.1), are given in the table
+below. Every register is 16 bits wide and resets to 0x0000 except
+IDENT, which tells the revisions apart. Other addresses read 0 and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 7 23 23 23
+
+   * - Address
+     - Name
+     - Access
+     - Base revision
+     - Final revision (1.0)
+     - Metal revision (1.1)
+   * - 0x00
+     - IDENT
+     - RO
+     - 0x7D01
+     - 0x7D02
+     - 0x7D03
+   * - 0x01
+     - CONTROL
+     - RW
+     - bit 0 CLEAR clears PAIR_COUNT and DROP_COUNT
+     - bit 0 CLEAR clears the four counters
+     - as the final revision
+   * - 0x02
+     - PAIR_COUNT
+     - RO
+     - pairs whose last decision was sent, mod 65536
+     - as the base revision
+     - as the base revision
+   * - 0x03
+     - DROP_COUNT
+     - RO
+     - partial pairs dropped, mod 65536
+     - as the base revision
+     - as the base revision
+   * - 0x04
+     - SCRATCH
+     - RW
+     - no function
+     - as the base revision
+     - as the base revision
+   * - 0x10
+     - CORRECTED_BITS
+     - RO
+     - reads 0
+     - decisions that differ from the hard decision of the channel LLR,
+       over every frame, mod 65536
+     - as the final revision, mod 65536
+   * - 0x11
+     - FAILED_FRAMES
+     - RO
+     - reads 0
+     - uncorrected frames, mod 65536
+     - uncorrected frames, held at 0xFFFF until a CLEAR or a core reset
+
+The counters count in the core domain, and a read returns a copy that lags
+the count by at most 1 us while the core is out of reset. After a core reset
+the copies read 0 from the first refresh. A ring reset alone returns the
+copies to 0 until the next refresh and leaves the counts unchanged.
+
+3.3 FAILED_FRAMES in the metal revision
+---------------------------------------
+
+In the metal revision FAILED_FRAMES stops at 0xFFFF, and that value must be
+read as 65,535 or more uncorrected frames. The core count after one ``clk``
+cycle is given in the table below. At most one frame fails in a cycle.
+
+=================================  =============  ===================
+Event in the cycle                 Count before   Count after
+=================================  =============  ===================
+A frame fails                      n < 0xFFFF     n + 1
+A frame fails                      0xFFFF         0xFFFF
+No frame fails                     n              n
+CLEAR, no frame fails              any            0x0000
+CLEAR and a failing frame          any, 0xFFFF    0x0001
+                                   included
+Core reset                         any            0x0000
+=================================  =============  ===================
+
+The final revision differs only in the second row, where its count wraps to
+0x0000. A frame that fails in the cycle of a CLEAR is therefore never lost,
+also when the count was held.
+
+3.4 Reading CORRECTED_BITS
+--------------------------
+
+CORRECTED_BITS wraps mod 65536 in the final and metal revisions, and a rate
+can only be taken from the differences of reads that are close enough
+together. A pair can add up to 8,192 corrections, and at the line rate of one
+pair per 6,400 cycles at 118 MHz (18,437 pairs a second) the counter can wrap
+after 65,536 / 8,192 = 8 pairs, or 8 x 6,400 / 118 MHz = 0.43 ms. Software
+that takes a rate from CORRECTED_BITS must therefore read it at least every
+0.43 ms. A difference over one second is not usable, and at a raw error rate
+of 1e-3 it under-reports by about 7.6 times.
 
 4. Ordering rules
 =================
@@ -99,12 +205,13 @@ in the table below.
        request for this node is answered in its slot, and every other packet
        is forwarded unchanged.
    * - Ring request during a core reset
-     - Answered. PAIR_COUNT and DROP_COUNT return the last copy taken before
-       the reset.
+     - Answered. The counters return the last copy taken before the reset.
    * - Ring request during a ring reset
      - Forwarded unchanged and not answered.
    * - CLEAR and a counted event in the same ``clk`` cycle
      - The counters are cleared and the event is counted after the clear.
+       In the metal revision this holds also for a FAILED_FRAMES held at
+       0xFFFF, which then reads 1.
    * - CLEAR written while a CLEAR is in progress
      - The second CLEAR is held and runs once the first is complete.
    * - Core reset during a core-to-ring refresh

@@ -13,7 +13,8 @@ channel LLR cubes and gives the 8,192 hard decisions that the block sends in
 pass 12. It also contains the encoder, an AWGN channel with a 4-bit
 quantizer, and the beat formats of the input and output ports. The testbench
 compares every output beat of the block with the model through the generated
-pairs in ``tests/cases``.
+pairs in ``tests/cases``. A separate counter model gives the ring counters
+and IDENT of the base, final and metal revisions cycle by cycle.
 
 All figures in this document are model results. No RTL or netlist was run to
 obtain them.
@@ -29,6 +30,9 @@ File                         Contents
 ===========================  ================================================
 ``model/sundress_model.py``  encoder, channel, quantizer, row SISOs, decoder,
                              beat formats
+``model/sundress_drop.py``   frame check and counts of the final revision,
+                             writes its expected beats and counts
+``model/sundress_metal.py``  core counters and IDENT of every revision
 ``model/test_model.py``      self-test, run with ``python3 model/test_model.py``
                              or pytest
 ``model/make_cases.py``      writes the test pairs in ``tests/cases``
@@ -154,7 +158,40 @@ With four iterations the decoder corrects every frame of the sample from
 that four iterations of scaled min-sum do not resolve. 200 frames a point
 cannot show a frame error rate below about 1%.
 
-6. Self-test
+6. Ring counters
+================
+
+``RingCounters(revision)`` holds the core-domain counters of one revision,
+with ``revision`` one of ``base``, ``final`` and ``metal``. Each call of
+``step()`` is one ``clk`` cycle and takes the events of that cycle, which are
+given in the table below.
+
+==================  ==========================================================
+Argument            Event in the cycle
+==================  ==========================================================
+``clear``           the core acts on a CLEAR
+``pair_done``       a pair's last decision is sent
+``pair_dropped``    a partial pair is dropped
+``flips``           decisions of the beat that differ from the channel's hard
+                    decision, 0 to 16
+``frame_failed``    a frame's last beat carries the uncorrected-frame flag
+==================  ==========================================================
+
+Every count wraps mod 65536 except FAILED_FRAMES in the metal revision, which
+stops at 0xFFFF. In a clear cycle every counter is loaded with that cycle's
+event, so a frame that fails in the cycle of a CLEAR reads 1 afterwards, also
+from a held 0xFFFF. ``core_reset()`` sets every count to 0. The base
+revision ignores ``flips`` and ``frame_failed``, so its registers 0x10 and
+0x11 read 0. ``count_pair(flips, failed)`` steps through one pair from the
+two frames' corrected bits and flags, as ``pairs_counts_drop.hex`` gives
+them.
+
+``read(address)`` returns IDENT and the four counters as the ring answers
+them, and 0 for an unused address. The model leaves out the ring side:
+CONTROL and SCRATCH, the handshakes and the lag of the copies, and a ring
+reset.
+
+7. Self-test
 ============
 
 The self-test checks the items given in the table below. Each check was
@@ -180,4 +217,24 @@ Test                                    Check
                                         magnitude of 16 or more loses 16
 ``test_committed_cases``                the committed hex files, read back, match
                                         the model beat for beat
+``test_ident_per_revision``             IDENT is 0x7D01, 0x7D02 and 0x7D03
+``test_base_has_no_quality_counters``   the base revision reads 0 at 0x10 and 0x11
+``test_failed_frames_wraps_or_holds``   from 0xFFFE, five failing frames wrap the
+                                        final revision's count to 3 and hold the
+                                        metal revision's at 0xFFFF
+``test_failed_frames_clear_and_reset``  a CLEAR and a core reset each return a held
+                                        count to 0, and counting resumes
+``test_failure_in_held_clear_cycle``    a frame failing in the clear cycle of a
+                                        count at 0xFFFF reads 1 in the final and
+                                        metal revisions
+``test_corrected_bits_wraps_in_metal``  CORRECTED_BITS wraps and takes the clear
+                                        cycle's bits in the final and metal
+                                        revisions
+``test_corrected_bits_wrap_interval``   8 pairs of 8,192 corrections, 0.43 ms at
+                                        the line rate, bring the count back to its
+                                        start and no fewer do
+``test_committed_counts_held``          the committed counts of every pair, from
+                                        0xFFFD, wrap the final revision's
+                                        FAILED_FRAMES, hold the metal revision's
+                                        and agree on CORRECTED_BITS
 ======================================  =============================================

@@ -331,9 +331,12 @@ Address  Name             Access  Reset     Contents
 0x02     PAIR_COUNT       RO      0x0000    pairs whose last decision was sent, mod 65536
 0x03     DROP_COUNT       RO      0x0000    partial pairs dropped, mod 65536
 0x04     SCRATCH          RW      0x0000    no function
-0x10     CORRECTED_BITS   RO      0x0000    reserved for the final revision
-0x11     FAILED_FRAMES    RO      0x0000    reserved for the final revision
+0x10     CORRECTED_BITS   RO      0x0000    reserved for the final and metal revisions
+0x11     FAILED_FRAMES    RO      0x0000    reserved for the final and metal revisions
 =======  ===============  ======  ========  ==============================================
+
+In the final revision IDENT reads 0x7D02 and in the metal revision 0x7D03,
+and both revisions use addresses 0x10 and 0x11 (sections 10.2 and 11).
 
 Other addresses read 0 and ignore writes, writes to RO registers are ignored,
 and CONTROL bits 15 to 1 read 0. CLEAR reads 1 from the write until the core
@@ -694,18 +697,24 @@ keeps its depth.
 -------------
 
 Two core counters are added, copied to the ring like PAIR_COUNT and cleared by
-CLEAR. They are given in the table below.
+CLEAR. They are given in the table below, with the metal revision of section
+11 beside the final revision.
 
-=======  ===============  ======  ==========================================================
-Address  Name             Access  Contents
-=======  ===============  ======  ==========================================================
-0x10     CORRECTED_BITS   RO      decisions that differ from the hard decision of the
-                                  channel LLR, over every frame, mod 65536
-0x11     FAILED_FRAMES    RO      uncorrected frames, mod 65536
-=======  ===============  ======  ==========================================================
+=======  ===============  ======  ==============================  ==============================
+Address  Name             Access  Final revision                  Metal revision
+=======  ===============  ======  ==============================  ==============================
+0x10     CORRECTED_BITS   RO      decisions that differ from the  as the final revision, mod
+                                  hard decision of the channel    65536
+                                  LLR, over every frame, mod
+                                  65536
+0x11     FAILED_FRAMES    RO      uncorrected frames, mod 65536   uncorrected frames, held at
+                                                                  0xFFFF until a CLEAR or a
+                                                                  core reset
+=======  ===============  ======  ==============================  ==============================
 
-IDENT reads 0x7D02 in the final revision. The core-to-ring snapshot carries
-all four counters, and a core reset treats the new counters like PAIR_COUNT.
+IDENT reads 0x7D02 in the final revision and 0x7D03 in the metal revision.
+The core-to-ring snapshot carries all four counters, and a core reset treats
+the new counters like PAIR_COUNT.
 
 10.3 Size
 ---------
@@ -727,18 +736,65 @@ The area grows by 9.3%, and by 10.3% at the start of placement (593,782 um2
 to 654,712 um2), because most of the new logic is flip-flops that become
 scan flip-flops. The plan's estimate was about 2,500 cells and 8%.
 
-11. Verification and sign-off
+11. Metal revision
+==================
+
+11.1 Changes
+------------
+
+The metal revision, released as 1.1, changes the final revision (release
+1.0) after its base-layer masks are made, so the change lies in the metal and
+via layers alone and uses only the spare cells of section 7.1. It is built
+with ``REVISION=metal`` and signed off as the level ``sundress_tpd_metal``
+with the final revision's limits. The registers of the two revisions are
+compared in the table below. The output beats, the pair period, the latency and every other register stay
+as in the final revision.
+
+====================  ================================  ==================================
+Register              Final revision (1.0)              Metal revision (1.1)
+====================  ================================  ==================================
+IDENT (0x00)          0x7D02                            0x7D03
+FAILED_FRAMES (0x11)  uncorrected frames, mod 65536     uncorrected frames, held at 0xFFFF
+                                                        until a CLEAR or a core reset
+CORRECTED_BITS        decisions that differ from the    unchanged, mod 65536
+(0x10)                channel's hard decision, mod
+                      65536
+====================  ================================  ==================================
+
+The ground station polls FAILED_FRAMES about once a second as its alarm
+counter. At the line rate of 36,900 frames a second a total loss of decoding
+wraps a 16-bit count in 1.8 s, and a poll after a wrap would read too low. The
+held value 0xFFFF therefore reads as 65,535 or more uncorrected frames.
+
+11.2 FAILED_FRAMES
+------------------
+
+The count rises by one for each uncorrected frame until it reaches 0xFFFF,
+and then stays at 0xFFFF while further frames fail. A CLEAR and a core reset
+both return it to 0, and only they end the hold. The rule of section 5.2 for
+a count in the cycle of a clear applies unchanged. A frame that fails in the
+``clk`` cycle of a CLEAR is counted after the clear, also when the count was
+held at 0xFFFF, and FAILED_FRAMES then reads 1. The hold therefore gates only
+the increment and never the load of a clear. The copy on the ring and its lag
+are those of section 5.2, and a ring reset alone does not change the count.
+
+CORRECTED_BITS keeps wrapping mod 65536. At the line rate it can wrap within
+0.43 ms, so it gives a rate only to software that reads it at least that
+often. The interface document derives this interval (section 3.4).
+
+12. Verification and sign-off
 =============================
 
-11.1 Testbench and model
+12.1 Testbench and model
 ------------------------
 
 The reference model (``model/``) implements sections 1 to 4 bit for bit and
-writes the test pairs. The top-level testbench (``tb/``) compares every
-output beat with the model's and checks the port rules of the interface
-document. Its twelve runs are listed in its own README.
+writes the test pairs. It also holds the counters and IDENT of every
+revision (sections 5.2, 10.2 and 11). The top-level testbench (``tb/``)
+compares every output beat with the model's and checks the port rules of the
+interface document. Its runs are listed in its own README.
 
-11.2 Checks beside the sign-off command
+12.2 Checks beside the sign-off command
 ---------------------------------------
 
 The sign-off command judges function, logic, timing, layout and the decks.

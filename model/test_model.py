@@ -7,10 +7,12 @@ import pathlib
 
 import numpy as np
 
+import sundress_metal as metal
 import sundress_model as model
 
 SIZE = model.SIZE
 STRONG_PAIR = 8
+CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
 # -----------------------------------------------------------------------------
@@ -134,8 +136,7 @@ def test_beat_formats():
 
 
 def test_strong_pair_large_magnitudes():
-    cases = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
-    words = [int(line, 16) for line in (cases / "pairs_in.hex").read_text().split()]
+    words = [int(line, 16) for line in (CASES / "pairs_in.hex").read_text().split()]
     pair = STRONG_PAIR
     nibbles = [(word >> (4 * i)) & 0xF for word in words[1024 * pair:1024 * (pair + 1)] for i in range(8)]
     channel = np.array([n - 16 if n & 8 else n for n in nibbles]).reshape(2, SIZE, SIZE, SIZE)
@@ -158,9 +159,8 @@ def test_strong_pair_large_magnitudes():
 
 
 def test_committed_cases():
-    cases = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
-    words = [int(line, 16) for line in (cases / "pairs_in.hex").read_text().split()]
-    expected = [int(line, 16) for line in (cases / "pairs_out.hex").read_text().split()]
+    words = [int(line, 16) for line in (CASES / "pairs_in.hex").read_text().split()]
+    expected = [int(line, 16) for line in (CASES / "pairs_out.hex").read_text().split()]
     assert len(words) % 1024 == 0
     assert len(expected) == len(words) // 2
     for pair in range(len(words) // 1024):
@@ -178,6 +178,110 @@ def test_committed_cases():
                     assert (word >> 21) & 0xF == y
                     bits = [(word >> z) & 1 for z in range(SIZE)]
                     assert bits == list(decision[frame, :, y, x]), (pair, frame, x, y)
+
+
+# -----------------------------------------------------------------------------
+# Ring counters per revision
+# -----------------------------------------------------------------------------
+
+def test_ident_per_revision():
+    idents = [metal.RingCounters(revision).read(metal.ADDRESS_IDENT) for revision in metal.REVISIONS]
+    assert idents == [0x7D01, 0x7D02, 0x7D03]
+
+
+def test_base_has_no_quality_counters():
+    counters = metal.RingCounters("base")
+    counters.count_pair(flips=(40, 7), failed=(True, False))
+    assert counters.read(metal.ADDRESS_PAIR_COUNT) == 1
+    assert counters.read(metal.ADDRESS_CORRECTED_BITS) == 0
+    assert counters.read(metal.ADDRESS_FAILED_FRAMES) == 0
+
+
+def test_failed_frames_wraps_or_holds():
+    final = metal.RingCounters("final")
+    held = metal.RingCounters("metal")
+    final.failed_frames = 0xFFFE
+    held.failed_frames = 0xFFFE
+    readings = []
+    for _ in range(5):
+        final.step(frame_failed=True)
+        held.step(frame_failed=True)
+        readings.append((final.read(metal.ADDRESS_FAILED_FRAMES), held.read(metal.ADDRESS_FAILED_FRAMES)))
+    assert readings == [(0xFFFF, 0xFFFF), (0x0000, 0xFFFF), (0x0001, 0xFFFF),
+                        (0x0002, 0xFFFF), (0x0003, 0xFFFF)]
+
+
+def test_failed_frames_clear_and_reset():
+    counters = metal.RingCounters("metal")
+    counters.failed_frames = 0xFFFF
+    counters.step(clear=True)
+    assert counters.read(metal.ADDRESS_FAILED_FRAMES) == 0
+    counters.step(frame_failed=True)
+    assert counters.read(metal.ADDRESS_FAILED_FRAMES) == 1
+
+    counters.failed_frames = 0xFFFF
+    counters.step(frame_failed=True)
+    assert counters.read(metal.ADDRESS_FAILED_FRAMES) == 0xFFFF
+    counters.core_reset()
+    assert counters.read(metal.ADDRESS_FAILED_FRAMES) == 0
+    counters.step(frame_failed=True)
+    assert counters.read(metal.ADDRESS_FAILED_FRAMES) == 1
+
+
+def test_failure_in_held_clear_cycle():
+    for revision in ("final", "metal"):
+        counters = metal.RingCounters(revision)
+        counters.failed_frames = 0xFFFF
+        counters.step(clear=True, frame_failed=True)
+        assert counters.read(metal.ADDRESS_FAILED_FRAMES) == 1, revision
+        counters.step(frame_failed=True)
+        assert counters.read(metal.ADDRESS_FAILED_FRAMES) == 2, revision
+
+
+def test_corrected_bits_wraps_in_metal():
+    for revision in ("final", "metal"):
+        counters = metal.RingCounters(revision)
+        counters.corrected_bits = 0xFFF8
+        counters.step(flips=16)
+        assert counters.read(metal.ADDRESS_CORRECTED_BITS) == 0x0008, revision
+        counters.step(clear=True, flips=5)
+        assert counters.read(metal.ADDRESS_CORRECTED_BITS) == 5, revision
+
+
+def test_corrected_bits_wrap_interval():
+    counters = metal.RingCounters("metal")
+    counters.corrected_bits = 0x1234
+    readings = []
+    for _ in range(8):
+        counters.count_pair(flips=(4096, 4096))
+        readings.append(counters.read(metal.ADDRESS_CORRECTED_BITS))
+    assert readings[-1] == 0x1234
+    assert 0x1234 not in readings[:-1]
+
+    # 8 pairs at the line rate of one pair per 6,400 cycles of 118 MHz
+    assert round(8 * 6400 / 118e6 * 1e3, 2) == 0.43
+
+
+def test_committed_counts_held():
+    counts = []
+    for name in ("pairs_counts_drop.hex", "check_counts_drop.hex"):
+        counts += [int(line, 16) for line in (CASES / name).read_text().split()]
+    pairs = [counts[4 * pair:4 * pair + 4] for pair in range(len(counts) // 4)]
+    failures = sum(flag0 + flag1 for _, _, flag0, flag1 in pairs)
+    assert failures >= 3
+
+    final = metal.RingCounters("final")
+    held = metal.RingCounters("metal")
+    for counters in (final, held):
+        counters.failed_frames = 0xFFFD
+        for flips0, flips1, flag0, flag1 in pairs:
+            counters.count_pair(flips=(flips0, flips1), failed=(bool(flag0), bool(flag1)))
+    corrected = sum(flips0 + flips1 for flips0, flips1, _, _ in pairs) & 0xFFFF
+    assert final.read(metal.ADDRESS_FAILED_FRAMES) == (0xFFFD + failures) & 0xFFFF
+    assert held.read(metal.ADDRESS_FAILED_FRAMES) == 0xFFFF
+    assert final.read(metal.ADDRESS_CORRECTED_BITS) == corrected
+    assert held.read(metal.ADDRESS_CORRECTED_BITS) == corrected
+    assert held.read(metal.ADDRESS_PAIR_COUNT) == len(pairs)
 
 
 if __name__ == "__main__":
