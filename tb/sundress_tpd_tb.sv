@@ -59,13 +59,21 @@ module sundress_tpd_tb;
 
 `ifdef SUNDRESS_FINAL
   localparam bit          FINAL       = 1'b1;
-  localparam logic [15:0] IDENT_VALUE = 16'h7D02;
   localparam string       BEATS_FILE  = "pairs_out_drop.hex";
 `else
   localparam bit          FINAL       = 1'b0;
-  localparam logic [15:0] IDENT_VALUE = 16'h7D01;
   localparam string       BEATS_FILE  = "pairs_out.hex";
 `endif
+
+  // The metal revision is the final revision with FAILED_FRAMES held at
+  // 0xFFFF, so it is built with both defines.
+`ifdef SUNDRESS_METAL
+  localparam bit          METAL       = 1'b1;
+`else
+  localparam bit          METAL       = 1'b0;
+`endif
+  localparam logic [15:0] IDENT_VALUE = METAL ? 16'h7D03 : FINAL ? 16'h7D02 : 16'h7D01;
+  localparam string       REVISION    = METAL ? "metal" : FINAL ? "final" : "base";
   localparam string       COUNTS_FILE = "pairs_counts_drop.hex";
 
   // ==========================================================================
@@ -574,8 +582,17 @@ module sundress_tpd_tb;
     return case_corrected(frame_case(pair, 0), 0) + case_corrected(frame_case(pair, 1), 1);
   endfunction
 
-  function automatic logic [15:0] pair_failed(int pair);
-    return 16'(case_flag(frame_case(pair, 0), 0)) + 16'(case_flag(frame_case(pair, 1), 1));
+  function automatic int pair_failed(int pair);
+    return int'(case_flag(frame_case(pair, 0), 0)) + int'(case_flag(frame_case(pair, 1), 1));
+  endfunction
+
+  // FAILED_FRAMES wraps in the final revision and holds at 0xFFFF in the
+  // metal revision
+  function automatic logic [15:0] failed_plus(logic [15:0] count, int frames);
+    int total;
+    total = int'(count) + frames;
+    if (METAL && total > 32'hFFFF) return 16'hFFFF;
+    return 16'(total);
   endfunction
 
   function automatic void counters_cleared();
@@ -671,7 +688,7 @@ module sundress_tpd_tb;
             out_accept = head.accept_cycle;
             out_index  = 0;
             out_active = 1;
-            add_span(model_corrected + pair_corrected(out_pair), model_failed + pair_failed(out_pair));
+            add_span(model_corrected + pair_corrected(out_pair), failed_plus(model_failed, pair_failed(out_pair)));
           end
           frame    = out_index % 2;
           expected = case_out[frame_case(out_pair, frame) * BEATS_OUT + out_index][31:0];
@@ -683,7 +700,7 @@ module sundress_tpd_tb;
                            pairs_done, case_name(out_pair), out_index, hd_out_data, expected));
           if (out_index >= BEATS_OUT - 2) begin
             model_corrected += case_corrected(frame_case(out_pair, frame), frame);
-            model_failed    += 16'(case_flag(frame_case(out_pair, frame), frame));
+            model_failed     = failed_plus(model_failed, int'(case_flag(frame_case(out_pair, frame), frame)));
           end
           out_hold = hd_out_data;
           out_index++;
@@ -1625,7 +1642,8 @@ module sundress_tpd_tb;
     load_cases();
     add_span(16'h0, 16'h0);
     $display("test %s, seed %0d, %0d pairs, clk %0.3f ns, ring_clk phase %0.2f ns, %s revision",
-             test_name, seed, pair_total, clk_period_ns, ring_phase_ns, FINAL ? "final" : "base");
+             test_name, seed, pair_total, clk_period_ns, ring_phase_ns, REVISION);
+    if (METAL && !FINAL) fail("SUNDRESS_METAL is given without SUNDRESS_FINAL");
 
     case (test_name)
       "workload":     cycle_limit = 50000;
