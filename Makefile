@@ -10,9 +10,11 @@ export PDK_ROOT FLOW_HOME
 
 include tools/tools.mk
 
-# REVISION=base builds the base revision, REVISION=drop the final revision.
-# Each has its own design file, build folder, sign-off configuration and
-# sign-off folder; the flow's scripts and settings are shared.
+# REVISION=base builds the base revision, REVISION=drop the final revision
+# (release 1.0) and REVISION=metal the metal revision (release 1.1). Each has
+# its own design file, build folder, sign-off configuration and sign-off
+# folder. The first two share the flow's scripts and settings; the metal
+# revision is an ECO on release 1.0's routed layout.
 REVISION ?= base
 ifeq ($(REVISION),base)
 DESIGN_FILE    := design.json
@@ -32,8 +34,17 @@ HANDOFF_DIR    := build/handoff_drop
 PICTURE_ROUTED := doc/layout_routed_drop.png
 FLOORPLAN_PINS := build/flow/pins.tcl
 FLOORPLAN_BASE := build/flow/1_floorplan.def
+else ifeq ($(REVISION),metal)
+DESIGN_FILE    := design_metal.json
+FLOW_DIR       := build/flow_metal
+SIGNOFF_CONFIG := signoff/sundress_tpd_metal.toml
+SIGNOFF_OUT    := build/signoff/full_metal
+HANDOFF_DIR    := build/handoff_metal
+PICTURE_ROUTED := doc/layout_routed_metal.png
+FLOORPLAN_PINS :=
+FLOORPLAN_BASE :=
 else
-$(error REVISION must be base or drop, not $(REVISION))
+$(error REVISION must be base, drop or metal, not $(REVISION))
 endif
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
 export REVISION DESIGN_FILE FLOORPLAN_PINS
@@ -45,7 +56,7 @@ export NETLIST := $(FLOW_DIR)/synth/sundress_tpd.v
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed eco eco-check clock-report signoff signoff-drop signoff-scripts worst-paths picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
+.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed eco eco-check clock-report signoff signoff-drop signoff-metal signoff-scripts worst-paths picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -61,6 +72,9 @@ routed-repair: $(FLOW_DIR)/5_3_routed_repair.odb
 final:     $(FLOW_DIR)/6_final.odb
 gds:       $(FLOW_DIR)/6_final.gds
 eco:       $(FLOW_DIR)/7_eco/6_final.gds
+ifeq ($(REVISION),metal)
+eco:       $(NETLIST)
+endif
 picture-routed: $(PICTURE_ROUTED)
 early-def: $(FLOW_DIR)/3_place.def
 picture:   $(FLOW_DIR)/sundress_tpd.png
@@ -191,6 +205,8 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.hash
 # judged ECO layout is a folder of its own that -D layout= can name, with the
 # synthesized netlist linked in.
 ECO_DIR    := $(FLOW_DIR)/7_eco
+
+ifneq ($(REVISION),metal)
 ECO_INPUT  := build/signoff/eco_input_$(REVISION)
 ECO_CHECK  := build/signoff/eco_check_$(REVISION)
 ECO_SPEFS  := $(addprefix $(ECO_INPUT)/parasitics/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)
@@ -211,6 +227,66 @@ $(FLOW_DIR)/7_eco.odb $(ECO_DIR)/6_final.def &: $(FLOW_DIR)/eco.hash
 	ln -sfn ../synth $(ECO_DIR)/synth
 	ln -sf 7_eco/6_final.def $(FLOW_DIR)/7_eco.def
 
+
+else
+# ----------------------------------------------------------------------------
+# Metal ECO on release 1.0's routed layout
+# ----------------------------------------------------------------------------
+# The start is make's rebuild of release 1.0, which must equal the checksums
+# recorded from a build of the release commit before the ECO may use it.
+METAL_START     := build/flow_drop/7_eco/6_final.def
+METAL_START_GDS := build/flow_drop/7_eco/6_final.gds
+METAL_SUMS      := runs/10_release_1_0_layout.sha256
+METAL_LAYERS    := Metal1,Via1,Metal2,Via2,Metal3
+
+$(METAL_START) $(METAL_START_GDS) &: FORCE
+	$(MAKE) REVISION=drop eco
+
+$(FLOW_DIR)/start.ok: $(METAL_START) $(METAL_START_GDS) $(METAL_SUMS) scripts/layout_checksum.py
+	@mkdir -p $(@D)
+	python3 scripts/layout_checksum.py --check $(METAL_SUMS) $(METAL_START) $(METAL_START_GDS)
+	@sha256sum $(METAL_START) > $@
+
+$(FLOW_DIR)/metal.hash: $(FLOW_DIR)/start.ok eco/metal_change.tcl flow/metal_eco.tcl flow/metal_final.tcl \
+                        flow/metal_settings.tcl flow/settings.tcl scripts/def_splice.py FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/7_eco.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v &: $(FLOW_DIR)/metal.hash
+	METAL_START=$(METAL_START) $(call pnr_run,flow/metal_eco.tcl,$(FLOW_DIR)/7_eco.log)
+	python3 scripts/def_splice.py --start $(METAL_START) --patched $(ECO_DIR)/patched.def \
+	  --routed $(ECO_DIR)/routed_change.def --change $(ECO_DIR)/change.txt --layers $(METAL_LAYERS) \
+	  --out $(ECO_DIR)/6_final.def --report $(ECO_DIR)/splice.rpt
+	$(call pnr_run,flow/metal_final.tcl,$(FLOW_DIR)/7_eco_final.log)
+	ln -sfn ../synth $(ECO_DIR)/synth
+	ln -sf 7_eco/6_final.def $(FLOW_DIR)/7_eco.def
+
+# Tables of the change for the run record: gates, spares and nets, and the
+# slack of the change's own paths on the last full sign-off's parasitics,
+# one corner a session
+.PHONY: metal-report
+metal-report: $(FLOW_DIR)/7_eco.odb $(ECO_DIR)/6_final.def scripts/metal_report.py flow/metal_paths.tcl
+	python3 scripts/metal_report.py --def $(ECO_DIR)/6_final.def --change $(ECO_DIR)/change.txt \
+	  --out $(FLOW_DIR)/reports/metal_change.rpt
+	for corner in slow fast; do \
+	  CORNER=$$corner METAL_SPEF_DIR=$(SIGNOFF_OUT)/parasitics STAGE_INPUT=$(FLOW_DIR)/7_eco.odb \
+	    $(call pnr_run,flow/metal_paths.tcl,$(FLOW_DIR)/metal_paths_$$corner.log) || exit 1; \
+	done
+	cat $(FLOW_DIR)/reports/metal_paths_slow.rpt $(FLOW_DIR)/reports/metal_paths_fast.rpt
+
+# The checksum check on a start with one cell moved by 1 nm must fail
+.PHONY: metal-start-bad
+metal-start-bad: $(METAL_START) $(METAL_SUMS) scripts/layout_checksum.py
+	@mkdir -p $(FLOW_DIR)/start_bad
+	sed '0,/ + PLACED ( \([0-9]*\)0 /s// + PLACED ( \11 /' $(METAL_START) > $(FLOW_DIR)/start_bad/6_final.def
+	! cmp -s $(METAL_START) $(FLOW_DIR)/start_bad/6_final.def
+	cp $(METAL_START_GDS) $(FLOW_DIR)/start_bad/6_final.gds
+	sed 's|build/flow_drop/7_eco/|$(FLOW_DIR)/start_bad/|' $(METAL_SUMS) > $(FLOW_DIR)/start_bad/sums
+	! python3 scripts/layout_checksum.py --check $(FLOW_DIR)/start_bad/sums \
+	  $(FLOW_DIR)/start_bad/6_final.def $(FLOW_DIR)/start_bad/6_final.gds
+	@echo "metal-start-bad: a changed start DEF stops the ECO"
+
+endif
+
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def flow/gds.py
 	$(call merge_gds,$(ECO_DIR)/6_final.def,$(FLOW_DIR)/7_eco_gds.log)
 	ln -sf 7_eco/6_final.gds $(FLOW_DIR)/7_eco.gds
@@ -219,9 +295,20 @@ eco-check: $(ECO_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(ECO_DIR) --only slack,electrical,clocks,routing,antenna \
 	  --out $(ECO_CHECK)
 
+ifeq ($(REVISION),metal)
+# The change's cells and nets are marked, over the die and around the
+# register ring where they stand.
+METAL_PICTURE_AREA := 1230 680 1900 1260
+
+$(PICTURE_ROUTED) doc/layout_metal_zoom.png &: $(ECO_DIR)/6_final.def flow/picture_metal.tcl
+	METAL_PICTURE_AREA="$(METAL_PICTURE_AREA)" $(call picture_gui_run,flow/picture_metal.tcl,$(FLOW_DIR)/picture_metal.log)
+	/usr/bin/convert $(FLOW_DIR)/layout_metal.png -colors 64 $(PICTURE_ROUTED)
+	/usr/bin/convert $(FLOW_DIR)/layout_metal_zoom.png -colors 64 doc/layout_metal_zoom.png
+else
 $(PICTURE_ROUTED): $(FLOW_DIR)/6_final.def flow/picture_routed.tcl
 	$(call picture_run,flow/picture_routed.tcl,$(FLOW_DIR)/picture_routed.log)
 	/usr/bin/convert $(FLOW_DIR)/layout_routed.png -colors 64 $@
+endif
 
 $(FLOW_DIR)/sundress_tpd.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 	$(call picture_run,flow/picture.tcl,$(FLOW_DIR)/picture.log)
@@ -238,9 +325,16 @@ equiv: $(FLOW_DIR)/3_place.odb
 	$(call equiv_run,$(FLOW_DIR)/equiv)
 
 # One corner a session, because several loaded mix their clock latencies.
-clock-report: $(FLOW_DIR)/6_final.odb flow/clock_report.tcl flow/clock_measure.tcl
-	CORNER=slow STAGE_INPUT=$(FLOW_DIR)/6_final.odb $(call pnr_run,flow/clock_report.tcl,$(FLOW_DIR)/clock_slow.log)
-	CORNER=fast STAGE_INPUT=$(FLOW_DIR)/6_final.odb $(call pnr_run,flow/clock_report.tcl,$(FLOW_DIR)/clock_fast.log)
+# The metal revision's tree is release 1.0's, read from the ECO's database.
+ifeq ($(REVISION),metal)
+CLOCK_LAYOUT := $(FLOW_DIR)/7_eco.odb
+else
+CLOCK_LAYOUT := $(FLOW_DIR)/6_final.odb
+endif
+
+clock-report: $(CLOCK_LAYOUT) flow/clock_report.tcl flow/clock_measure.tcl
+	CORNER=slow STAGE_INPUT=$(CLOCK_LAYOUT) $(call pnr_run,flow/clock_report.tcl,$(FLOW_DIR)/clock_slow.log)
+	CORNER=fast STAGE_INPUT=$(CLOCK_LAYOUT) $(call pnr_run,flow/clock_report.tcl,$(FLOW_DIR)/clock_fast.log)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -249,6 +343,12 @@ clock-report: $(FLOW_DIR)/6_final.odb flow/clock_report.tcl flow/clock_measure.t
 # they stand, so make signoff must have run first. These rules never rebuild
 # the layout: a stamp of its files stands in for it.
 HANDOFF_LAYOUT   := $(FLOW_DIR)/7_eco.odb
+# The metal revision keeps release 1.0's chains
+ifeq ($(REVISION),metal)
+SCAN_CHAINS_FILE := build/flow_drop/scan_chains.txt
+else
+SCAN_CHAINS_FILE := $(FLOW_DIR)/scan_chains.txt
+endif
 HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 HANDOFF_CORNERS  := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 HANDOFF_MODES    := func shift
@@ -272,7 +372,7 @@ $(HANDOFF_DIR)/sundress_tpd.gds: $(HANDOFF_DIR)/layout.hash
 	cp $(ECO_DIR)/6_final.gds $@
 
 $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_DIR)/layout.hash
-	cp $(FLOW_DIR)/scan_chains.txt $@
+	cp $(SCAN_CHAINS_FILE) $@
 
 $(HANDOFF_DIR)/sundress_tpd_%.spef: $(HANDOFF_DIR)/layout.hash
 	cp $(HANDOFF_SPEF_DIR)/$*.spef $@
@@ -324,8 +424,16 @@ power-sources-check: build/flow/1_floorplan.def scripts/feed_points.py
 	@echo "power sources match the floorplan"
 
 # The full sign-off, then the project's own checks. Every target named in
-# SIGNOFF_SCRIPTS must exist, and a missing one fails the run by name.
-SIGNOFF_SCRIPTS ?= scan-shift reset-xcheck loop-latency utilization
+# SIGNOFF_SCRIPTS must exist, and a missing one fails the run by name. A
+# failing target that signoff/pending lists by name is printed as open, as
+# sign-off prints its own open items, and a listed one that passes fails
+# the run until its row is removed.
+ifeq ($(REVISION),metal)
+SIGNOFF_SCRIPTS ?= clock-report scan-shift reset-xcheck loop-latency utilization ring-saturation \
+                   ring-saturation-bad groute-overflow
+else
+SIGNOFF_SCRIPTS ?= check-floorplan clock-report scan-shift reset-xcheck loop-latency utilization groute-overflow
+endif
 
 signoff: eco power-sources-check
 	@status=0; \
@@ -338,18 +446,34 @@ worst-paths:
 	python3 scripts/worst_paths.py $(SIGNOFF_OUT) "Worst paths" --output $(SIGNOFF_OUT)/worst_paths.rst
 
 signoff-scripts:
-	@failed=""; \
-	for target in check-floorplan clock-report $(SIGNOFF_SCRIPTS); do \
+	@failed=""; open=""; passed=""; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  listed=$$(awk -v key=$$target '$$1 == key' signoff/pending); \
 	  if ! $(MAKE) -n $$target > /dev/null 2>&1; then \
 	    echo "signoff-scripts: no make target $$target"; failed="$$failed $$target"; continue; \
 	  fi; \
-	  $(MAKE) $$target || failed="$$failed $$target"; \
+	  if $(MAKE) $$target; then \
+	    if [ -n "$$listed" ]; then \
+	      echo "signoff-scripts: $$target passed but signoff/pending lists it: remove the row"; \
+	      failed="$$failed $$target"; \
+	    else passed="$$passed $$target"; fi; \
+	  elif [ -n "$$listed" ]; then open="$$open $$target"; \
+	  else failed="$$failed $$target"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi
+	echo "signoff-scripts: passed:$${passed:- none}"; \
+	for target in $$open; do \
+	  echo "signoff-scripts: OPEN $$(awk -v key=$$target '$$1 == key' signoff/pending)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff-scripts: $(REVISION): every own check passed$${open:+ but the open items of signoff/pending}"
 
 # The final revision's sign-off, from the same flow
 signoff-drop:
 	$(MAKE) REVISION=drop signoff
+
+# The metal revision's sign-off, on the ECO of release 1.0's layout
+signoff-metal:
+	$(MAKE) REVISION=metal signoff
 
 ci:
 	bash scripts/ci.sh
@@ -362,4 +486,5 @@ clean-flow:
 
 # Final revision and the project's own sign-off scripts
 include eco/eco.mk
+include eco/metal.mk
 include scripts/own.mk
