@@ -58,6 +58,14 @@ for revision in base drop; do
     step "${revision}_own_checks" make REVISION=$revision own-checks
 done
 
+# Metal revision: patched RTL, function sign-off and the unit testbench of
+# the held count, which must miss on the final revision
+step metal_rtl make metal-rtl metal-design-check
+step metal_signoff_function signoff run signoff/sundress_tpd_metal.toml \
+    --only lock,design,bench,coverage,mutants --out "$out/metal_signoff_function"
+step metal_ring_saturation make ring-saturation
+step metal_ring_saturation_bad make ring-saturation-bad
+
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"
