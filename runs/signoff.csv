@@ -31,3 +31,19 @@ sundress_tpd_drop,setup_slack_ns,0.105151
 sundress_tpd_drop,synth_cells,38334
 sundress_tpd_drop,timed_endpoints,24497
 sundress_tpd_drop,wire_length_um,3.21062e+06
+sundress_tpd_metal,bench_pair_cycles,6281
+sundress_tpd_metal,bench_pair_latency_cycles,6291
+sundress_tpd_metal,bench_pair_latency_spread_cycles,0
+sundress_tpd_metal,cell_area_um2,738363
+sundress_tpd_metal,core_area_um2,2.86786e+06
+sundress_tpd_metal,die_area_um2,2.9439e+06
+sundress_tpd_metal,excepted_endpoints,282
+sundress_tpd_metal,exceptions,18
+sundress_tpd_metal,hold_slack_ns,0.034728
+sundress_tpd_metal,max_delays_ns,58.47
+sundress_tpd_metal,period_ns,8.47
+sundress_tpd_metal,power_mw,108.003
+sundress_tpd_metal,setup_slack_ns,0.105623
+sundress_tpd_metal,synth_cells,36659
+sundress_tpd_metal,timed_endpoints,24497
+sundress_tpd_metal,wire_length_um,3.21884e+06
