@@ -15,7 +15,9 @@ fault below came with a case that fails on the plan as first written. The plan w
 covered by a testbench run, an assertion or a layout run. Cases 11 to 13 came
 from a second reading of the plan and the requirements, in which nothing was
 run. Cases 14 to 17 came from a reading of run 05's records, layout pictures,
-constraints and flow.
+constraints and flow. Cases 18 to 22 came from a reading of the metal
+revision's plan against the requirements and release 1.0's specification,
+interface, register ring RTL and spare-cell script.
 
 2. Findings
 ===========
@@ -185,3 +187,63 @@ names are those of the top-level testbench (``+test=NAME``) or of the flow.
        both revisions, and the patch is written from the source and checked
        against it.
      - CI (``drop_patch``, ``drop_signoff_function``), run 07
+   * - 18
+     - With FAILED_FRAMES at 0xFFFF, a CLEAR and a failing frame in the same
+       ``clk`` cycle. The clear branch's load of ``frame_failed`` and the
+       adder share one net in the netlist, so a saturation gate on that net
+       gives 0 where the register map asks for 1, and the frame is lost.
+     - medium
+     - The gate acts on the increment alone: the gated pulse is the pulse
+       AND NOT (saturated AND NOT CLEAR), so in a CLEAR cycle it equals the
+       pulse. The equivalence check against the synthesized patched RTL
+       decides the gating point.
+     - ``ring-saturation`` (the counter at 0xFFFF with a frame failing in
+       the CLEAR cycle reads 1, and a copy with the gate on the clear load
+       misses exactly that case) and sign-off's ``equiv`` in run 10
+   * - 19
+     - CORRECTED_BITS was to give a rate as a one-second difference. At up
+       to 8,192 corrections a pair and 18,437 pairs a second it wraps every
+       0.43 ms, and at a raw error rate of 1e-3 a one-second difference
+       under-reports by 7.6 times.
+     - medium
+     - No rate over the ground station's poll is claimed. The interface and
+       integration notes state the poll interval that a rate needs, and the
+       counter is not changed.
+     - integration notes of release 1.1, section 3.4 of the interface document, the model's
+       wrap-interval test
+   * - 20
+     - Detailed routing on a routed database moves neighbouring wires and
+       clock trunks. A moved trunk shifts the macro clock advance, and the
+       macro inputs, each with a hold delay cell in release 1.0, cannot be
+       repaired when no cell may be added. In a first trial the router
+       changed 130 nets outside the change, clock nets among them.
+     - medium
+     - Every net outside the change is held as fixed special wiring while
+       the change's nets are routed, on Metal1 to Metal3, and their wiring
+       is spliced into the patched DEF. The splice check holds every other
+       net's entry equal to release 1.0's, and the number of rerouted nets
+       is a goal of the sign-off configuration.
+     - ``scripts/def_splice.py`` (47,869 nets equal to the start), the
+       frozen check's ``nets_rerouted`` of 48 and hold at the fast corner in
+       run 10
+   * - 21
+     - The ECO's start is make's rebuild of release 1.0. After a tool update
+       or a changed thread count the rebuild can differ from the layout
+       whose base masks were made, base layers then pass against the
+       rebuild, and the metal masks fit base layers that were never made.
+     - medium
+     - Checksums of release 1.0's routed DEF and GDS, from a build of the
+       release commit, are recorded in ``runs/``, and the metal revision's
+       make target stops unless the rebuild equals them.
+     - ``scripts/layout_checksum.py`` in every ``make REVISION=metal eco``,
+       seen to fail on a start with one cell moved by 1 nm
+       (``metal-start-bad``), run 10
+   * - 22
+     - The final revision's testbench expects IDENT 0x7D02 and a wrapping
+       FAILED_FRAMES, so its runs fail on the metal revision as written.
+     - low
+     - The testbench takes the expected IDENT and counter behaviour from the
+       revision's define (``SUNDRESS_METAL``).
+     - every top-level run on the metal revision (sign-off ``bench``,
+       ``gatesim``), and the cross-builds of each revision's bench on the
+       other's RTL, which fail on IDENT

@@ -17,7 +17,8 @@ uncorrected-frame flag in bit 25 of the decision output and two quality
 counters on the register ring. Either revision fits the same place in the
 chip, because both have the same outline, macro placement, pins and
 constraints. The base revision is described beside the final one wherever
-they differ.
+they differ. Release 1.1, the metal revision, changes release 1.0's layout
+in the metal and via layers alone, and section 10 gives what differs.
 
 Where no other run is named, the layout figures of this note come from the
 signed-off layouts of both revisions, built from the flow of commit e5657f3:
@@ -854,7 +855,86 @@ core domain and are copied to the ring by a handshake. While the core is out
 of reset, a read returns a copy that lags the count by at most 1 us. After
 a core reset the copies read 0 from the first refresh.
 
-10. Points for the chip
+10. Metal revision (release 1.1)
+================================
+
+10.1 Change
+-----------
+
+Release 1.1 is the metal revision (``sundress_tpd_metal``, IDENT 0x7D03).
+FAILED_FRAMES holds at 0xFFFF until a CLEAR or a core reset, where release
+1.0 wraps it, and reads as "65,535 or more" there. A frame that fails in the
+``clk`` cycle of a CLEAR is counted after it, also when the counter was held,
+so the register then reads 1. Every other port, register, timing view budget
+and pin is as in release 1.0. The register map and every case of the held
+counter are given in the interface document (sections 3.2 and 3.3).
+
+CORRECTED_BITS still counts mod 65536. At up to 8,192 corrected bits a pair
+and one pair every 6,400 cycles of 118 MHz it can wrap every 8 pairs, or
+0.43 ms, so software that derives a rate from it must read it at least every
+0.43 ms. A one-second difference under-reports by up to 7.6 times at a raw
+error rate of 1e-3.
+
+10.2 Masks
+----------
+
+The revision changes release 1.0's routed layout in the metal and via
+layers alone. No cell is added, removed, moved or resized, fill included,
+and every net outside the change keeps release 1.0's wiring. Sign-off's
+frozen check compares the layout with release 1.0's and finds the masks in
+the table below unchanged (run 10).
+
+=================================  ==========================================
+Masks                              Against release 1.0
+=================================  ==========================================
+Base layers (every cell, same      unchanged
+place and master, fill too)
+Metal1, Via1, Metal2, Via2,        changed: wires of the 48 nets of the
+Metal3                             change
+Via3, Metal4                       changed: 18 Via3 cuts and 9 Metal4 wires
+                                   of 9 nets of the change removed, none
+                                   added
+Via4, Metal5, TopVia1, TopMetal1   unchanged
+=================================  ==========================================
+
+The change's nets take Metal1 to Metal3. Nine of them had short Metal4
+pieces in release 1.0, which go when the nets are routed anew there, so the
+Metal4 and Via3 masks change by removal alone.
+
+10.3 Spare cells
+----------------
+
+The change takes 19 spare gates from 8 of the 55 groups around the register
+ring, 5 groups in the channels (42, 43, 51, 52 and 54) and 3 in the SISO
+region (31, 41 and 50): 7 NAND2, 7 2-to-1 multiplexers used as AND gates and
+3 NOR2 for the count, and a NAND2 and a multiplexer for IDENT. Two NOR2 spares next to the register ring were set
+aside because their pins lie under wires of other nets (run 10). The spares
+left are given in the table below.
+
+=====================  ===========  ============  ============
+Type                   SISO region  Channels      Total left
+=====================  ===========  ============  ============
+``sg13g2_inv_2``       56           54            110
+``sg13g2_nand2_2``     25           22            47
+``sg13g2_nor2_2``      28           24            52
+``sg13g2_mux2_2``      25           22            47
+``sg13g2_dfrbpq_1``    28           27            55
+``sg13g2_tielo``       28           27            55
+=====================  ===========  ============  ============
+
+The inputs of the used gates are off their tie nets. The other spares keep
+their inputs tied low, as in section 8.
+
+10.4 Hand-off
+-------------
+
+``make REVISION=metal handoff`` writes release 1.1's views into
+``build/handoff_metal``, the same files as section 1.2, from the layout in
+``build/flow_metal/7_eco`` and the SPEF of ``make signoff-metal``. The
+abstract, the pins and the scan chains are release 1.0's, and the timing
+views differ only where the change's paths and the 48 rerouted nets lie.
+
+11. Points for the chip
 =======================
 
 The points in the table below must be confirmed or settled at the chip
@@ -873,8 +953,12 @@ level.
        and 8. Another order would decode wrongly, and the block cannot
        detect it.
    * - Revision
-     - The chip reads the views of one revision, and release 1.0 reads
-       IDENT 0x7D02.
+     - The chip reads the views of one revision. Release 1.0 reads IDENT
+       0x7D02 and release 1.1 reads 0x7D03.
+   * - Counter polls
+     - Software reads FAILED_FRAMES 0xFFFF as 65,535 or more, and reads
+       CORRECTED_BITS at least every 0.43 ms where it derives a rate
+       (section 10.1).
    * - Uncorrected-frame flag
      - The deframer takes bit 25 only from the last beat of each frame
        (section 9.1).
