@@ -248,7 +248,7 @@ $(FLOW_DIR)/start.ok: $(METAL_START) $(METAL_START_GDS) $(METAL_SUMS) scripts/la
 	@sha256sum $(METAL_START) > $@
 
 $(FLOW_DIR)/metal.hash: $(FLOW_DIR)/start.ok eco/metal_change.tcl flow/metal_eco.tcl flow/metal_final.tcl \
-                        flow/metal_settings.tcl flow/settings.tcl scripts/def_splice.py FORCE
+                        flow/metal_settings.tcl flow/settings.tcl $(PNR_METAL_HOOKS) scripts/def_splice.py FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/7_eco.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v &: $(FLOW_DIR)/metal.hash

@@ -5,6 +5,7 @@
 
 source flow/settings.tcl
 source flow/metal_settings.tcl
+source $::env(PNR_METAL_HOOKS)
 set_thread_count $drt_thread_count
 
 read_lef $tech_lef
@@ -181,9 +182,7 @@ proc route_change {kinds report} {
   # The change's nets take Metal1 to Metal3 alone. A net of the change that
   # had wires above them is routed anew there, and its upper wires go.
   set_routing_layers -signal $::metal_layers
-  set_net_routing -layers $::metal_layers [dict keys $kinds]
-  global_route -allow_congestion
-  detailed_route -no_timing -bridge_antennas -droute_end_iter $::metal_route_iterations -output_drc $report
+  route_change_nets [dict keys $kinds] $::metal_layers $::metal_route_iterations $report
   set violations 0
   set file [open $report]
   foreach line [split [read $file] "\n"] {
@@ -217,10 +216,10 @@ proc spares_at_violations {assignment report} {
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
-save_snapshot start
+keep_design_state start
 set blocked {}
 for {set round 1} {1} {incr round} {
-  if {$round > 1} { restore_snapshot start }
+  if {$round > 1} { restore_design_state start }
   set assignment [assign_gates $blocked]
   set kinds [edit_netlist $assignment]
   write_def $output_dir/patched.def

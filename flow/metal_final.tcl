@@ -5,6 +5,7 @@
 
 source flow/settings.tcl
 source flow/metal_settings.tcl
+source $::env(PNR_METAL_HOOKS)
 set_thread_count $drt_thread_count
 
 read_lef $tech_lef
@@ -18,7 +19,7 @@ file mkdir $flow_dir/reports
 # ----------------------------------------------------------------------------
 # Rules, antennas and wiring
 # ----------------------------------------------------------------------------
-detailed_route -check_only -output_drc $flow_dir/reports/metal_drc.rpt
+report_route_violations $flow_dir/reports/metal_drc.rpt
 set file [open $flow_dir/reports/metal_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $file]]
 close $file
