@@ -931,8 +931,10 @@ their inputs tied low, as in section 8.
 ``make REVISION=metal handoff`` writes release 1.1's views into
 ``build/handoff_metal``, the same files as section 1.2, from the layout in
 ``build/flow_metal/7_eco`` and the SPEF of ``make signoff-metal``. The
-abstract, the pins and the scan chains are release 1.0's, and the timing
-views differ only where the change's paths and the 48 rerouted nets lie.
+abstract holds release 1.0's pins, shapes and blockages (only the order of
+its entries differs), the scan chain list is release 1.0's, and the timing
+views differ from release 1.0's where the change's paths and the 48 rerouted
+nets lie. The view check passed (158 ports, 3 views, 0 faults).
 
 11. Points for the chip
 =======================

@@ -107,3 +107,12 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - 999 / 850
      - 0
      - 738,363 / 667,233
+   * - `10 <10_metal_revision.rst>`_
+     - 17957fc
+     - sign-off pass, metal revision on release 1.0's spare cells
+     - +0.106
+     - 0
+     - +0.035
+     - 999 (release 1.0's)
+     - 0
+     - 738,363
