@@ -633,20 +633,19 @@ insertion to the block's clock pin is not part of them. Every minimum delay
 is 0 ns. The constraints (``func.sdc``) and the sign-off configurations of
 both revisions hold the same budgets.
 
-=============================================  ============  =====================
-Ports                                          Clock         Budget outside (ns)
-=============================================  ============  =====================
-``llr_in_valid``, ``llr_in_first``,            ``clk``       input 3.8
-``llr_in_data``
-``llr_in_ready``                               ``clk``       output 3.8
-``hd_out_valid``, ``hd_out_data``              ``clk``       output 4.2
-``ring_in_valid``, ``ring_in_data``            ``ring_clk``  input 20.0
-``ring_out_valid``, ``ring_out_data``          ``ring_clk``  output 20.0
-``scan_in[7:0]``, ``scan_out[7:0]``            ``clk``       6.0 in and out
-``scan_in[8]``, ``scan_out[8]``                ``ring_clk``  6.0 in and out
-``rst_n``, ``ring_rst_n``                      none          see section 5.3
-``scan_en``, ``test_mode``                     none          held at 0
-=============================================  ============  =====================
+===================================================  ============  =====================
+Ports                                                Clock         Budget outside (ns)
+===================================================  ============  =====================
+``llr_in_valid``, ``llr_in_first``, ``llr_in_data``  ``clk``       input 3.8
+``llr_in_ready``                                     ``clk``       output 3.8
+``hd_out_valid``, ``hd_out_data``                    ``clk``       output 4.2
+``ring_in_valid``, ``ring_in_data``                  ``ring_clk``  input 20.0
+``ring_out_valid``, ``ring_out_data``                ``ring_clk``  output 20.0
+``scan_in[7:0]``, ``scan_out[7:0]``                  ``clk``       6.0 in and out
+``scan_in[8]``, ``scan_out[8]``                      ``ring_clk``  6.0 in and out
+``rst_n``, ``ring_rst_n``                            none          see section 5.3
+``scan_en``, ``test_mode``                           none          held at 0
+===================================================  ============  =====================
 
 The scan ports keep their shift budget in this mode, because the chip's test
 controller still drives them from ``clk`` in the capture cycle.
@@ -884,18 +883,17 @@ and every net outside the change keeps release 1.0's wiring. Sign-off's
 frozen check compares the layout with release 1.0's and finds the masks in
 the table below unchanged (run 10).
 
-=================================  ==========================================
-Masks                              Against release 1.0
-=================================  ==========================================
-Base layers (every cell, same      unchanged
-place and master, fill too)
-Metal1, Via1, Metal2, Via2,        changed: wires of the 48 nets of the
-Metal3                             change
-Via3, Metal4                       changed: 18 Via3 cuts and 9 Metal4 wires
-                                   of 9 nets of the change removed, none
-                                   added
-Via4, Metal5, TopVia1, TopMetal1   unchanged
-=================================  ==========================================
+=========================================  ==================================
+Masks                                      Against release 1.0
+=========================================  ==================================
+Base layers, every cell and fill included  unchanged
+Metal1, Via1, Metal2, Via2, Metal3         changed: wires of the 48 nets of
+                                           the change
+Via3, Metal4                               changed: 18 Via3 cuts and 9
+                                           Metal4 pieces of 9 nets of the
+                                           change removed, none added
+Via4, Metal5, TopVia1, TopMetal1           unchanged
+=========================================  ==================================
 
 The change's nets take Metal1 to Metal3. Nine of them had short Metal4
 pieces in release 1.0, which go when the nets are routed anew there, so the

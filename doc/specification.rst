@@ -747,19 +747,19 @@ The metal revision, released as 1.1, changes the final revision (release
 via layers alone and uses only the spare cells of section 7.1. It is built
 with ``REVISION=metal`` and signed off as the level ``sundress_tpd_metal``
 with the final revision's limits. The registers of the two revisions are
-compared in the table below. The output beats, the pair period, the latency and every other register stay
-as in the final revision.
+compared in the table below. The output beats, the pair period, the latency
+and every other register stay as in the final revision.
 
-====================  ================================  ==================================
-Register              Final revision (1.0)              Metal revision (1.1)
-====================  ================================  ==================================
-IDENT (0x00)          0x7D02                            0x7D03
-FAILED_FRAMES (0x11)  uncorrected frames, mod 65536     uncorrected frames, held at 0xFFFF
-                                                        until a CLEAR or a core reset
-CORRECTED_BITS        decisions that differ from the    unchanged, mod 65536
-(0x10)                channel's hard decision, mod
-                      65536
-====================  ================================  ==================================
+======================  ================================  ==================================
+Register                Final revision (1.0)              Metal revision (1.1)
+======================  ================================  ==================================
+IDENT (0x00)            0x7D02                            0x7D03
+FAILED_FRAMES (0x11)    uncorrected frames, mod 65536     uncorrected frames, held at 0xFFFF
+                                                          until a CLEAR or a core reset
+CORRECTED_BITS (0x10)   decisions that differ from the    unchanged, mod 65536
+                        channel's hard decision, mod
+                        65536
+======================  ================================  ==================================
 
 The ground station polls FAILED_FRAMES about once a second as its alarm
 counter. At the line rate of 36,900 frames a second a total loss of decoding

@@ -204,15 +204,14 @@ the base layers (every cell, fill included, in the same place with the same
 master), the pins, their order, the outline and the masks Metal5, Via4,
 TopVia1 and TopMetal1 unchanged against release 1.0:
 
-=================================  ==========================================
-Masks                              Against release 1.0
-=================================  ==========================================
-Base layers                        unchanged
-Metal1, Via1, Metal2, Via2,        changed
-Metal3
-Via3, Metal4                       changed by removal alone
-Via4, Metal5, TopVia1, TopMetal1   unchanged
-=================================  ==========================================
+=========================================  ==================================
+Masks                                      Against release 1.0
+=========================================  ==================================
+Base layers                                unchanged
+Metal1, Via1, Metal2, Via2, Metal3         changed
+Via3, Metal4                               changed by removal alone
+Via4, Metal5, TopVia1, TopMetal1           unchanged
+=========================================  ==================================
 
 The spares left are 110 inverters, 47 NAND2, 52 NOR2, 47 multiplexers, 55
 flip-flops and 55 tie cells, of which 56, 25, 28, 25, 28 and 28 stand in the
