@@ -273,6 +273,27 @@ metal-report: $(FLOW_DIR)/7_eco.odb $(ECO_DIR)/6_final.def scripts/metal_report.
 	done
 	cat $(FLOW_DIR)/reports/metal_paths_slow.rpt $(FLOW_DIR)/reports/metal_paths_fast.rpt
 
+# The splice check must fail when a net outside the change differs from the
+# start (the first routed net of the patched DEF with one wire end moved by
+# 1 nm), and when the change's nets use a layer that is not allowed
+.PHONY: metal-splice-bad
+metal-splice-bad: $(ECO_DIR)/6_final.def scripts/def_splice.py
+	@mkdir -p $(FLOW_DIR)/splice_bad
+	awk '!done && /\+ ROUTED Metal[0-9] \( [0-9]+ / { match($$0, /\( [0-9]+/); \
+	  value = substr($$0, RSTART + 2, RLENGTH - 2); sub(/\( [0-9]+/, "( " value + 1); done = 1 } { print }' \
+	  $(ECO_DIR)/patched.def > $(FLOW_DIR)/splice_bad/patched.def
+	! cmp -s $(ECO_DIR)/patched.def $(FLOW_DIR)/splice_bad/patched.def
+	! python3 scripts/def_splice.py --start $(METAL_START) --patched $(FLOW_DIR)/splice_bad/patched.def \
+	  --routed $(ECO_DIR)/routed_change.def --change $(ECO_DIR)/change.txt --layers $(METAL_LAYERS) \
+	  --out $(FLOW_DIR)/splice_bad/6_final.def --report $(FLOW_DIR)/splice_bad/splice.rpt
+	@grep "error" $(FLOW_DIR)/splice_bad/splice.rpt
+	! python3 scripts/def_splice.py --start $(METAL_START) --patched $(ECO_DIR)/patched.def \
+	  --routed $(ECO_DIR)/routed_change.def --change $(ECO_DIR)/change.txt --layers Metal1,Via1,Metal2,Via2 \
+	  --out $(FLOW_DIR)/splice_bad/6_final.def --report $(FLOW_DIR)/splice_bad/layers.rpt > /dev/null 2>&1
+	@grep -c "above the change's layers" $(FLOW_DIR)/splice_bad/layers.rpt
+	@echo "metal-splice-bad: a net outside the change that differs from the start, or a net of the change"
+	@echo "metal-splice-bad: above the allowed layers (Metal3 taken out here), stops the ECO"
+
 # The checksum check on a start with one cell moved by 1 nm must fail
 .PHONY: metal-start-bad
 metal-start-bad: $(METAL_START) $(METAL_SUMS) scripts/layout_checksum.py

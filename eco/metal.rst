@@ -142,6 +142,13 @@ Target                                    Result
 ``make REVISION=metal metal-start-bad``   the checksum check on a start with
                                           one cell moved by 1 nm, which must
                                           fail
+``make REVISION=metal metal-splice-bad``  the splice check on a patched DEF
+                                          with one other net's wire moved by
+                                          1 nm, and on the change with Metal3
+                                          not allowed, which must both fail
+``make REVISION=metal metal-report``      the change's gates, spares and nets,
+                                          and the slack of its own paths at
+                                          both corners
 ``make ring-saturation``                  unit testbench of the held count on
                                           the metal RTL
 ``make ring-saturation-bad``              the same on the final RTL, which
