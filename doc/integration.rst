@@ -880,8 +880,8 @@ error rate of 1e-3.
 The revision changes release 1.0's routed layout in the metal and via
 layers alone. No cell is added, removed, moved or resized, fill included,
 and every net outside the change keeps release 1.0's wiring. Sign-off's
-frozen check compares the layout with release 1.0's and finds the masks in
-the table below unchanged (run 10).
+frozen check compares the layout with release 1.0's, and the masks compare
+as given in the table below (run 10).
 
 =========================================  ==================================
 Masks                                      Against release 1.0
@@ -893,6 +893,7 @@ Via3, Metal4                               changed: 18 Via3 cuts and 9
                                            Metal4 pieces of 9 nets of the
                                            change removed, none added
 Via4, Metal5, TopVia1, TopMetal1           unchanged
+TopVia2, TopMetal2                         unchanged, not drawn by the block
 =========================================  ==================================
 
 The change's nets take Metal1 to Metal3. Nine of them had short Metal4

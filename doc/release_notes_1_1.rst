@@ -76,11 +76,11 @@ Mutants caught, all and control       96.7%, 85%                96.7%, 85%
 
 The equivalence check proved the changed layout equal to the synthesized
 patched RTL. The frozen check found every cell, fill included, in release
-1.0's place with release 1.0's master, and the pins, their order, the
-outline and the masks Metal5, Via4, TopVia1 and TopMetal1 unchanged. The
-masks Metal1 to Metal3 and Via1 and Via2 change, and Metal4 and Via3 change
-only where nine of the change's nets lost short pieces of release 1.0's
-wire.
+1.0's place with release 1.0's master, and the pins, their order, the outline
+and the masks Metal5, Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2
+unchanged. The masks Metal1 to Metal3 and Via1 and Via2 change, and Metal4 and
+Via3 change only where nine of the change's nets lost short pieces of release
+1.0's wire.
 
 The project's own scripts passed on the metal revision: scan shift through
 every chain, four-state reset on the RTL and the changed netlist, the loop

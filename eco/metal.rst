@@ -122,8 +122,9 @@ clock nets among them. Holding every other net as special wiring keeps them
 exactly, and the splice check proves it net by net.
 
 A net of the change that had wires on Metal4 is routed anew on Metal1 to
-Metal3, so its Metal4 and Via3 shapes go. Metal5, Via4, TopVia1 and TopMetal1
-are unchanged, and the sign-off configuration's frozen check names them.
+Metal3, so its Metal4 and Via3 shapes go. Metal5, Via4, TopVia1, TopMetal1,
+TopVia2 and TopMetal2 are unchanged, and the sign-off configuration's frozen
+check names them.
 
 4. Make targets
 ===============

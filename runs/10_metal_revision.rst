@@ -202,16 +202,39 @@ above Metal3. Nine nets lost Metal4 pieces and their Via3 cuts:
 The masks follow from these figures and from the frozen check, which found
 the base layers (every cell, fill included, in the same place with the same
 master), the pins, their order, the outline and the masks Metal5, Via4,
-TopVia1 and TopMetal1 unchanged against release 1.0:
+TopVia1 and TopMetal1 unchanged against release 1.0 in the sign-off run.
 
-=========================================  ==================================
-Masks                                      Against release 1.0
-=========================================  ==================================
-Base layers                                unchanged
-Metal1, Via1, Metal2, Via2, Metal3         changed
-Via3, Metal4                               changed by removal alone
-Via4, Metal5, TopVia1, TopMetal1           unchanged
-=========================================  ==================================
+A probe of the frozen check alone, on a copy of the configuration that named
+every metal and via layer, showed where the change lies (lines shortened):
+
+::
+
+  fail layer/Metal1: 41 changes: eco_count_allow (Via1_XY new at 1828.32 962.22), ...
+  fail layer/Via1: 41 changes: ...
+  fail layer/Metal2: 48 changes: ...
+  fail layer/Via2: 47 changes: ...
+  fail layer/Metal3: 47 changes: ...
+  fail layer/Via3: 9 changes: u_register_ring.u_core_domain._0154_ (Via3_XY gone from 1597.44 974.82), ...
+  fail layer/Metal4: 9 changes: ...
+  pass layer/Via4: 0 changes
+  pass layer/Metal5: 0 changes
+  pass layer/TopVia1: 0 changes
+  pass layer/TopMetal1: 0 changes
+  pass layer/TopVia2: 0 changes
+  pass layer/TopMetal2: 0 changes
+
+The configuration's frozen table names the six unchanged masks, TopVia2 and
+TopMetal2 among them since the probe (the block draws nothing on them), and
+the masks are therefore the following:
+
+======================================================  ========================
+Masks                                                   Against release 1.0
+======================================================  ========================
+Base layers                                             unchanged
+Metal1, Via1, Metal2, Via2, Metal3                      changed
+Via3, Metal4                                            changed by removal alone
+Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2    unchanged
+======================================================  ========================
 
 The spares left are 110 inverters, 47 NAND2, 52 NOR2, 47 multiplexers, 55
 flip-flops and 55 tie cells, of which 56, 25, 28, 25, 28 and 28 stand in the

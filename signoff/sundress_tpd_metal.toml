@@ -24,7 +24,7 @@ gds   = "$layout/6_final.gds"
 [frozen]
 start  = "build/flow_drop/7_eco/6_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal5", "Via4", "TopVia1", "TopMetal1"]
+layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "the base-layer masks of release 1.0 are made, so the metal revision may change only metal and via masks, and only those that its nets need"
 
 # No cell is added, removed, moved or resized, and only the ECO's nets are
