@@ -52,8 +52,12 @@ notes (section 10) give what differs for the chip.
 2. Sign-off
 ===========
 
-The metal revision gave SIGNOFF PASS in a whole sign-off run and again with
-``--release`` (run 10). Its figures against release 1.0's are given in the
+The release commit is 610a192. The commits after it change documents and
+add run records only. The metal revision gave SIGNOFF PASS in a whole
+sign-off run and again with ``--release`` (run 10). From a clean checkout of
+the release commit, ``make signoff-metal`` rebuilt release 1.0's layout,
+checked it, ran the ECO and gave SIGNOFF PASS with the same figures in 13
+minutes (run 11). Its figures against release 1.0's are given in the
 table below.
 
 ====================================  ========================  ========================

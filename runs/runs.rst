@@ -116,3 +116,12 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - 999 (release 1.0's)
      - 0
      - 738,363
+   * - `11 <11_clean_checkout_metal.rst>`_
+     - 610a192
+     - sign-off pass, release 1.1 from a clean checkout; the other two again
+     - +0.106
+     - 0
+     - +0.035
+     - 999 (release 1.0's)
+     - 0
+     - 738,363
