@@ -82,6 +82,14 @@ Three trials came before this run:
   which the own scripts' rebuild of the layout had not renewed. This run
   rebuilt the GDS with the layout.
 
+A later trial, made after this run and not adopted, tried to keep the nine
+nets' Metal4 and Via3 shapes: their old wiring was held as fixed boxes of
+their own nets while only the new branches were routed. The router then
+counted 90 rule violations between those boxes and the held neighbours
+(68 spacing, 20 shorts, 2 cut faults), where the same shapes as regular
+wiring are clean, so the nets are routed anew on Metal1 to Metal3 and
+Metal4 and Via3 change by removal.
+
 Two spares were set aside by the stage itself, in its first two rounds,
 because the router could not reach their pins past the held wires: the NOR2
 ``spare_41_3``, whose pin B lies under a Metal2 wire of a clock net, and the
