@@ -121,14 +121,14 @@ routed design, which in a first trial changed 130 nets outside the change,
 clock nets among them. Holding every other net as special wiring keeps them
 exactly, and the splice check proves it net by net.
 
-Holding the old wiring of those nets as fixed boxes of their own, so that
-only their new branches are routed, left rule violations against the held
-neighbours (run 10, section 3), so it is not done.
-
 A net of the change that had wires on Metal4 is routed anew on Metal1 to
 Metal3, so its Metal4 and Via3 shapes go. Metal5, Via4, TopVia1, TopMetal1,
 TopVia2 and TopMetal2 are unchanged, and the sign-off configuration's frozen
 check names them.
+
+Holding the old wiring of those nets as fixed boxes of their own, so that
+only their new branches are routed, left rule violations against the held
+neighbours (run 10, section 3), so it is not done.
 
 4. Make targets
 ===============
