@@ -101,8 +101,10 @@ The items that the release leaves open are the following:
 * The held count and the CLEAR cycle at 0xFFFF are simulated only in the
   unit testbench of the register ring, on the RTL, because the top level
   cannot fail 65,535 frames in the time that sign-off gives its testbench.
-  The changed netlist is covered there by the equivalence proof alone, and
-  a mutant of the saturation logic would survive sign-off's mutant check.
+  On the changed netlist the 16 count registers and the IDENT bit are
+  proved against the patched RTL by sign-off's equivalence checks, not
+  simulated, and a mutant of the saturation logic would survive sign-off's
+  mutant check, which runs the top-level testbench alone.
 * Release 1.0's global-route overflow of 999 tracks stays, since the
   revision keeps release 1.0's wiring (``signoff/pending``).
 * The kit's density and extra DRC rules were not run on release 1.1.

@@ -386,8 +386,12 @@ release 1.0 (``decks.extra_rules = false``, no metal fill). The cases of the
 held count need 65,535 failing frames, which no top-level run reaches in the
 time that sign-off gives its testbench (a pair fails at most two frames in
 6,400 cycles), so they run in the unit testbench of the register ring on the
-RTL alone. On the changed netlist they are covered by the equivalence proof
-against the patched RTL, not by simulation. A mutant of the saturation logic
+RTL alone. On the changed netlist they are covered by proof, not by
+simulation: the ``equiv`` check proved every register of the changed layout
+against the synthesized patched RTL, and the ``rtl`` check proved the 16
+``failed_count`` registers and ``ring_out_data[0]`` against the patched RTL
+itself (none of them is among the 93 points left to random cycles in
+``rtl/points.txt``). A mutant of the saturation logic
 would survive sign-off's mutant check, which runs the top-level testbench
 alone; ``ring-saturation`` catches it.
 
