@@ -11,10 +11,12 @@ export PDK_ROOT FLOW_HOME
 include tools/tools.mk
 
 # REVISION=base builds the base revision, REVISION=drop the final revision
-# (release 1.0) and REVISION=metal the metal revision (release 1.1). Each has
-# its own design file, build folder, sign-off configuration and sign-off
-# folder. The first two share the flow's scripts and settings; the metal
-# revision is an ECO on release 1.0's routed layout.
+# (release 1.0), REVISION=metal the metal revision (release 1.1) and
+# REVISION=fast the 125 MHz speed grade (release 1.2). Each has its own
+# design file, build folder, sign-off configuration and sign-off folder. The
+# first two share the flow's scripts and settings; the metal revision is an
+# ECO on release 1.0's routed layout; the speed grade runs the same scripts
+# with its own settings (FLOW_SETTINGS) and constraints.
 REVISION ?= base
 ifeq ($(REVISION),base)
 DESIGN_FILE    := design.json
@@ -43,20 +45,35 @@ HANDOFF_DIR    := build/handoff_metal
 PICTURE_ROUTED := doc/layout_routed_metal.png
 FLOORPLAN_PINS :=
 FLOORPLAN_BASE :=
+else ifeq ($(REVISION),fast)
+DESIGN_FILE    := design_fast.json
+FLOW_DIR       := build/flow_fast
+SIGNOFF_CONFIG := signoff/sundress_tpd_fast.toml
+SIGNOFF_OUT    := build/signoff/full_fast
+HANDOFF_DIR    := build/handoff_fast
+PICTURE_ROUTED := doc/layout_routed_fast.png
+FLOORPLAN_PINS := build/flow/pins.tcl
+FLOORPLAN_BASE := build/flow/1_floorplan.def
+FLOW_SETTINGS  := flow/fast_settings.tcl
+CONSTRAINTS    := constraints/fast
 else
-$(error REVISION must be base, drop or metal, not $(REVISION))
+$(error REVISION must be base, drop, metal or fast, not $(REVISION))
 endif
+# The released revisions keep the shared settings and constraints
+FLOW_SETTINGS ?=
+CONSTRAINTS   ?= constraints
+FUNC_SDC      := $(CONSTRAINTS)/func.sdc
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
-export REVISION DESIGN_FILE FLOORPLAN_PINS
-SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-FLOW_TCL  := flow/settings.tcl flow/setup.tcl flow/checks.tcl $(PNR_HOOKS)
+export REVISION DESIGN_FILE FLOORPLAN_PINS FLOW_SETTINGS
+SDC_FILES := $(sort $(wildcard $(CONSTRAINTS)/*.sdc))
+FLOW_TCL  := flow/settings.tcl flow/setup.tcl flow/checks.tcl $(PNR_HOOKS) $(FLOW_SETTINGS)
 
 export FLOW_DIR PLATFORM_DIR
 export NETLIST := $(FLOW_DIR)/synth/sundress_tpd.v
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed eco eco-check clock-report signoff signoff-drop signoff-metal signoff-scripts worst-paths picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
+.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed eco eco-check clock-report signoff signoff-drop signoff-metal signoff-fast signoff-scripts worst-paths picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -134,16 +151,16 @@ $(FLOW_DIR)/gds.hash: $(FLOW_DIR)/6_final.def flow/gds.py FORCE
 # ----------------------------------------------------------------------------
 $(NETLIST): $(FLOW_DIR)/synth.hash
 	@mkdir -p $(@D)
-	$(call synth_run,$(@D),constraints/func.sdc,$(RTL_FILES),$(@D)/synth.log)
+	$(call synth_run,$(@D),$(FUNC_SDC),$(RTL_FILES),$(@D)/synth.log)
 	python3 flow/unit_cells.py $@ > $(FLOW_DIR)/unit_cells.rst
 	@grep -E "FLOW-040|^area|^wns|^tns" $(@D)/synth.log
 
 $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/pins.tcl &: $(FLOW_DIR)/floorplan.hash
 	STAGE_INPUT= $(call pnr_run,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
 
-# The final revision starts from the base revision's floorplan, which the
-# base's own rules build.
-ifeq ($(REVISION),drop)
+# The final revision and the speed grade start from the base revision's
+# floorplan, which the base's own rules build.
+ifneq ($(filter drop fast,$(REVISION)),)
 build/flow/pins.tcl build/flow/1_floorplan.def build/flow/1_floorplan.odb &: FORCE
 	$(MAKE) REVISION=base floorplan
 endif
@@ -338,7 +355,7 @@ $(FLOW_DIR)/sundress_tpd.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 # Checks
 # ----------------------------------------------------------------------------
 check-floorplan: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/2_scan.odb $(FLOW_DIR)/scan_chains.txt $(FLOORPLAN_BASE)
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings $(or $(FLOW_SETTINGS),flow/settings.tcl) \
 	  --chains $(FLOW_DIR)/scan_chains.txt --start-def $(FLOW_DIR)/2_scan.def \
 	  $(if $(FLOORPLAN_BASE),--base-def $(FLOORPLAN_BASE))
 
@@ -496,6 +513,10 @@ signoff-drop:
 signoff-metal:
 	$(MAKE) REVISION=metal signoff
 
+# The speed grade's sign-off, laid out anew from its own synthesis
+signoff-fast:
+	$(MAKE) REVISION=fast signoff
+
 ci:
 	bash scripts/ci.sh
 
@@ -508,4 +529,5 @@ clean-flow:
 # Final revision and the project's own sign-off scripts
 include eco/eco.mk
 include eco/metal.mk
+include fast/fast.mk
 include scripts/own.mk

@@ -3,7 +3,13 @@
 # Libraries, design and constraints for every stage
 # ============================================================================
 
-source flow/settings.tcl
+# A revision with settings of its own names them in FLOW_SETTINGS; they
+# start from the shared ones and change only what they name.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 source $::env(PNR_HOOKS)
 set_thread_count $thread_count
 

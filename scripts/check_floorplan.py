@@ -116,9 +116,15 @@ def read_def(path):
 
 
 def read_settings(path):
+    """Settings in the order that Tcl sets them: a revision's own file
+    sources the shared one first and then changes what it names."""
     settings = {}
     with open(path) as handle:
         for line in handle:
+            found = re.match(r"^source\s+(flow/\S+\.tcl)\s*$", line)
+            if found:
+                settings.update(read_settings(found.group(1)))
+                continue
             found = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
             if found:
                 settings[found.group(1)] = found.group(2)

@@ -1,0 +1,52 @@
+# ============================================================================
+# fast.mk
+# Speed grade: release 1.1's patched RTL with the grade's own units on top
+# ============================================================================
+# The grade's RTL (REVISION=fast, release 1.2) is the metal revision's
+# patched copy with every unit that fast/rtl/ holds put in place of the
+# patched one of the same name. rtl/, rtl/drop/ and eco/ stay as released;
+# the grade's changes live only in fast/rtl/.
+
+FAST_DIR       := build/fast
+FAST_RTL       := $(FAST_DIR)/rtl
+FAST_OWN_FILES := $(sort $(wildcard fast/rtl/*.sv))
+FAST_RTL_FILES := $(addprefix $(FAST_RTL)/,$(notdir $(METAL_SRC_FILES)))
+
+.PHONY: fast-rtl fast-design-check
+
+fast-rtl: $(FAST_DIR)/rtl.applied
+
+$(FAST_DIR)/rtl.hash: $(METAL_DIR)/rtl.applied $(METAL_RTL_FILES) $(FAST_OWN_FILES) design_fast.json FORCE
+	$(call metal_stamp)
+
+# A fresh copy every time. A unit of the grade must replace one of the
+# patched copy, so that no file of its own is left out of the design.
+$(FAST_DIR)/rtl.applied $(FAST_RTL_FILES) &: $(FAST_DIR)/rtl.hash
+	rm -rf $(FAST_RTL)
+	mkdir -p $(FAST_RTL)
+	cp $(METAL_RTL_FILES) $(FAST_RTL)/
+	@for file in $(FAST_OWN_FILES); do \
+	  test -f $(METAL_RTL)/$$(basename $$file) || { echo "$$file replaces no unit of the patched copy"; exit 1; }; \
+	  cp $$file $(FAST_RTL)/; echo "fast-rtl: $$(basename $$file) from fast/rtl"; \
+	done
+	touch $(FAST_DIR)/rtl.applied
+
+# design_fast.json lists the grade's copy, unit for unit in the final
+# revision's order
+fast-design-check:
+	@python3 -c "import json,os,sys; a=[os.path.basename(f) for f in json.load(open('design_drop.json'))['files']]; \
+	  b=json.load(open('design_fast.json'))['files']; \
+	  sys.exit(0 if b == ['$(FAST_RTL)/'+f for f in a] else 'design_fast.json does not list the grade\'s copy of design_drop.json\'s files')"
+	@echo "design_fast.json lists the $(words $(METAL_SRC_FILES)) units of the grade's copy"
+
+# ----------------------------------------------------------------------------
+# The grade against release 1.1
+# ----------------------------------------------------------------------------
+# The grade's synthesized netlist proved equal to release 1.1's patched RTL,
+# with every register of the grade matched to one of release 1.1, the
+# copies of a replicated register to their original. Sign-off proves the
+# same netlist equal to the grade's own RTL.
+.PHONY: fast-equiv
+fast-equiv: build/flow_fast/synth/sundress_tpd.v $(METAL_DIR)/rtl.applied
+	EQUIV_NETLIST=build/flow_fast/synth/sundress_tpd.v EQUIV_STAGES=build/flow_fast/synth/stages \
+	  EQUIV_DESIGN=design_metal.json $(call equiv_run,build/flow_fast/equiv_1_1)

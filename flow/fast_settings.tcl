@@ -1,0 +1,21 @@
+# ============================================================================
+# fast_settings.tcl
+# Layout settings of the 125 MHz speed grade (REVISION=fast)
+# ============================================================================
+# The grade starts from the shared settings and changes only what is named
+# here, so that the released revisions' settings stay as they were built.
+
+source flow/settings.tcl
+
+set sdc_file constraints/fast/func.sdc
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Macro clock advance planned for the grade: about 0.9 ns at the slow
+# corner, against release 1.0's 0.65. The tree builder overshoots what it is
+# asked by about 0.25 ns at the slow corner.
+set macro_clock_advance  0.65
+# Advance modelled on the macro clock pins in the placed design's reports,
+# where the clocks are still ideal
+set placed_macro_advance 0.90
