@@ -3,12 +3,15 @@
 # equiv.sh
 # Placed netlist proved equal to the RTL
 # ============================================================================
+# EQUIV_NETLIST, EQUIV_STAGES and EQUIV_DESIGN name another netlist, its
+# synthesis stages and the design file whose RTL is the reference, such as
+# the speed grade's synthesized netlist against release 1.1's RTL.
 set -e
 top=sundress_tpd
 flow_dir=${FLOW_DIR:-build/flow}
-netlist=$(realpath $flow_dir/3_place.v)
-stages=$(realpath $flow_dir/synth/stages)
-rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('${DESIGN_FILE:-design.json}'))['files']))")
+netlist=$(realpath ${EQUIV_NETLIST:-$flow_dir/3_place.v})
+stages=$(realpath ${EQUIV_STAGES:-$flow_dir/synth/stages})
+rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('${EQUIV_DESIGN:-${DESIGN_FILE:-design.json}}'))['files']))")
 lib_ref=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_lib=$lib_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram_lib=$lib_ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
