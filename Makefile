@@ -54,7 +54,7 @@ HANDOFF_DIR    := build/handoff_fast
 PICTURE_ROUTED := doc/layout_routed_fast.png
 FLOORPLAN_PINS := build/flow/pins.tcl
 FLOORPLAN_BASE := build/flow/1_floorplan.def
-FLOW_SETTINGS  := flow/fast_settings.tcl
+FLOW_SETTINGS  := flow/fast_settings.tcl flow/fast_wire_rc.tcl
 CONSTRAINTS    := constraints/fast
 else
 $(error REVISION must be base, drop, metal or fast, not $(REVISION))
@@ -64,7 +64,9 @@ FLOW_SETTINGS ?=
 CONSTRAINTS   ?= constraints
 FUNC_SDC      := $(CONSTRAINTS)/func.sdc
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
-export REVISION DESIGN_FILE FLOORPLAN_PINS FLOW_SETTINGS
+# The first file of FLOW_SETTINGS is the one that the layout scripts source
+export REVISION DESIGN_FILE FLOORPLAN_PINS
+export FLOW_SETTINGS_FILE := $(firstword $(FLOW_SETTINGS))
 SDC_FILES := $(sort $(wildcard $(CONSTRAINTS)/*.sdc))
 FLOW_TCL  := flow/settings.tcl flow/setup.tcl flow/checks.tcl $(PNR_HOOKS) $(FLOW_SETTINGS)
 
@@ -355,7 +357,7 @@ $(FLOW_DIR)/sundress_tpd.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 # Checks
 # ----------------------------------------------------------------------------
 check-floorplan: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/2_scan.odb $(FLOW_DIR)/scan_chains.txt $(FLOORPLAN_BASE)
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings $(or $(FLOW_SETTINGS),flow/settings.tcl) \
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings $(or $(FLOW_SETTINGS_FILE),flow/settings.tcl) \
 	  --chains $(FLOW_DIR)/scan_chains.txt --start-def $(FLOW_DIR)/2_scan.def \
 	  $(if $(FLOORPLAN_BASE),--base-def $(FLOORPLAN_BASE))
 

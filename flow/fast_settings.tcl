@@ -19,3 +19,13 @@ set macro_clock_advance  0.65
 # Advance modelled on the macro clock pins in the placed design's reports,
 # where the clocks are still ideal
 set placed_macro_advance 0.90
+
+# ----------------------------------------------------------------------------
+# Wire estimates and repair on the global routes
+# ----------------------------------------------------------------------------
+# Estimates fitted to sign-off's extraction (fast_wire_rc.tcl), and a setup
+# and hold repair on the global routes, the first stage whose wires read
+# like sign-off's.
+set wire_rc_fit          flow/fast_wire_rc.tcl
+set groute_repair        1
+set groute_setup_margin  0.10

@@ -3,10 +3,10 @@
 # Libraries, design and constraints for every stage
 # ============================================================================
 
-# A revision with settings of its own names them in FLOW_SETTINGS; they
-# start from the shared ones and change only what they name.
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-  source $::env(FLOW_SETTINGS)
+# A revision with settings of its own names them in FLOW_SETTINGS_FILE;
+# they start from the shared ones and change only what they name.
+if {[info exists ::env(FLOW_SETTINGS_FILE)] && $::env(FLOW_SETTINGS_FILE) ne ""} {
+  source $::env(FLOW_SETTINGS_FILE)
 } else {
   source flow/settings.tcl
 }
@@ -44,6 +44,8 @@ if {$::env(STAGE_INPUT) ne "" && [file extension $::env(STAGE_INPUT)] eq ".odb"}
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+# A revision may fit the wire estimates to sign-off's extraction
+if {[info exists wire_rc_fit] && $wire_rc_fit ne ""} { source $wire_rc_fit }
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Stages after the clock tree set clock_tree_built first, so that the port
