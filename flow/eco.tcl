@@ -104,6 +104,37 @@ foreach end [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold
   incr mended
 }
 puts "$eco_name: $mended hold ends given a delay cell"
+
+# A revision may hold clock-pin slews under a limit at the slow corner, on
+# sign-off's parasitics, by taking the next larger size of each clock
+# driver whose pins exceed it.
+if {[info exists eco_clock_slew_max]} {
+  set clock_drivers [dict create]
+  foreach pin [get_pins -hier -filter "is_clock==1 && direction==input"] {
+    if {[get_property $pin slew_max_rise] <= $eco_clock_slew_max && [get_property $pin slew_max_fall] <= $eco_clock_slew_max} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      dict set clock_drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set resized 0
+  foreach name [dict keys $clock_drivers] {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(sg13g2_(?:inv|buf))_(\d+)$} $master -> kind size]} {
+      puts "$eco_name: clock driver $name ($master) left, no larger size"
+      continue
+    }
+    set larger [lindex [lsort -integer [lmap cell [get_lib_cells ${kind}_*] {
+      set n [regsub {.*_} [get_name $cell] {}]; expr {$n > $size ? $n : [continue]} }]] 0]
+    if {$larger eq ""} {
+      puts "$eco_name: clock driver $name ($master) left, no larger size"
+      continue
+    }
+    replace_cell [get_cells $name] [get_lib_cells ${kind}_$larger]
+    puts "$eco_name: clock driver $name from $master to ${kind}_$larger"
+    incr resized
+  }
+  puts "$eco_name: $resized clock drivers resized for clock-pin slew"
+}
 set_case_analysis 0 [get_ports scan_en]
 report_corners ${eco_name}_repaired
 

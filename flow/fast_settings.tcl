@@ -29,3 +29,12 @@ set placed_macro_advance 0.90
 set wire_rc_fit          flow/fast_wire_rc.tcl
 set groute_repair        1
 set groute_setup_margin  0.10
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Sign-off holds clock-pin slews to 150 ps at the typical corner. Leaves of
+# the SISO's gated trees read 154 ps there and 0.215 ns at the slow corner
+# (run 13), so clock drivers whose pins exceed 0.19 ns at the slow corner on
+# sign-off's parasitics take the next larger size.
+set eco_clock_slew_max   0.19
