@@ -6,6 +6,9 @@
 # EQUIV_NETLIST, EQUIV_STAGES and EQUIV_DESIGN name another netlist, its
 # synthesis stages and the design file whose RTL is the reference, such as
 # the speed grade's synthesized netlist against release 1.1's RTL.
+# EQUIV_MODE names the checker's mode for free registers: replace (the
+# default) or settled, where registers may be copied and agree after a few
+# ticks.
 set -e
 top=sundress_tpd
 flow_dir=${FLOW_DIR:-build/flow}
@@ -49,7 +52,7 @@ input_paths:
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: ['$cell_lib', '$sram_lib']
-mode: replace
+mode: ${EQUIV_MODE:-replace}
 golden_x: free
 coarse_cells: true
 clock: ['clk', 'ring_clk']
