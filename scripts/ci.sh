@@ -66,6 +66,20 @@ step metal_signoff_function signoff run signoff/sundress_tpd_metal.toml \
 step metal_ring_saturation make ring-saturation
 step metal_ring_saturation_bad make ring-saturation-bad
 
+# Speed grade: its copy of the RTL, function sign-off at 8.00 ns, flow
+# through global placement with its constraint and floorplan checks, early
+# sign-off on the placed DEF, equivalence of the placed netlist, own checks
+step fast_rtl make fast-rtl fast-design-check
+step fast_signoff_function signoff run signoff/sundress_tpd_fast.toml \
+    --only lock,design,bench,coverage,mutants --out "$out/fast_signoff_function"
+step fast_flow make REVISION=fast place
+step fast_floorplan_targets make REVISION=fast check-floorplan
+step fast_early_def make REVISION=fast early-def
+step fast_signoff_early signoff run signoff/sundress_tpd_fast.toml \
+    --early build/flow_fast/3_place.def --out "$out/fast_signoff_early"
+step fast_equivalence make REVISION=fast equiv
+step fast_own_checks make REVISION=fast own-checks
+
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"

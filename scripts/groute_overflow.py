@@ -40,13 +40,21 @@ def main():
         print("groute overflow: FAIL, the total line is missing or differs from the sum of the layers")
         return 1
     tightest = re.search(r"Tightest area .*", text)
+    # A repair on the global routes ends with an incremental route, which
+    # gives its overflow on one line after the last full report
+    later = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks",
+                       reports[-1])
 
     print("groute overflow: " + ", ".join(f"{layer} {value}" for layer, value in overflow.items())
           + f", total {sum(overflow.values())} tracks")
     if tightest:
         print(f"groute overflow: {tightest.group(0)}")
-    if sum(overflow.values()) > arguments.limit:
-        print(f"groute overflow: FAIL, {sum(overflow.values())} tracks over the limit of {arguments.limit}")
+    final = sum(overflow.values())
+    if later:
+        edges, final = later[-1][0], int(later[-1][1])
+        print(f"groute overflow: after the incremental route of the repair, {final} tracks on {edges} edges")
+    if final > arguments.limit:
+        print(f"groute overflow: FAIL, {final} tracks over the limit of {arguments.limit}")
         return 1
     print("groute overflow: PASS")
     return 0
