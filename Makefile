@@ -395,6 +395,7 @@ HANDOFF_MODES    := func shift
 HANDOFF_INPUTS   := $(HANDOFF_LAYOUT) $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds \
                     $(addprefix $(HANDOFF_SPEF_DIR)/,$(addsuffix .spef,$(HANDOFF_CORNERS)))
 export HANDOFF_DIR HANDOFF_LAYOUT HANDOFF_SPEF_DIR
+export HANDOFF_CONSTRAINTS := $(CONSTRAINTS)
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/sundress_tpd,.gds .lef .v) $(HANDOFF_DIR)/scan_chains.txt \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sundress_tpd_$(corner).lib $(HANDOFF_DIR)/sundress_tpd_$(corner).spef) \
@@ -420,19 +421,19 @@ $(HANDOFF_DIR)/sundress_tpd_%.spef: $(HANDOFF_DIR)/layout.hash
 $(HANDOFF_DIR)/sundress_tpd.lef $(HANDOFF_DIR)/sundress_tpd.v &: $(HANDOFF_DIR)/layout.hash flow/handoff_abstract.tcl flow/settings.tcl
 	$(call pnr_run,flow/handoff_abstract.tcl,$(HANDOFF_DIR)/abstract.log)
 
-$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc $(HANDOFF_DIR)/layout.hash
+$(HANDOFF_DIR)/sdc/%.sdc: $(CONSTRAINTS)/%.sdc $(HANDOFF_DIR)/layout.hash
 	cp $< $@
 
 # The timing views take the functional constraints without the port drivers.
-$(HANDOFF_DIR)/func_view.sdc: constraints/func.sdc
+$(HANDOFF_DIR)/func_view.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/sundress_tpd_%.lib: $(HANDOFF_DIR)/layout.hash $(HANDOFF_DIR)/func_view.sdc constraints/crossings.sdc flow/handoff.tcl flow/settings.tcl
+$(HANDOFF_DIR)/sundress_tpd_%.lib: $(HANDOFF_DIR)/layout.hash $(HANDOFF_DIR)/func_view.sdc $(CONSTRAINTS)/crossings.sdc flow/handoff.tcl flow/settings.tcl
 	HANDOFF_CORNER=$(firstword $(subst _, ,$*)) HANDOFF_SDC=$(HANDOFF_DIR)/func_view.sdc \
 	  $(call pnr_run,flow/handoff.tcl,$(HANDOFF_DIR)/view_$*.log)
 
-$(HANDOFF_DIR)/sdc/%.written.sdc: $(HANDOFF_DIR)/layout.hash constraints/%.sdc constraints/crossings.sdc flow/handoff_constraints.tcl flow/settings.tcl
+$(HANDOFF_DIR)/sdc/%.written.sdc: $(HANDOFF_DIR)/layout.hash $(CONSTRAINTS)/%.sdc $(CONSTRAINTS)/crossings.sdc flow/handoff_constraints.tcl flow/settings.tcl
 	HANDOFF_MODE=$* $(call pnr_run,flow/handoff_constraints.tcl,$(HANDOFF_DIR)/constraints_$*.log)
 
 $(HANDOFF_DIR)/check.log: $(HANDOFF_VIEWS) flow/handoff_check.py

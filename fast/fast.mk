@@ -50,3 +50,33 @@ fast-design-check:
 fast-equiv: build/flow_fast/synth/sundress_tpd.v $(METAL_DIR)/rtl.applied
 	EQUIV_NETLIST=build/flow_fast/synth/sundress_tpd.v EQUIV_STAGES=build/flow_fast/synth/stages \
 	  EQUIV_DESIGN=design_metal.json $(call equiv_run,build/flow_fast/equiv_1_1)
+
+# Each change of the grade alone: release 1.1's patched copy with only that
+# change's units put in, synthesized as the grade is and proved equal to
+# release 1.1's RTL. A change is named by its units in fast/rtl/.
+FAST_CHANGE_crossbar    := access_crossbar.sv
+FAST_CHANGE_siso_output := component_siso.sv extrinsic_update.sv sundress_tpd.sv
+FAST_CHANGES            := crossbar siso_output
+
+.PHONY: fast-equiv-changes $(addprefix fast-equiv-,$(FAST_CHANGES))
+fast-equiv-changes: $(addprefix fast-equiv-,$(FAST_CHANGES))
+
+$(addprefix fast-equiv-,$(FAST_CHANGES)): fast-equiv-%: $(METAL_DIR)/rtl.applied
+	rm -rf $(FAST_DIR)/change_$*
+	mkdir -p $(FAST_DIR)/change_$*/rtl $(FAST_DIR)/change_$*/synth
+	cp $(METAL_RTL_FILES) $(FAST_DIR)/change_$*/rtl/
+	cp $(addprefix fast/rtl/,$(FAST_CHANGE_$*)) $(FAST_DIR)/change_$*/rtl/
+	$(call synth_run,$(FAST_DIR)/change_$*/synth,$(FUNC_SDC),$(addprefix $(FAST_DIR)/change_$*/rtl/,$(notdir $(METAL_SRC_FILES))),$(FAST_DIR)/change_$*/synth/synth.log)
+	EQUIV_NETLIST=$(FAST_DIR)/change_$*/synth/sundress_tpd.v EQUIV_STAGES=$(FAST_DIR)/change_$*/synth/stages \
+	  EQUIV_DESIGN=design_metal.json EQUIV_MODE=settled $(call equiv_run,$(FAST_DIR)/change_$*/equiv)
+
+# Macro paths at both corners on the last full sign-off's parasitics: the
+# advance, the read path's setup, the capture registers' hold and the
+# macro inputs' setup and hold
+.PHONY: fast-macro-report
+fast-macro-report: build/flow_fast/7_eco.odb flow/fast_macro_paths.tcl
+	for corner in slow fast; do \
+	  CORNER=$$corner MACRO_SPEF_DIR=$(SIGNOFF_OUT)/parasitics STAGE_INPUT=build/flow_fast/7_eco.odb \
+	    $(call pnr_run,flow/fast_macro_paths.tcl,build/flow_fast/macro_paths_$$corner.log) || exit 1; \
+	done
+	cat build/flow_fast/reports/macro_paths_slow.rpt build/flow_fast/reports/macro_paths_fast.rpt

@@ -33,7 +33,9 @@ proc read_handoff_parasitics {} {
 
 read_handoff_parasitics
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+# A revision with constraints of its own names their folder
+set constraints_dir [expr {[info exists ::env(HANDOFF_CONSTRAINTS)] ? $::env(HANDOFF_CONSTRAINTS) : "constraints"}]
+read_sdc $constraints_dir/$mode.sdc
 read_handoff_parasitics
 
 write_sdc -no_timestamp $handoff_dir/sdc/$mode.written.sdc

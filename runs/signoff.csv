@@ -31,6 +31,22 @@ sundress_tpd_drop,setup_slack_ns,0.105151
 sundress_tpd_drop,synth_cells,38334
 sundress_tpd_drop,timed_endpoints,24497
 sundress_tpd_drop,wire_length_um,3.21062e+06
+sundress_tpd_fast,bench_pair_cycles,6281
+sundress_tpd_fast,bench_pair_latency_cycles,6291
+sundress_tpd_fast,bench_pair_latency_spread_cycles,0
+sundress_tpd_fast,cell_area_um2,755008
+sundress_tpd_fast,core_area_um2,2.86786e+06
+sundress_tpd_fast,die_area_um2,2.9439e+06
+sundress_tpd_fast,excepted_endpoints,282
+sundress_tpd_fast,exceptions,18
+sundress_tpd_fast,hold_slack_ns,0.079022
+sundress_tpd_fast,max_delays_ns,58
+sundress_tpd_fast,period_ns,8
+sundress_tpd_fast,power_mw,115.531
+sundress_tpd_fast,setup_slack_ns,0.124311
+sundress_tpd_fast,synth_cells,37174
+sundress_tpd_fast,timed_endpoints,24337
+sundress_tpd_fast,wire_length_um,3.33217e+06
 sundress_tpd_metal,bench_pair_cycles,6281
 sundress_tpd_metal,bench_pair_latency_cycles,6291
 sundress_tpd_metal,bench_pair_latency_spread_cycles,0
