@@ -125,3 +125,30 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - 999 (release 1.0's)
      - 0
      - 738,363
+   * - `12 <12_fast_trial.rst>`_
+     - f497f97
+     - speed grade trial, release 1.1's RTL at 8.00 ns, routed
+     - +0.035
+     - 0
+     - -0.070
+     - 780
+     - not run
+     - 718,067
+   * - `13 <13_fast_closure.rst>`_
+     - e99238f
+     - speed grade, RTL changes and flow fits, ECO layout checks
+     - +0.124
+     - 0
+     - +0.079
+     - 1,449
+     - 0
+     - 755,010
+   * - `14 <14_fast_signoff.rst>`_
+     - 15f50a8
+     - sign-off pass and release, speed grade at 8.00 ns
+     - +0.124
+     - 0
+     - +0.079
+     - 1,449
+     - 0
+     - 755,010
