@@ -17,7 +17,9 @@ from a second reading of the plan and the requirements, in which nothing was
 run. Cases 14 to 17 came from a reading of run 05's records, layout pictures,
 constraints and flow. Cases 18 to 22 came from a reading of the metal
 revision's plan against the requirements and release 1.0's specification,
-interface, register ring RTL and spare-cell script.
+interface, register ring RTL and spare-cell script. Cases 23 to 27 came from
+a reading of the speed grade's plan against the requirements, worked at its
+limits, mode changes and budgets.
 
 2. Findings
 ===========
@@ -247,3 +249,70 @@ names are those of the top-level testbench (``+test=NAME``) or of the flow.
      - every top-level run on the metal revision (sign-off ``bench``,
        ``gatesim``), and the cross-builds of each revision's bench on the
        other's RTL, which fail on IDENT
+   * - 23
+     - The speed grade's replicated selects, faster trellis logic and synthesis
+       at 8.00 ns were expected to grow the cells by a few percent, so that it
+       would start placement near 49 to 50% in release 1.0's outline. A
+       floorplan check that held it to the final revision's 48% would fail
+       at its first placement, and the growth would land in the SISO region,
+       already the densest and the one with global-route overflow.
+     - high
+     - The outline is the binding limit. The starting utilization is taken
+       from the grade's trial, derived in the specification (section 12.6)
+       and held by the floorplan check at 48.5% and the utilization check at
+       48 +- 0.5%. The SISO region's density and overflow are read at the
+       trial before any cell is added for timing.
+     - run 12 (47.5%, SISO region 71.6% placed and 73.6% at global route,
+       780 tracks) and the grade's ``check-floorplan`` and ``utilization``
+       (47.9% in run 14)
+   * - 24
+     - The grade's RTL changes made in ``rtl/`` or ``rtl/drop/`` would
+       change what ``REVISION=drop`` synthesizes. Release 1.0's routed DEF
+       would then no longer match its recorded checksum, the metal revision
+       would stop before its ECO, and the final revision's runs would expect
+       IDENT 0x7D02 and fail.
+     - high
+     - The grade's RTL is release 1.1's patched copy with the units of
+       ``fast/rtl/`` put in place, and its constraints and layout settings
+       are its own. ``rtl/``, ``rtl/drop/``, ``eco/`` and every other input
+       of the released builds stay unchanged.
+     - the checksum check of release 1.0's rebuild, and ``make
+       signoff-metal``, ``make signoff-drop`` and ``make signoff`` passing
+       after the grade's files were added (run 15)
+   * - 25
+     - The plan put the cost of raising the macro clock advance to 0.9 ns on
+       the hold of the macro inputs. It helps that hold, since an input with
+       1.4 ns of hold at the slow corner then needs 0.55 ns of delay in place
+       of 0.80 ns. The path that loses hold margin is the read data into its
+       capture register, which now leaves the macro earlier and has no
+       repeater.
+     - low
+     - The specification (section 12.4) puts the cost on the setup of the
+       write and address paths into the macros and on the capture registers'
+       hold, which is checked at the fast corner with the macro's minimum
+       clock-to-output. The read path gains about 0.24 ns against 0.18 ns
+       needed, so the capture registers stand at the pin edge.
+     - hold at the fast corner in run 14 (+0.079 ns), and ``make
+       REVISION=fast fast-macro-report`` at both corners (capture registers'
+       hold +1.705 ns, macro inputs' hold +0.094 ns at the fast corner)
+   * - 26
+     - CORRECTED_BITS can wrap after 8 pairs, 51,200 cycles, which is 0.43 ms
+       at 8.47 ns but 0.41 ms at 8.00 ns. Software that reads it every
+       0.43 ms on the faster part reads 3,264 after 68,800 corrections, and
+       IDENT reads 0x7D03 on both parts.
+     - low
+     - The interval is given as 51,200 ``clk`` cycles, with 0.41 ms for the
+       125 MHz part (interface document, section 3.4).
+     - integration notes, section 11
+   * - 27
+     - A reset minimum counted in core cycles was reported as short at
+       8.00 ns. It is not, because 510 ns covers 60 core periods at 8.47 ns
+       (508.2 ns) and at 8.00 ns (480 ns), and 10 ring periods. The
+       testbench's core-reset sweep steps 9.05 ns, more than one core period
+       at either clock, so some core cycles of a transfer get no reset edge,
+       6 of 53 at 8.00 ns against 3 of 50 at 8.47 ns.
+     - low
+     - None in the design. The testbench is locked for the grade, so the
+       sweep's step stays, and the cycles that no reset edge reaches are
+       recorded.
+     - run 14's record of the reset sweep's unreached cycles

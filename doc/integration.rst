@@ -19,6 +19,8 @@ chip, because both have the same outline, macro placement, pins and
 constraints. The base revision is described beside the final one wherever
 they differ. Release 1.1, the metal revision, changes release 1.0's layout
 in the metal and via layers alone, and section 10 gives what differs.
+Release 1.2 is a speed grade of release 1.1 at 125 MHz, laid out anew in the
+same outline and pins, and section 11 gives what differs.
 
 Where no other run is named, the layout figures of this note come from the
 signed-off layouts of both revisions, built from the flow of commit e5657f3:
@@ -935,7 +937,135 @@ its entries differs), the scan chain list is release 1.0's, and the timing
 views differ from release 1.0's where the change's paths and the 48 rerouted
 nets lie. The view check passed (158 ports, 3 views, 0 faults).
 
-11. Points for the chip
+11. Speed grade (release 1.2)
+=============================
+
+11.1 Part
+---------
+
+Release 1.2 is the speed grade of release 1.1 (``sundress_tpd_fast``) for
+the part of the terminal that carries 160 Mb/s. The chip drives ``clk`` at
+8.00 ns (125 MHz). The grade has release 1.1's function cycle for cycle and
+takes release 1.0's place in the chip, but it is laid out anew from its own
+synthesis, so its masks, netlist, timing views and scan chains are its own.
+It gave SIGNOFF PASS with +0.124 ns of setup slack and +0.079 ns of hold
+slack (run 14). It is compared with release 1.1 in the table below
+(specification section 12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.2
+     - Release 1.1
+   * - ``clk`` in the functional mode
+     - 8.00 ns (125 MHz)
+     - 8.47 ns (118 MHz)
+   * - Wire bound from ``rst_n``
+     - 8.00 ns
+     - 8.47 ns
+   * - Outline, pins, pin order and supply pins
+     - release 1.0's (sections 2 and 3)
+     - release 1.0's
+   * - Ports, output beats and register map
+     - release 1.1's
+     - section 10.1
+   * - IDENT
+     - 0x7D03
+     - 0x7D03
+   * - Pair period and latency
+     - 6,281 and 6,291 cycles
+     - 6,281 and 6,291 cycles
+   * - Port budgets, ``ring_clk``, shift mode and reset minimum
+     - as sections 5 and 6 give them
+     - as sections 5 and 6 give them
+   * - Cells after synthesis
+     - 37,174
+     - 38,334 (release 1.0's)
+   * - Scan flip-flops and chains
+     - 5,716, with 699 or 700 on each chain of ``clk`` and 122 on
+       ``ring_clk``
+     - 5,764, with 705 or 706 and 122 (section 7)
+   * - Masks
+     - every mask new
+     - release 1.0's base layers, metal and via layers changed
+   * - Hand-off views
+     - ``build/handoff_fast``
+     - ``build/handoff_metal``
+
+11.2 Telling the parts apart
+----------------------------
+
+IDENT reads 0x7D03 on both parts, and their register maps are the same, so
+software on the ring cannot tell release 1.2 from release 1.1. The chip must
+tell them apart by its own identity register or by its part number. Each
+part is built with the views of its own release, because release 1.1's views
+are timed at 8.47 ns.
+
+11.3 CORRECTED_BITS
+-------------------
+
+CORRECTED_BITS can wrap every 51,200 ``clk`` cycles at the line rate, which
+is 0.43 ms on the 118 MHz part and 0.41 ms on the 125 MHz part. Software that
+derives a rate from it must read it at least that often on the part it runs
+on, or at least every 0.41 ms where it serves both (interface document,
+section 3.4).
+
+11.4 Power and IR drop
+----------------------
+
+The grade is fed from the same supply pins and, in its sign-off, from the
+same feed points as release 1.0 (section 3). Its power and static drop in the
+testbench's workload, at the typical corner, are given in the table below
+beside release 1.1's (runs 14 and 10).
+
+=============  =========  ===============  ===============  ===========
+Release        Power      VDD worst drop   VSS worst drop   Block share
+=============  =========  ===============  ===============  ===========
+1.2, 125 MHz   115.5 mW   1.65 mV (0.14%)  1.56 mV (0.13%)  12 mV
+1.1, 118 MHz   108.0 mW   1.73 mV (0.14%)  1.94 mV (0.16%)  12 mV
+=============  =========  ===============  ===============  ===========
+
+The grade draws 7.5 mW more than release 1.1, and the chip's supply must
+allow for it. Its drop is below release 1.1's on both rails.
+
+11.5 Clock trees
+----------------
+
+The grade's clock trees, measured on its routed layout of run 14 with the
+flow's own extraction, are given in the table below in ns beside release 1.0's of
+section 5.2. On sign-off's parasitics (``make REVISION=fast
+fast-macro-report``) the grade's macro clock advance reads 0.943 ns at the
+slow corner and 0.416 ns at the fast corner.
+
+==================================================  ==============  ==============  ==============
+Figure                                              1.2, slow       1.2, fast       1.0, slow
+==================================================  ==============  ==============  ==============
+``clk`` insertion delay, mean                       2.191           0.995           2.646
+``clk`` insertion delay, shortest to longest        1.957 to 2.649  0.852 to 1.214  2.359 to 3.068
+``clk`` insertion delay, standard deviation         0.170           0.085           0.125
+``clk`` skew of the port registers from mean        0.159           0.112           0.214
+Macro clock advance                                 0.836           0.385           0.654
+``ring_clk`` insertion delay                        0.584 to 0.597  0.254 to 0.259  0.505 to 0.511
+==================================================  ==============  ==============  ==============
+
+The grade's ``clk`` tree is about 0.45 ns shorter at the slow corner than
+release 1.0's, so the chip balances its clock to the insertion delays of the
+grade's own timing views. The port skew lies within sign-off's limit of
+0.5 ns.
+
+11.6 Hand-off
+-------------
+
+``make REVISION=fast handoff`` writes release 1.2's views into
+``build/handoff_fast``, the same files as section 1.2. They are written from
+the layout in ``build/flow_fast/7_eco``, the SPEF of ``make signoff-fast``
+and the grade's own constraints (``constraints/fast/``), whose ``clk`` is
+8.00 ns. The scan chain list is the grade's, from its own stitching. The
+checks of section 1.4 apply unchanged.
+
+12. Points for the chip
 =======================
 
 The points in the table below must be confirmed or settled at the chip
@@ -954,12 +1084,18 @@ level.
        and 8. Another order would decode wrongly, and the block cannot
        detect it.
    * - Revision
-     - The chip reads the views of one revision. Release 1.0 reads IDENT
-       0x7D02 and release 1.1 reads 0x7D03.
+     - The chip reads the views of one release. Release 1.0 reads IDENT
+       0x7D02, and releases 1.1 and 1.2 both read 0x7D03.
+   * - Speed grade
+     - A part clocked at 125 MHz takes release 1.2's views, and the chip
+       tells it from release 1.1 by its own identity register or part
+       number, not by IDENT (section 11.2). It draws 115.5 mW in the
+       workload, 7.5 mW more than release 1.1 (section 11.4).
    * - Counter polls
      - Software reads FAILED_FRAMES 0xFFFF as 65,535 or more, and reads
-       CORRECTED_BITS at least every 0.43 ms where it derives a rate
-       (section 10.1).
+       CORRECTED_BITS at least every 51,200 ``clk`` cycles where it derives
+       a rate, 0.43 ms at 118 MHz and 0.41 ms at 125 MHz (sections 10.1 and
+       11.3).
    * - Uncorrected-frame flag
      - The deframer takes bit 25 only from the last beat of each frame
        (section 9.1).
@@ -973,11 +1109,13 @@ level.
        on the merged layout (section 4).
    * - Extra DRC rules
      - The chip's run of the kit's extra DRC rules covers the block once
-       fill is added. The block alone passed them once, without fill
+       fill is added. The block alone passed them once on release 1.0's
+       layout, without fill, and they were not run on releases 1.1 and 1.2
        (section 4).
    * - Clock insertion
      - The chip balances its clocks to the insertion delays of the timing
-       views of the signed-off layout (section 5.2).
+       views of the signed-off layout of the release it takes (sections 5.2
+       and 11.5).
    * - Resets
      - Each reset is held low for at least 510 ns with its clock running
        (section 5.3).

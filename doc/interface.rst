@@ -175,6 +175,10 @@ that takes a rate from CORRECTED_BITS must therefore read it at least every
 0.43 ms. A difference over one second is not usable, and at a raw error rate
 of 1e-3 it under-reports by about 7.6 times.
 
+The interval is 51,200 ``clk`` cycles on every part. On the 125 MHz part
+(release 1.2) it is 51,200 / 125 MHz = 0.41 ms. IDENT reads 0x7D03 there as
+on release 1.1, so software cannot take the interval from IDENT.
+
 4. Ordering rules
 =================
 

@@ -15,7 +15,9 @@ iterations, and each iteration updates the x, y and z rows in turn with exact
 min-sum. The block sits between the demodulator's LLR quantizer (west) and the
 deframer (east) of an optical inter-satellite modem. It is implemented flat as
 the level ``sundress_tpd`` on IHP SG13G2 with ten two-port 512 x 32 SRAM
-macros, and the core clock is 118 MHz (8.47 ns) at the slow corner.
+macros, and the core clock is 118 MHz (8.47 ns) at the slow corner. Release
+1.2 is a speed grade with the metal revision's function at 125 MHz (section
+12).
 
 1. Function
 ===========
@@ -336,7 +338,8 @@ Address  Name             Access  Reset     Contents
 =======  ===============  ======  ========  ==============================================
 
 In the final revision IDENT reads 0x7D02 and in the metal revision 0x7D03,
-and both revisions use addresses 0x10 and 0x11 (sections 10.2 and 11).
+and both revisions use addresses 0x10 and 0x11 (sections 10.2 and 11). The
+speed grade reads as the metal revision (section 12).
 
 Other addresses read 0 and ignore writes, writes to RO registers are ignored,
 and CONTROL bits 15 to 1 read 0. CLEAR reads 1 from the write until the core
@@ -656,8 +659,10 @@ with its load and 5% derate, against 8.47 - 0.25 = 8.22 ns less the capture
 flop's setup of 0.33 ns. The placed slack of this path is +0.85 ns with
 ideal clocks (flow run of commit b00d840). The clock tree puts the macro
 clock pins 0.60 ns ahead of the registers' mean arrival at the slow corner
-and 0.26 ns at the fast corner (run 05), which adds that much to the read
-path and takes it from the hold of the macro inputs.
+and 0.26 ns at the fast corner (run 05). This adds that much to the read
+path and to the hold margin of the macro inputs, and takes it from the setup
+of the write and address paths into the macros and from the hold of the
+capture registers (section 12.4).
 
 9.4 Outline
 -----------
@@ -780,12 +785,273 @@ are those of section 5.2, and a ring reset alone does not change the count.
 
 CORRECTED_BITS keeps wrapping mod 65536. At the line rate it can wrap within
 0.43 ms, so it gives a rate only to software that reads it at least that
-often. The interface document derives this interval (section 3.4).
+often. The interface document derives this interval (section 3.4), and
+section 12.7 gives it for the speed grade.
 
-12. Verification and sign-off
+12. Speed grade
+===============
+
+12.1 Part
+---------
+
+Release 1.2 is a speed grade of release 1.1 for a second part of the
+terminal, which carries 160 Mb/s. A pair holds 8,192 code bits, so at one
+pair per 6,400 cycles that rate needs a core clock of 125 MHz (8.00 ns) at
+the slow corner. Release 1.1 closes at 8.47 ns with +0.106 ns of setup slack
+(run 10) and cannot serve. The grade is built with ``REVISION=fast`` from
+``design_fast.json`` and signed off as the level ``sundress_tpd_fast``. It is
+laid out anew from its own synthesis, so every mask is new. Releases 1.0 and
+1.1 and the base revision stay buildable and signed off as they are.
+
+The grade has the function of release 1.1 cycle for cycle. Its ports, output
+beats and registers are those of sections 2, 4, 5, 10 and 11, IDENT reads
+0x7D03, and FAILED_FRAMES holds at 0xFFFF until a CLEAR or a core reset. No
+pipeline stage is added or removed, so the figures of sections 9.1 and 9.2
+keep their values in cycles, as given in the table below.
+
+======================================  ====================  ====================
+Figure                                  Release 1.1           Release 1.2
+======================================  ====================  ====================
+Core clock                              8.47 ns (118 MHz)     8.00 ns (125 MHz)
+Line rate, one pair per 6,400 cycles    151 Mb/s              160 Mb/s
+Pair period, source always ready        6,281 cycles          6,281 cycles
+Pair latency, fixed                     6,291 cycles          6,291 cycles
+Loop, x and y or z passes               15 and 11 cycles      15 and 11 cycles
+IDENT                                   0x7D03                0x7D03
+======================================  ====================  ====================
+
+The grade takes release 1.0's place in the chip, so it keeps release 1.0's
+outline (die 2,163.36 by 1,360.80 um, section 9.4), pins, pin order and
+supply pins. It is placed in the base revision's floorplan, and the macros
+stay as section 7.1 places them.
+
+12.2 Clocks and constraints
+---------------------------
+
+Only the core clock changes. The clocks and modes of the grade are given in
+the table below.
+
+=======  ==========================  =========  ===================
+Mode     ``scan_en``, ``test_mode``  ``clk``    ``ring_clk``
+=======  ==========================  =========  ===================
+func     0, 0                        8.00 ns    50 ns, asynchronous
+shift    1, 1                        20 ns      20 ns
+=======  ==========================  =========  ===================
+
+The crossing bounds and the bound on ``rst_n`` follow ``clk`` to 8.00 ns.
+Setup uncertainty (0.25 ns), hold uncertainty (0.05 ns), the 5% OCV
+derates, the port budgets of section 12.5 and the corners are as in the
+other revisions. The grade's constraints are files of its own
+(``constraints/fast/``), so the released builds read theirs unchanged.
+
+The reset minimum of 510 ns (section 6.3) still covers 60 ``clk`` periods,
+480 ns at 8.00 ns, and 10 ``ring_clk`` periods, so it stays.
+
+12.3 RTL changes
+----------------
+
+The grade's RTL is release 1.1's patched copy with each unit of
+``fast/rtl/`` put in place of the unit of the same name. ``rtl/``,
+``rtl/drop/`` and ``eco/`` are not changed. Timing is gained by copying
+registers and by moving logic across a stage boundary that no port or
+register shows, in the two changes given in the table below.
+
+=========================================  ======================================  =========
+Change                                     Units                                   Registers
+=========================================  ======================================  =========
+Read selects in one copy per output group  access crossbar                         +96
+Scaled extrinsic and decision registered   component SISO, extrinsic update, top   -144
+=========================================  ======================================  =========
+
+The grade therefore has 5,716 registers against release 1.1's 5,764.
+
+In release 1.1 a single set of read-stage selects drives the eight read
+positions and the channel rotator, and these paths were release 1.0's worst
+at sign-off (+0.105 ns at 8.47 ns). The grade holds the rotation, first,
+axis, valid, half and frame-1 slot selects in one copy for each of the eight
+read positions, and the rotation once more for each bank of the channel
+rotator, so that each copy can be placed at its group. The rotation copies
+are loaded with ``row_rotation(tag_row_q[1])``, so the rotation's adder
+stands before the register and not in the read stage.
+
+In release 1.1 the SISO's output register holds the raw extrinsics and the
+a-priori values of the 16 positions (224 bits), and the extrinsic update's
+stage scales them, saturates them and forms the decisions before the frame
+check. That stage was the worst at the trial's placement (-0.368 ns, run
+12). The grade's output register holds the scaled extrinsic (4 bits) and the
+hard decision of each position (80 bits in all), formed from the values that
+release 1.1's register takes, and the extrinsic update uses them directly.
+
+Both changes keep release 1.1's behaviour cycle for cycle. The top-level
+testbench is locked for the grade and passes its 12 runs unchanged at 8.00
+ns on the RTL and on the synthesized and final netlists. The equivalence
+checker could not pair the copied registers or the moved logic with release
+1.1's RTL, for the grade as a whole or for either change alone, so that
+proof is inconclusive and stays open. Sign-off's equivalence check proves
+the grade's netlists equal to the grade's own RTL.
+
+12.4 Timing budgets
+-------------------
+
+Every path within ``clk`` loses 0.47 ns against release 1.0. The two paths
+of release 1.0's routed timing at the slow corner that set the budget are
+given in the table below.
+
+================================================  ============  ============  ==================================
+Path                                              At 8.47 ns    At 8.00 ns    Means
+================================================  ============  ============  ==================================
+Crossbar select to its output registers           +0.105 ns     -0.365 ns     select copies (section 12.3)
+Macro read to the capture register                +0.295 ns     -0.175 ns     macro clock advance of about 0.9 ns
+================================================  ============  ============  ==================================
+
+The other paths were taken from the trial rather than from release 1.0
+(run 12). With release 1.1's RTL placed at 8.00 ns and the advance of 0.9 ns
+modelled, the worst ends were -0.368 ns into the extrinsic update, -0.092 ns
+at a scan output before its port buffer was placed, +0.232 ns on the macro
+reads and +0.272 ns in the Hamming trellis. The crossbar's selects read
++1.248 ns there, because placement builds no fan-out trees.
+
+A read leaves the macro 6.90 ns after its clock at the slow corner, with its
+load and derate. Against 8.00 - 0.25 = 7.75 ns less the capture flop's
+setup of 0.33 ns, this leaves 0.52 ns for the wire and the clock skew, where
+release 1.0 had 0.99 ns (section 9.3). No repeater fits, so the capture
+registers must stand at the pin edge. The clock tree is asked for 0.65 ns of
+macro clock advance, against release 1.0's 0.35 ns, to reach about 0.9 ns at
+the slow corner. The extra 0.25 ns gains about 0.24 ns on the read path
+after the 5% derate, which covers the 0.18 ns needed.
+
+The larger advance gives the macro inputs more hold margin, because the
+registers that drive them are clocked later against the macro. An input with
+1.4 ns of hold at the slow corner then needs 0.55 ns of delay in place of
+0.80 ns. The cost falls on the setup of the write and address paths into
+the macros, which had about 5.8 ns to spare at 8.47 ns over a pin-edge
+register and one delay cell. The shorter period and the larger advance take
+0.72 ns of it, which leaves about 5.1 ns by this estimate.
+
+The read data also leaves the macro earlier against its capture register's
+clock, on a short wire with no delay, so the capture registers lose hold
+margin. Their hold must be checked at the fast corner with the macro's
+minimum clock-to-output.
+
+The macro paths of the signed-off layout, on sign-off's parasitics
+(``make REVISION=fast fast-macro-report``), are given in the table below.
+Release 1.0's figures are at 8.47 ns, from the same script on its routed
+layout and the parasitics of its sign-off (run 07).
+
+=========================================  ======  ============  ============
+Figure                                     Corner  Release 1.2   Release 1.0
+=========================================  ======  ============  ============
+Macro clock advance                        slow    0.943 ns      0.683 ns
+Macro clock advance                        fast    0.416 ns      0.257 ns
+Read to capture register, setup slack      slow    +0.600 ns     +0.265 ns
+Capture registers, hold slack              fast    +1.705 ns     +1.789 ns
+Macro inputs, setup slack                  slow    +3.409 ns     +2.560 ns
+Macro inputs, hold slack                   fast    +0.094 ns     +0.088 ns
+=========================================  ======  ============  ============
+
+The write and address paths read less than the estimate above and still lie
+3.4 ns from the limit, more than release 1.0's 2.6 ns. The capture registers
+lost 0.08 ns of hold to the larger advance.
+
+The layout flow needed three changes of its own to close the grade (run 13).
+Sign-off's extraction reads 1.87 times the resistance of the flow's
+global-route estimates on signal nets and 2.17 times on clock nets, because
+it takes every via cut at the kit's 20 ohm where the estimates take 2 ohm.
+The grade's estimates take vias at 10 ohm and scale the capacitance by 1.12
+at the slow corner and 0.88 at the fast corner, as sign-off does. Setup
+(with 0.10 ns of margin) and hold are repaired on the global routes, and the
+ECO stage upsizes every clock driver whose pins exceed 0.19 ns of slew at the
+slow corner on sign-off's parasitics (three drivers). These settings are the
+grade's own (``flow/fast_settings.tcl`` and ``flow/fast_wire_rc.tcl``), and
+the released builds keep theirs. The signed-off grade has +0.124 ns of
+setup slack (func, slow corner) and +0.079 ns of hold slack (fast corner) on
+24,337 timed endpoints (run 14).
+
+12.5 Port budgets
+-----------------
+
+The budgets outside the block stay, so the time left inside shrinks with the
+period, as given in the table below. Both count from the mean clock arrival
+at the registers, and the setup uncertainty of 0.25 ns comes off the time
+inside.
+
+===================================================  ==============  ===============  ===============
+Ports                                                Outside (ns)    Inside, 8.47 ns  Inside, 8.00 ns
+===================================================  ==============  ===============  ===============
+``llr_in_valid``, ``llr_in_first``, ``llr_in_data``  input 3.8       4.67             4.20
+``llr_in_ready``                                     output 3.8      4.67             4.20
+``hd_out_valid``, ``hd_out_data``                    output 4.2      4.27             3.80
+``scan_in[7:0]``, ``scan_out[7:0]``                  6.0 in and out  2.47             2.00
+``ring_in_*``, ``ring_out_*``                        20.0            30.0             30.0
+===================================================  ==============  ===============  ===============
+
+Every port budget passes sign-off in run 14. The skew of the port registers
+from the mean arrival is 0.159 ns at the slow corner and 0.112 ns at the
+fast corner, within sign-off's limit of 0.5 ns.
+
+12.6 Utilization
+----------------
+
+The outline is the grade's binding limit, and its cells may start placement
+above the final revision's 48%. The core less the macros leaves 2,867,859 -
+1,506,501 = 1,361,358 um2 for cells (section 9.4), so one point of
+utilization is about 13,600 um2. The starting utilization was taken from
+the trial before any cell was added for timing, as given in the table
+below.
+
+===================================================  ==============  ==============  ==============
+Figure                                               Release 1.0     Trial (run 12)  Grade (run 14)
+===================================================  ==============  ==============  ==============
+Cells after synthesis                                38,344          36,688          37,174
+Registers                                            5,764           5,764           5,716
+Utilization at the start of placement                48.1%           47.5%           47.9%
+SISO region density, placed                          72.8%           71.6%           71.3%
+SISO region density, global route                    74.4%           73.6%           75.8%
+Global-route overflow (tracks)                       999             780             1,449
+===================================================  ==============  ==============  ==============
+
+Synthesis at 8.00 ns gave 1,656 fewer cells than release 1.0's at 8.47 ns,
+so the trial started below 48%. The grade's synthesis, with the two RTL
+changes, gave 486 cells more than the trial and started 0.4 points higher.
+The grade's starting utilization is held to at most 48.5% by the floorplan
+check and to 48 +- 0.5% by the utilization check (section 13.2), which
+leaves it 0.6 points, about 8,200 um2, below the floorplan check's limit. After
+placement the grade's utilization is 52.0%, and 54.9% at global route. Its
+global-route overflow is an open item, and detailed routing ends with no
+violation.
+
+12.7 CORRECTED_BITS
+-------------------
+
+CORRECTED_BITS can wrap after 8 pairs at the line rate, which is 51,200
+``clk`` cycles on every part. Software that takes a rate from it must read
+it at least once in that interval, which is 0.43 ms at 118 MHz and 0.41 ms
+at 125 MHz.
+
+12.8 Power and IR drop
+----------------------
+
+The power rises with the clock. The power and the static IR drop at the
+chip's feed points, in the testbench's workload at the typical corner, are
+given in the table below beside release 1.1's.
+
+============================  ======================  ======================
+Figure                        Release 1.2 (run 14)    Release 1.1 (run 10)
+============================  ======================  ======================
+Core clock                    125 MHz                 118 MHz
+Power, workload               115.5 mW                108.0 mW
+Static IR drop, VDD           1.65 mV (0.138%)        1.73 mV (0.14%)
+Static IR drop, VSS           1.56 mV (0.130%)        1.94 mV (0.16%)
+============================  ======================  ======================
+
+The power is 7% above release 1.1's for a clock 6% faster. The drop lies
+far inside the limit of 3% per rail and the block's share of 1% (section
+7.2).
+
+13. Verification and sign-off
 =============================
 
-12.1 Testbench and model
+13.1 Testbench and model
 ------------------------
 
 The reference model (``model/``) implements sections 1 to 4 bit for bit and
@@ -794,7 +1060,7 @@ revision (sections 5.2, 10.2 and 11). The top-level testbench (``tb/``)
 compares every output beat with the model's and checks the port rules of the
 interface document. Its runs are listed in its own README.
 
-12.2 Checks beside the sign-off command
+13.2 Checks beside the sign-off command
 ---------------------------------------
 
 The sign-off command judges function, logic, timing, layout and the decks.
@@ -809,7 +1075,8 @@ Check                  Rule
                        resets
 ``loop-latency``       the write-back delay at the bank pins is constant per pass
                        type and at most 20 cycles
-``utilization``        utilization at the start of placement (section 9.4)
+``utilization``        utilization at the start of placement (sections 9.4
+                       and 12.6)
 ``scan-shift``         a pattern shifts through every chain of the stitched
                        netlist with the length of the chain list
 ``check-floorplan``    macro places and orientation, pin sides, keep-outs,
