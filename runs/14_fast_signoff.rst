@@ -44,7 +44,7 @@ below. Power is on the workload run at the typical corner.
      - 37,174
    * - Standard-cell area (um2)
      - 738,363
-     - 755,010
+     - 755,008
    * - Starting utilization
      - 48.1%
      - 47.9%

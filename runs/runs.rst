@@ -142,7 +142,7 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - +0.079
      - 1,449
      - 0
-     - 755,010
+     - 755,008
    * - `14 <14_fast_signoff.rst>`_
      - 15f50a8
      - sign-off pass and release, speed grade at 8.00 ns
@@ -151,4 +151,4 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - +0.079
      - 1,449
      - 0
-     - 755,010
+     - 755,008
