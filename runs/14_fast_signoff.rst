@@ -238,15 +238,15 @@ rtl check proved the synthesized netlist against the grade's RTL (5,875 of
 cycles with no difference).
 
 The grade's RTL was not proved equal to release 1.1's. ``make REVISION=fast
-fast-equiv`` (the whole grade) and ``fast-equiv-crossbar`` (the crossbar's
-copies alone, in the checker's settled mode) both ended INCONCLUSIVE with
-exit 2: the checker found no partner for the copied registers, whose
+fast-equiv`` (the whole grade), ``fast-equiv-crossbar`` (the crossbar's
+copies alone) and ``fast-equiv-siso_output`` (the SISO's output register
+alone), the last two in the checker's settled mode, each ended INCONCLUSIVE
+with exit 2: the checker found no partner for the copied registers, whose
 rotation copies hold a function of stage 1's row, nor for the SISO's new
 output register, which replaces 224 bits of release 1.1's registers with 80.
 Both changes are covered by the locked testbench, whose 12 runs pass on the
 grade's RTL and on the synthesized and routed netlists (sign-off's bench and
-gatesim checks) with release 1.1's pair period and latency. The SISO output
-change alone (``fast-equiv-siso_output``) was not run.
+gatesim checks) with release 1.1's pair period and latency.
 
 7. Reset sweep at 8.00 ns
 =========================
