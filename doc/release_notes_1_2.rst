@@ -58,8 +58,12 @@ notes (section 11) give what differs for the chip, and the specification
 
 The grade gave SIGNOFF PASS in a whole sign-off run and again with
 ``--release`` (run 14). Its layout was built from the RTL and flow of
-commits 27f0d22, ef9baeb, cdb4b56 and e99238f, and run 14 names the release
-commit. Its figures against release 1.1's are given in the table below.
+commits 27f0d22, ef9baeb, cdb4b56 and e99238f. The release commit is
+15f50a8, at which ``--release`` passed; the commits after it change
+documents, run records and the tools' README only. From a clean checkout of
+it, ``make signoff-fast`` rebuilt the same routed layout and gave SIGNOFF
+PASS with every figure of run 14 in 12 minutes 32 seconds (run 15). Its
+figures against release 1.1's are given in the table below.
 
 ====================================  ========================  ========================
 Figure                                Release 1.2 (run 14)      Release 1.1 (run 10)
