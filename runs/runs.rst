@@ -152,3 +152,13 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - 1,449
      - 0
      - 755,008
+   * - `15 <15_clean_checkout_fast.rst>`_
+     - 15f50a8
+     - sign-off pass, release 1.2 and the three released revisions from
+       clean checkouts
+     - +0.124
+     - 0
+     - +0.079
+     - 1,449
+     - 0
+     - 755,008
