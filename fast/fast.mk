@@ -80,3 +80,30 @@ fast-macro-report: build/flow_fast/7_eco.odb flow/fast_macro_paths.tcl
 	    $(call pnr_run,flow/fast_macro_paths.tcl,build/flow_fast/macro_paths_$$corner.log) || exit 1; \
 	done
 	cat build/flow_fast/reports/macro_paths_slow.rpt build/flow_fast/reports/macro_paths_fast.rpt
+
+# ----------------------------------------------------------------------------
+# Crossbar copies proved by model checking
+# ----------------------------------------------------------------------------
+# The equivalence checker pairs no copy of the crossbar's selects with
+# release 1.1's registers and ends without an answer, so the two crossbars
+# are compared by an unbounded property check (Yosys and SymbiYosys, PDR):
+# from every register at 0, with the same inputs, every output is equal in
+# every cycle. The check must fail on a grade crossbar whose bank rotation
+# copies load stage 0's row.
+FAST_PROOF := $(FAST_DIR)/proof
+CROSSBAR_PROOF_INPUTS := $(METAL_DIR)/rtl.applied fast/rtl/access_crossbar.sv fast/proof/crossbar_miter.sv \
+                         fast/proof/crossbar.sby scripts/crossbar_proof.sh
+
+.PHONY: fast-crossbar-proof fast-crossbar-proof-bad
+fast-crossbar-proof: $(CROSSBAR_PROOF_INPUTS)
+	scripts/crossbar_proof.sh $(FAST_PROOF)/crossbar fast/rtl/access_crossbar.sv $(METAL_RTL)
+	@echo "fast-crossbar-proof: the grade's crossbar equals release 1.1's in every cycle"
+
+fast-crossbar-proof-bad: $(CROSSBAR_PROOF_INPUTS)
+	@mkdir -p $(FAST_PROOF)
+	sed 's/<= row_rotation(tag_row_q\[1\]);/<= row_rotation(tag_row_q[0]);/' fast/rtl/access_crossbar.sv \
+	  > $(FAST_PROOF)/bad_crossbar.sv
+	! cmp -s fast/rtl/access_crossbar.sv $(FAST_PROOF)/bad_crossbar.sv
+	! scripts/crossbar_proof.sh $(FAST_PROOF)/crossbar_bad $(FAST_PROOF)/bad_crossbar.sv $(METAL_RTL)
+	@grep -q "DONE (FAIL" $(FAST_PROOF)/crossbar_bad/sby.log
+	@echo "fast-crossbar-proof-bad: a crossbar whose rotation copies load stage 0's row fails the check"

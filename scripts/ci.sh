@@ -68,7 +68,8 @@ step metal_ring_saturation_bad make ring-saturation-bad
 
 # Speed grade: its copy of the RTL, function sign-off at 8.00 ns, flow
 # through global placement with its constraint and floorplan checks, early
-# sign-off on the placed DEF, equivalence of the placed netlist, own checks
+# sign-off on the placed DEF, equivalence of the placed netlist, own checks,
+# and the property check of the crossbar's copies against release 1.1's
 step fast_rtl make fast-rtl fast-design-check
 step fast_signoff_function signoff run signoff/sundress_tpd_fast.toml \
     --only lock,design,bench,coverage,mutants --out "$out/fast_signoff_function"
@@ -79,6 +80,8 @@ step fast_signoff_early signoff run signoff/sundress_tpd_fast.toml \
     --early build/flow_fast/3_place.def --out "$out/fast_signoff_early"
 step fast_equivalence make REVISION=fast equiv
 step fast_own_checks make REVISION=fast own-checks
+step fast_crossbar_proof make fast-crossbar-proof
+step fast_crossbar_proof_bad make fast-crossbar-proof-bad
 
 echo
 for name in "${failures[@]}"; do

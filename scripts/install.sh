@@ -23,7 +23,7 @@ fi
 # Tools that come with the machine and cannot be installed from a registry.
 # A missing one fails the build.
 status=0
-for tool in signoff $(make -s --no-print-directory print-tools); do
+for tool in signoff $(make -s --no-print-directory print-tools) yosys sby yosys-abc; do
     if command -v "$tool" > /dev/null; then
         echo "found $tool"
     else
