@@ -117,10 +117,12 @@ The items that the release leaves open are the following:
   101% of what detailed routing can fill. Detailed routing then closes with
   no violation. The own check ``groute-overflow`` fails, and the item stands
   in ``signoff/pending``.
-* The two RTL changes are not proved equal to release 1.1's RTL. The
-  equivalence checker could not pair the copied registers or the moved
-  logic, for the grade as a whole and for each change alone, in both of its
-  modes for free registers, and its result is inconclusive. The changes are
+* The equivalence checker could not pair the copied registers or the moved
+  logic with release 1.1's RTL, for the grade as a whole and for each change
+  alone, in both of its modes for free registers. The crossbar change is
+  proved by a property check against release 1.1's crossbar from an
+  all-zero start (``make fast-crossbar-proof``, run 14), and the SISO change
+  is not proved. The changes are
   covered by the locked testbench, whose 12 runs pass on the RTL and both
   netlists, and by sign-off's proofs of the netlists against the grade's own
   RTL.

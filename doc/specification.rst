@@ -886,8 +886,10 @@ Both changes keep release 1.1's behaviour cycle for cycle. The top-level
 testbench is locked for the grade and passes its 12 runs unchanged at 8.00
 ns on the RTL and on the synthesized and final netlists. The equivalence
 checker could not pair the copied registers or the moved logic with release
-1.1's RTL, for the grade as a whole or for either change alone, so that
-proof is inconclusive and stays open. Sign-off's equivalence check proves
+1.1's RTL, for the grade as a whole or for either change alone. The
+crossbar change is proved instead by a property check of both crossbars
+side by side from an all-zero start (run 14), and the SISO change stays
+unproved. Sign-off's equivalence check proves
 the grade's netlists equal to the grade's own RTL.
 
 12.4 Timing budgets

@@ -248,6 +248,20 @@ Both changes are covered by the locked testbench, whose 12 runs pass on the
 grade's RTL and on the synthesized and routed netlists (sign-off's bench and
 gatesim checks) with release 1.1's pair period and latency.
 
+Where the equivalence checker gave no answer, an unbounded property check
+stands in. ``make fast-crossbar-proof`` puts release 1.1's crossbar and the
+grade's side by side with the same inputs, the resets included, from every
+register at 0, and PDR proves every output equal in every cycle (5 s). With
+the rotation copies loading stage 0's row (``make
+fast-crossbar-proof-bad``) it fails at step 3. The crossbar change is thus
+proved from that start state; the copies take their originals' values
+after three clocks from any state. The same check of the SISO change
+(component SISO and extrinsic update of both releases side by side, the
+clock gates modelled as latch gates on a free clock) passed a bounded check
+of 8 steps, but PDR returned a failure whose trace could not be written
+out. That was not resolved, so the SISO change stays unproved and no check
+of it is committed.
+
 7. Reset sweep at 8.00 ns
 =========================
 
@@ -265,8 +279,8 @@ grade, so this stays as a listed weakness of the sweep.
 ==================
 
 * Global-route overflow of 1,449 tracks, listed in signoff/pending.
-* The changes are not proved equal to release 1.1's RTL by the equivalence
-  checker (section 6).
+* The SISO change is not proved equal to release 1.1's RTL (section 6); the
+  crossbar change is proved by the property check from an all-zero start.
 * The kit's extra DRC rules and the density rules were not run; the release
   run leaves them out above 10,000 cells.
 * The placed stage, before its repair, read -0.402 ns rather than within
