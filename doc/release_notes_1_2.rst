@@ -43,7 +43,8 @@ Timing reports              ``flow/fast_paths.tcl`` (endpoints by path
                             group), ``flow/fast_macro_paths.tcl`` (macro
                             paths at both corners)
 Proofs against release 1.1  ``make REVISION=fast fast-equiv`` and
-                            ``fast-equiv-changes``
+                            ``fast-equiv-changes`` (no answer),
+                            ``make fast-crossbar-proof``
 Testbench                   the top-level testbench, unchanged
 Sign-off configuration      ``signoff/sundress_tpd_fast.toml``
 ==========================  ==================================================
