@@ -53,6 +53,8 @@ Run                               Commit       Wall time
 ``make signoff-drop``, after it   15f50a8      7 min 34 s, layout already built
 ``make signoff``                  15f50a8      10 min 44 s
 ``.ci/run``                       113e0f9      8 min 30 s, 29 of 29 steps passed
+``.ci/run``, with the crossbar    df14649      7 min 43 s, 31 of 31 steps passed
+proof
 ================================  ===========  =====================================
 
 The grade's routed DEF equals run 14's (SHA-256 04e67d4a...), and its
