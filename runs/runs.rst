@@ -162,3 +162,12 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - 1,449
      - 0
      - 755,008
+   * - `16 <16_extra_drc.rst>`_
+     - 328c1de
+     - extra DRC rules on releases 1.2 and 1.1, no other check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (extra and main rules)
+     - n/a
