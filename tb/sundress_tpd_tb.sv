@@ -336,7 +336,14 @@ module sundress_tpd_tb;
   longint   last_beat_cycle [$];
   real      last_beat_time  = 0.0;
 
+  // Last rising edges, and the edges at which each reset last took effect
+  real clk_edge_ns    = 0.0;
+  real ring_edge_ns   = 0.0;
+  real core_assert_ns = -1.0;
+  real ring_assert_ns = -1.0;
+
   always @(posedge clk) begin
+    clk_edge_ns = $realtime;
     if (!rst_n) begin
       core_low_edges  = core_low_edges + 1;
       core_high_edges = 0;
@@ -344,6 +351,7 @@ module sundress_tpd_tb;
       rx_count        = 0;
       pairs_counted   = 0;
       expected_drops  = 0;
+      if (core_low_edges == RESET_EDGES) core_assert_ns = $realtime;
     end else begin
       core_high_edges = core_high_edges + 1;
       core_low_edges  = 0;
@@ -355,10 +363,12 @@ module sundress_tpd_tb;
 
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
+    ring_edge_ns = $realtime;
     core_reset_at_ring_edge = !rst_n;
     if (!ring_rst_n) begin
       ring_low_edges  = ring_low_edges + 1;
       ring_high_edges = 0;
+      if (ring_low_edges == RESET_EDGES) ring_assert_ns = $realtime;
     end else begin
       ring_high_edges = ring_high_edges + 1;
       ring_low_edges  = 0;
@@ -406,6 +416,55 @@ module sundress_tpd_tb;
   endtask
 
   // ==========================================================================
+  // Clock grids
+  // ==========================================================================
+
+  localparam real RING_PERIOD_NS = 2.0 * RING_HALF_NS;
+  localparam real GRID_EPS       = 1.0e-4;
+  localparam real FALL_GUARD_NS  = 0.1;
+
+  function automatic real clk_first_edge();
+    return clk_period_ns / 2.0;
+  endfunction
+
+  function automatic real ring_first_edge();
+    return ring_phase_ns + RING_HALF_NS;
+  endfunction
+
+  // Edges of a clock in (from_ns, to_ns]
+  function automatic int edges_in(real first, real period, real from_ns, real to_ns);
+    return int'($floor((to_ns - first) / period + GRID_EPS) - $floor((from_ns - first) / period + GRID_EPS));
+  endfunction
+
+  // The n-th edge of a clock after from_ns
+  function automatic real edge_after(real first, real period, real from_ns, int n);
+    return first + period * ($floor((from_ns - first) / period + GRID_EPS) + real'(n));
+  endfunction
+
+  function automatic bit near_edge(real first, real period, real at_ns);
+    real phase;
+    phase = (at_ns - first) / period;
+    phase = phase - $floor(phase);
+    return phase * period < FALL_GUARD_NS || (1.0 - phase) * period < FALL_GUARD_NS;
+  endfunction
+
+  // Cycle n of a transfer ends at the n-th edge of the clock after its start,
+  // and an edge belongs to the cycle that it ends. An edge at the start itself
+  // lies in cycle 0.
+  function automatic int cycle_of(real first, real period, real start_ns, real at_ns);
+    real phase;
+    if (at_ns < start_ns + GRID_EPS) return 0;
+    phase = (at_ns - first) / period;
+    phase = phase - $floor(phase + GRID_EPS);
+    return edges_in(first, period, start_ns, at_ns) + ((phase > GRID_EPS) ? 1 : 0);
+  endfunction
+
+  // ring_cycle of the first ring_clk edge at or after a time
+  function automatic longint ring_index_from(real at_ns);
+    return longint'($floor((at_ns - ring_first_edge()) / RING_PERIOD_NS - GRID_EPS)) + 2;
+  endfunction
+
+  // ==========================================================================
   // Input source
   // ==========================================================================
 
@@ -425,6 +484,21 @@ module sundress_tpd_tb;
   bit     source_abort   = 0;
   bit     ready_seen     = 0;
   longint source_last_accept = 0;
+  real    source_accept_ns   = 0.0;
+
+  // Least lag of DROP_COUNT. The count changes at or after the clk edge that
+  // accepts the dropping beat, and the core captures it one clk edge later at
+  // the soonest. The ring loads the capture no earlier than the third ring_clk
+  // edge at or after it, and a response carries the copy from before its
+  // edge, so requests sampled at the first three ring_clk edges at or after
+  // the accepting edge must read the old count.
+  localparam int LAG_EDGES = 3;
+
+  bit          lag_arm        = 0;
+  bit          lag_watch      = 0;
+  logic [15:0] lag_new        = 16'h0;
+  longint      lag_first_edge = 0;
+  int          lag_reads      = 0;
 
   task automatic accept_beat(beat_t item);
     longint late;
@@ -465,6 +539,12 @@ module sundress_tpd_tb;
       // handshake of the last edge
       if (llr_in_valid && ready_seen) begin
         source_last_accept = cycle;
+        source_accept_ns   = clk_edge_ns;
+        if (lag_arm) begin
+          lag_arm        = 0;
+          lag_watch      = 1;
+          lag_first_edge = ring_index_from(clk_edge_ns);
+        end
         if (source_busy) accept_beat(source_current);
         else begin
           filler.pair = -1;
@@ -802,6 +882,13 @@ module sundress_tpd_tb;
     end else begin
       ring_answered_count++;
       value = ring_out_data[15:0];
+      if (lag_watch && sent.data[23:16] == ADDR_DROPS && ring_cycle >= lag_first_edge &&
+          ring_cycle < lag_first_edge + LAG_EDGES) begin
+        lag_reads++;
+        if (value === lag_new)
+          fail($sformatf("request %h sampled at ring_clk edge %0d from the dropping beat's clk edge read the new count %h",
+                         sent.data, ring_cycle - lag_first_edge + 1, value));
+      end
       if (sent.check == CHECK_MODEL) begin
         if (value !== model_value(sent.data))
           fail($sformatf("request %h answered %h, expected %h", sent.data, value, model_value(sent.data)));
@@ -828,6 +915,7 @@ module sundress_tpd_tb;
   localparam int POLL_ANY  = 0;
   localparam int POLL_CORE = 1;
   localparam int POLL_RING = 2;
+  localparam int POLL_BOTH = 3;
 
   bit          ring_poll   = 0;
   bit          poll_toggle = 0;
@@ -839,6 +927,9 @@ module sundress_tpd_tb;
   bit          poll_reset_seen [2];
   logic [15:0] poll_reset_value [2];
   bit          poll_ring_reset_seen = 0;
+  real         poll_drops_from = -1.0;
+  real         poll_drops_to   = -1.0;
+  real         clear_sample_ns = -1.0;
 
   task automatic poll_start(int mode);
     poll_mode            = mode;
@@ -851,19 +942,21 @@ module sundress_tpd_tb;
 
   // Copies only move forward: old, new, then 0 after a core reset, and after
   // its release only 0 can replace the last copy of the reset. A ring reset
-  // shows 0 until the first refresh after it.
+  // shows 0 until the first refresh after it. With both resets the copies
+  // move from old to new to 0 and stay there.
   task automatic check_poll_order(packet_t sent, logic [15:0] value);
     int counter;
     int rank;
     counter = (sent.data[23:16] == ADDR_DROPS) ? 1 : 0;
-    if (poll_mode == POLL_CORE) begin
-      if (core_reset_at_ring_edge) begin
+    if (poll_mode == POLL_CORE || poll_mode == POLL_BOTH) begin
+      if (poll_mode == POLL_CORE && core_reset_at_ring_edge) begin
         if (value !== sent.allowed_0 && value !== sent.allowed_1)
           fail($sformatf("request %h answered %h in core reset, expected the last copy %h or %h",
                          sent.data, value, sent.allowed_0, sent.allowed_1));
         poll_reset_seen[counter]  = 1;
         poll_reset_value[counter] = value;
-      end else if (poll_reset_seen[counter] && value !== poll_reset_value[counter] && value !== sent.allowed_2)
+      end else if (poll_mode == POLL_CORE && poll_reset_seen[counter] && value !== poll_reset_value[counter] &&
+                   value !== sent.allowed_2)
         fail($sformatf("request %h answered %h after core reset, expected %h as in the reset or %h",
                        sent.data, value, poll_reset_value[counter], sent.allowed_2));
       rank = -1;
@@ -898,6 +991,7 @@ module sundress_tpd_tb;
     packet.data = word;
     if (ring_poll) begin
       poll_toggle      = !poll_toggle;
+      if ($realtime >= poll_drops_from && $realtime <= poll_drops_to) poll_toggle = 1;
       packet.valid     = 1'b1;
       packet.check     = CHECK_SET;
       packet.data      = request_word(0, poll_toggle ? ADDR_DROPS : ADDR_PAIRS, word[15:0]);
@@ -944,6 +1038,10 @@ module sundress_tpd_tb;
       if (ring_low_edges > RESET_EDGES) poll_ring_reset_seen = 1;
       if (ring_sent_ok && ring_checking) check_stage(ring_sent);
       if (ring_sent_ok && ring_sent.id >= 0) ring_done_count = ring_sent.id + 1;
+      if (ring_sent_ok && ring_sent.id >= 0 && ring_sent.data[26] && ring_sent.data[23:16] == ADDR_CONTROL &&
+          ring_sent.data[0])
+        clear_sample_ns = ring_edge_ns;
+      if (lag_watch && ring_cycle >= lag_first_edge + LAG_EDGES - 1) lag_watch = 0;
 
       if (ring_queue.size() > 0) next = ring_queue.pop_front();
       else next = background_packet();
@@ -1154,6 +1252,405 @@ module sundress_tpd_tb;
   endtask
 
   // ==========================================================================
+  // Reset sweeps
+  // ==========================================================================
+
+  // A transfer is followed for 1 us from its starting edge, the lag bound of
+  // the copies, which holds its own round trip and the wait for the one before
+  // it. The random wait of up to 500 ns before each step spans more than a
+  // round trip, so the transfer meets the running refresh at a random phase.
+  localparam int  RESET_CORE   = 0;
+  localparam int  RESET_RING   = 1;
+  localparam int  RESET_BOTH   = 2;
+  localparam real TRANSFER_NS  = REFRESH_NS;
+  localparam int  MAX_CYCLES   = 160;
+  localparam int  PHASE_NS     = 500;
+  localparam int  PLAN_STARTS  = 1000;
+
+  typedef struct {
+    real start_ns;
+    real fall_ns;
+  } plan_t;
+
+  int transfer_clk_cycles  = 0;
+  int transfer_ring_cycles = 0;
+  bit possible_clk [MAX_CYCLES + 1];
+  bit reached_clk  [MAX_CYCLES + 1];
+  bit reached_ring [MAX_CYCLES + 1];
+  int sweep_pairs  = 0;
+  int sweep_drops  = 0;
+  int sweep_steps  = 0;
+  bit sweep_short  = 0;
+
+  function automatic string reset_kind(int kind);
+    case (kind)
+      RESET_CORE: return "core";
+      RESET_RING: return "ring";
+      default:    return "both";
+    endcase
+  endfunction
+
+  function automatic string transfer_label(bit from_clk);
+    return from_clk ? "refresh" : "clear";
+  endfunction
+
+  function automatic string clock_label(bit of_clk);
+    return of_clk ? "clk" : "ring_clk";
+  endfunction
+
+  // First start from earliest_ns on, and a fall time, at which the reset acts
+  // in the target cycle, clear of the other clock's edges. When both resets
+  // fall together, the one of the target's clock is aimed.
+  function automatic bit plan_step(bit from_clk, int kind, bit target_clk, int target, real earliest_ns,
+                                   output plan_t plan);
+    real period;
+    real start;
+    real cycle_end;
+    real low;
+    real aim_edge;
+    real lo;
+    real hi;
+    real fall;
+    bit  aim_ring;
+    aim_ring = (kind == RESET_RING) || (kind == RESET_BOTH && !target_clk);
+    period   = aim_ring ? RING_PERIOD_NS : clk_period_ns;
+    for (int c = 1; c <= PLAN_STARTS; c++) begin
+      if (from_clk) begin
+        start = edge_after(clk_first_edge(), clk_period_ns, earliest_ns, c);
+        if (near_edge(ring_first_edge(), RING_PERIOD_NS, start)) continue;
+      end else begin
+        start = edge_after(ring_first_edge(), RING_PERIOD_NS, earliest_ns, c);
+        if (near_edge(clk_first_edge(), clk_period_ns, start)) continue;
+      end
+
+      // target cycle and the aimed reset's edge in it
+      if (target_clk) begin
+        cycle_end = edge_after(clk_first_edge(), clk_period_ns, start, target);
+        low       = (target == 1) ? start : cycle_end - clk_period_ns;
+      end else begin
+        cycle_end = edge_after(ring_first_edge(), RING_PERIOD_NS, start, target);
+        low       = (target == 1) ? start : cycle_end - RING_PERIOD_NS;
+      end
+      if (aim_ring) aim_edge = target_clk ? edge_after(ring_first_edge(), RING_PERIOD_NS, low, 1) : cycle_end;
+      else          aim_edge = target_clk ? cycle_end : edge_after(clk_first_edge(), clk_period_ns, low, 1);
+      if (aim_edge > cycle_end + 0.001) continue;
+      if (aim_ring ? near_edge(clk_first_edge(), clk_period_ns, aim_edge)
+                   : near_edge(ring_first_edge(), RING_PERIOD_NS, aim_edge))
+        continue;
+
+      // The input falls between the two edges before the aimed one. A core
+      // reset must leave the accepting edge of the dropping beat to the logic,
+      // and a ring reset the edge that samples the CLEAR write.
+      lo = aim_edge - 2.0 * period + FALL_GUARD_NS;
+      hi = aim_edge - period - FALL_GUARD_NS;
+      if (from_clk && kind != RESET_RING && lo < start - clk_period_ns + FALL_GUARD_NS)
+        lo = start - clk_period_ns + FALL_GUARD_NS;
+      if (!from_clk && kind != RESET_CORE && lo < start - RING_PERIOD_NS + FALL_GUARD_NS)
+        lo = start - RING_PERIOD_NS + FALL_GUARD_NS;
+      if (lo < $realtime + 1.0) lo = $realtime + 1.0;
+      if (lo >= hi) continue;
+      fall = (lo + hi) / 2.0;
+
+      // both inputs fall at once, clear of either clock's edges
+      if (kind == RESET_BOTH) begin
+        if (aim_ring ? near_edge(clk_first_edge(), clk_period_ns, fall)
+                     : near_edge(ring_first_edge(), RING_PERIOD_NS, fall))
+          fall = (fall + 0.3 < hi) ? fall + 0.3 : fall - 0.3;
+        if (fall < lo || near_edge(clk_first_edge(), clk_period_ns, fall) ||
+            near_edge(ring_first_edge(), RING_PERIOD_NS, fall))
+          continue;
+      end
+      plan.start_ns = start;
+      plan.fall_ns  = fall;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic reset_pulses(int kind);
+    if (kind != RESET_RING) set_core_reset(1'b0);
+    if (kind != RESET_CORE) set_ring_reset(1'b0);
+    #(RESET_NS);
+    if (kind != RESET_RING) set_core_reset(1'b1);
+    if (kind != RESET_CORE) set_ring_reset(1'b1);
+  endtask
+
+  // A ring reset alone acts at a ring_clk edge, a whole number of ring periods
+  // after a CLEAR's start, so only some clk cycles of a CLEAR can hold it. They
+  // are found from the phases that the two clocks take in this run.
+  function automatic void find_possible(bit from_clk, int kind);
+    real start;
+    real at_ns;
+    int  n;
+    for (int i = 0; i <= MAX_CYCLES; i++) possible_clk[i] = (from_clk || kind != RESET_RING);
+    if (from_clk || kind != RESET_RING) return;
+    for (int c = 1; c <= PLAN_STARTS; c++) begin
+      start = edge_after(ring_first_edge(), RING_PERIOD_NS, $realtime, c);
+      if (near_edge(clk_first_edge(), clk_period_ns, start)) continue;
+      for (int k = 1; k <= transfer_ring_cycles; k++) begin
+        at_ns = start + real'(k) * RING_PERIOD_NS;
+        if (near_edge(clk_first_edge(), clk_period_ns, at_ns)) continue;
+        n = cycle_of(clk_first_edge(), clk_period_ns, start, at_ns);
+        if (n <= transfer_clk_cycles) possible_clk[n] = 1;
+      end
+    end
+  endfunction
+
+  // A step counts only the cycles of either clock that hold an edge at which
+  // one of its resets took effect, taken from the edges that the bench saw
+  // with the reset input low.
+  task automatic mark_reached(bit from_clk, int kind, bit target_clk, int target, real start_ns);
+    real   effect_ns [2];
+    int    clk_index;
+    int    ring_index;
+    string text;
+    effect_ns[0] = (kind != RESET_RING) ? core_assert_ns : -1.0;
+    effect_ns[1] = (kind != RESET_CORE) ? ring_assert_ns : -1.0;
+    text = "";
+    for (int k = 0; k < 2; k++) begin
+      if (effect_ns[k] < 0.0) continue;
+      clk_index  = cycle_of(clk_first_edge(), clk_period_ns, start_ns, effect_ns[k]);
+      ring_index = cycle_of(ring_first_edge(), RING_PERIOD_NS, start_ns, effect_ns[k]);
+      if (clk_index >= 1 && clk_index <= transfer_clk_cycles) begin
+        if (!possible_clk[clk_index])
+          fail($sformatf("%s reset took effect in clk cycle %0d, which the bench holds unreachable",
+                         reset_kind(k), clk_index));
+        reached_clk[clk_index] = 1;
+      end
+      if (ring_index >= 1 && ring_index <= transfer_ring_cycles) reached_ring[ring_index] = 1;
+      text = {text, $sformatf(", %s reset in clk cycle %0d and ring_clk cycle %0d", reset_kind(k),
+                              clk_index, ring_index)};
+    end
+    $display("%s %s step %0d for %s cycle %0d: start %0.3f ns%s", transfer_label(from_clk), reset_kind(kind),
+             sweep_steps, clock_label(target_clk), target, start_ns, text);
+  endtask
+
+  // Each marked beat after the first drops the one-beat pair before it
+  task automatic add_drops(int count);
+    int drops_start;
+    if (!(rx_synced && rx_count > 0)) queue_beats(0, 0, 1, 0);
+    wait_accepted();
+    drops_start = expected_drops;
+    for (int k = 0; k < count; k++) queue_beats((k + 1) % pair_total, 0, 1, 0);
+    wait_accepted();
+    if (expected_drops != drops_start + count)
+      fail($sformatf("bench made %0d drops, not %0d", expected_drops - drops_start, count));
+    sweep_drops += count;
+  endtask
+
+  // Refresh of a new drop count, from the clk edge that accepts the drop
+  task automatic refresh_step(int kind, bit target_clk, int target);
+    plan_t  plan;
+    longint accept_cycle;
+    int     drops_before;
+
+    // random start state
+    add_drops(1 + random_below(test_random, 4));
+    wait_ns(SETTLE_NS);
+    expect_counts(sweep_pairs, sweep_drops);
+    poll_drop = '{16'(sweep_drops), 16'(sweep_drops + 1), 16'h0};
+    poll_pair = '{16'(sweep_pairs), 16'(sweep_pairs), 16'h0};
+    poll_start(kind == RESET_CORE ? POLL_CORE : kind == RESET_RING ? POLL_RING : POLL_BOTH);
+    if (!plan_step(1, kind, target_clk, target,
+                   $realtime + 2.0 * clk_period_ns + real'(random_below(test_random, PHASE_NS)), plan))
+      fail($sformatf("no start reaches %s cycle %0d with a %s reset", clock_label(target_clk), target,
+                     reset_kind(kind)));
+
+    // dropping beat offered in the cycle before the start
+    accept_cycle = longint'($floor((plan.start_ns - clk_first_edge()) / clk_period_ns + 0.5)) + 1;
+    source_queue.push_back(make_beat(1, 0, 0, accept_cycle - 1));
+    drops_before    = expected_drops;
+    lag_new         = 16'(sweep_drops + 1);
+    lag_arm         = 1;
+    poll_drops_from = plan.start_ns - 2.0 * RING_PERIOD_NS;
+    poll_drops_to   = plan.start_ns + 4.0 * RING_PERIOD_NS;
+    core_assert_ns  = -1.0;
+    ring_assert_ns  = -1.0;
+    #(plan.fall_ns - $realtime);
+    reset_pulses(kind);
+    lag_arm = 0;
+    if (!source_idle()) begin
+      source_stop();
+      $display("refresh %s step %0d: dropping beat not accepted", reset_kind(kind), sweep_steps);
+    end else begin
+      if (source_last_accept != accept_cycle)
+        $display("dropping beat accepted at cycle %0d, planned %0d", source_last_accept, accept_cycle);
+      mark_reached(1, kind, target_clk, target, source_accept_ns);
+    end
+    sweep_steps++;
+    wait_ns(SETTLE_NS);
+    ring_poll       = 0;
+    poll_drops_from = -1.0;
+    poll_drops_to   = -1.0;
+
+    // counts after the reset
+    if (kind == RESET_RING) begin
+      if (expected_drops != drops_before + 1) fail("dropping beat not counted across a ring reset");
+      sweep_drops++;
+    end else begin
+      sweep_pairs = 0;
+      sweep_drops = 0;
+    end
+    expect_counts(sweep_pairs, sweep_drops);
+    if (kind == RESET_BOTH) ring_expect(0, ADDR_CONTROL, 16'h0, 16'h0);
+  endtask
+
+  function automatic int post_clear();
+    counters_cleared();
+    return ring_post(1, ADDR_CONTROL, 16'h1);
+  endfunction
+
+  // CLEAR, from the ring_clk edge that samples the write
+  task automatic clear_step(int kind, bit target_clk, int target);
+    plan_t       plan;
+    real         post_ns;
+    real         release_ns;
+    int          id;
+    logic [15:0] value;
+    bit          answered;
+
+    // random start state
+    add_drops(1 + random_below(test_random, 4));
+    wait_ns(SETTLE_NS);
+    expect_counts(0, sweep_drops);
+    poll_drop = '{16'(sweep_drops), 16'h0, 16'h0};
+    poll_pair = '{16'h0, 16'h0, 16'h0};
+    poll_start(POLL_ANY);
+    if (!plan_step(0, kind, target_clk, target,
+                   $realtime + 2.0 * RING_PERIOD_NS + real'(random_below(test_random, PHASE_NS)), plan))
+      fail($sformatf("no start reaches %s cycle %0d with a %s reset", clock_label(target_clk), target,
+                     reset_kind(kind)));
+
+    // The write is queued just after the edge before the start, so the
+    // driver offers it at the next falling edge.
+    post_ns         = plan.start_ns - RING_PERIOD_NS + 1.0;
+    core_assert_ns  = -1.0;
+    ring_assert_ns  = -1.0;
+    clear_sample_ns = -1.0;
+    fork
+      begin
+        #(plan.fall_ns - $realtime);
+        reset_pulses(kind);
+      end
+      begin
+        #(post_ns - $realtime);
+        id = post_clear();
+      end
+    join
+    release_ns = $realtime;
+    ring_wait(id, value, answered);
+    if (!answered || value !== 16'h1) fail($sformatf("CLEAR write answered %h", value));
+    mark_reached(0, kind, target_clk, target, clear_sample_ns);
+    sweep_steps++;
+
+    // A pending CLEAR completes after a core reset alone. After a ring reset
+    // it is complete or lost as a whole, and a lost one is repeated.
+    if (kind == RESET_CORE) begin
+      wait_ns(REFRESH_NS);
+      ring_poll = 0;
+      wait_clear_done(release_ns);
+      wait_ns(SETTLE_NS);
+      expect_counts(0, 0);
+    end else begin
+      wait_ns(SETTLE_NS);
+      ring_poll = 0;
+      ring_expect(0, ADDR_CONTROL, 16'h0, 16'h0);
+      ring_access(0, ADDR_DROPS, 16'h0, value);
+      if (kind == RESET_BOTH && value !== 16'h0) fail($sformatf("DROP_COUNT %h after both resets", value));
+      if (value !== 16'(sweep_drops) && value !== 16'h0)
+        fail($sformatf("DROP_COUNT %h after a ring reset in CLEAR", value));
+      ring_expect(0, ADDR_DROPS, 16'h0, value);
+      if (value !== 16'h0) begin
+        clear_counters(0);
+        wait_ns(SETTLE_NS);
+      end
+      expect_counts(0, 0);
+    end
+    sweep_drops = 0;
+  endtask
+
+  // Possible clk cycles first, then missed ring_clk cycles, in two passes
+  task automatic sweep_kind(bit from_clk, int kind);
+    int    clk_count;
+    int    clk_possible;
+    int    ring_count;
+    string note;
+    for (int n = 0; n <= MAX_CYCLES; n++) begin
+      reached_clk[n]  = 0;
+      reached_ring[n] = 0;
+    end
+    find_possible(from_clk, kind);
+    sweep_steps = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int n = 1; n <= transfer_clk_cycles; n++) begin
+        if (reached_clk[n] || !possible_clk[n]) continue;
+        if (from_clk) refresh_step(kind, 1, n);
+        else clear_step(kind, 1, n);
+      end
+      for (int m = 1; m <= transfer_ring_cycles; m++) begin
+        if (reached_ring[m]) continue;
+        if (from_clk) refresh_step(kind, 0, m);
+        else clear_step(kind, 0, m);
+      end
+    end
+
+    // cycles reached
+    clk_count    = 0;
+    clk_possible = 0;
+    ring_count   = 0;
+    for (int n = 1; n <= transfer_clk_cycles; n++) begin
+      clk_count    += reached_clk[n];
+      clk_possible += possible_clk[n];
+    end
+    for (int m = 1; m <= transfer_ring_cycles; m++) ring_count += reached_ring[m];
+    note = "";
+    if (clk_possible < transfer_clk_cycles)
+      note = $sformatf("; the other %0d clk cycles hold no ring_clk edge at any phase that the clocks take",
+                       transfer_clk_cycles - clk_possible);
+    $display("SWEEP %s %s: %0d of %0d clk cycles, %0d of %0d ring_clk cycles%s", transfer_label(from_clk),
+             reset_kind(kind), clk_count, transfer_clk_cycles, ring_count, transfer_ring_cycles, note);
+    if (clk_count != clk_possible || ring_count != transfer_ring_cycles) sweep_short = 1;
+  endtask
+
+  // +reset=core, ring or both runs one kind alone
+  task automatic run_reset_sweep();
+    bit    from_clk;
+    string only_kind;
+    only_kind = "all";
+    void'($value$plusargs("reset=%s", only_kind));
+    if (only_kind != "all" && only_kind != "core" && only_kind != "ring" && only_kind != "both")
+      fail($sformatf("unknown reset kind %s", only_kind));
+    if (transfer_name != "refresh" && transfer_name != "clear") fail($sformatf("unknown transfer %s", transfer_name));
+    from_clk             = (transfer_name != "clear");
+    transfer_clk_cycles  = int'($ceil(TRANSFER_NS / clk_period_ns - GRID_EPS));
+    transfer_ring_cycles = int'($ceil(TRANSFER_NS / RING_PERIOD_NS - GRID_EPS));
+    if (transfer_clk_cycles > MAX_CYCLES) fail($sformatf("%0d clk cycles in a transfer", transfer_clk_cycles));
+    ring_background = 1;
+    if (from_clk) begin
+      queue_pair(1, 0);
+      wait_decoded();
+      sweep_pairs = 1;
+    end
+    for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+      if (only_kind == "all" || only_kind == reset_kind(kind)) sweep_kind(from_clk, kind);
+    end
+
+    // the crossing still works
+    add_drops(2);
+    wait_ns(SETTLE_NS);
+    expect_counts(sweep_pairs, sweep_drops);
+    clear_counters(0);
+    wait_ns(SETTLE_NS);
+    expect_counts(0, 0);
+
+    if (from_clk) begin
+      $display("%0d DROP_COUNT reads in the first %0d ring_clk edges after a drop", lag_reads, LAG_EDGES);
+      if (lag_reads == 0) fail("no DROP_COUNT read fell in the first ring_clk edges after a drop");
+    end
+    if (sweep_short) fail("a reset sweep missed cycles of its transfer");
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -1352,159 +1849,6 @@ module sundress_tpd_tb;
     expect_counts(2, 0);
   endtask
 
-  // Drops enough partial pairs to set DROP_COUNT to count, from a core reset
-  task automatic make_drops(int count);
-    for (int k = 0; k < count; k++) begin
-      queue_beats(k % pair_total, 0, 2, 0);
-    end
-    queue_beats(0, 0, 1, 0);
-    wait_accepted();
-    if (expected_drops != count) fail($sformatf("bench made %0d drops, not %0d", expected_drops, count));
-  endtask
-
-  // One more drop, returning when it is accepted
-  task automatic one_drop();
-    int drops_before;
-    drops_before = expected_drops;
-    queue_beats(1, 0, 1, 0);
-    while (expected_drops == drops_before) @(negedge clk);
-  endtask
-
-  task automatic sweep_refresh();
-    int  drops;
-    int  pairs;
-    real offset;
-    ring_background = 1;
-    queue_pair(1, 0);
-    wait_decoded();
-    pairs = 1;
-
-    // ring reset through a refresh
-    make_drops(2);
-    drops = 2;
-    wait_ns(SETTLE_NS);
-    expect_counts(pairs, drops);
-    for (int i = 0; i * 16.1 < 420.0; i++) begin
-      offset = real'(i) * 16.1 + 0.21;
-      one_drop();
-      drops++;
-      #(offset);
-      poll_drop = '{16'(drops - 1), 16'(drops), 16'h0};
-      poll_pair = '{16'(pairs), 16'(pairs), 16'h0};
-      poll_start(POLL_RING);
-      ring_reset_pulse(RESET_NS);
-      wait_ns(SETTLE_NS);
-      ring_poll = 0;
-      expect_counts(pairs, drops);
-    end
-
-    // core reset through a refresh
-    for (int i = 0; i * 9.05 < 420.0; i++) begin
-      offset = real'(i) * 9.05 + 0.13;
-      if (i > 0) begin
-        make_drops(2 + i % 4);
-        drops = 2 + i % 4;
-        wait_ns(SETTLE_NS);
-        expect_counts(pairs, drops);
-      end
-      one_drop();
-      drops++;
-      #(offset);
-      poll_drop = '{16'(drops - 1), 16'(drops), 16'h0};
-      poll_pair = '{16'(pairs), 16'(pairs), 16'h0};
-      poll_start(POLL_CORE);
-      core_reset_pulse();
-      pairs = 0;
-      wait_ns(SETTLE_NS);
-      ring_poll = 0;
-      expect_counts(0, 0);
-    end
-  endtask
-
-  // Offsets count from the edge on which the CLEAR write is driven, half a
-  // ring cycle before the node samples it.
-  function automatic int post_clear();
-    counters_cleared();
-    return ring_post(1, ADDR_CONTROL, 16'h1);
-  endfunction
-
-  task automatic sweep_clear();
-    int          drops;
-    real         offset;
-    real         start;
-    logic [15:0] value;
-    int          id;
-    bit          answered;
-    ring_background = 1;
-
-    // core reset through a CLEAR
-    for (int i = 0; i * 9.05 < 420.0; i++) begin
-      offset = real'(i) * 9.05 + 0.13;
-      make_drops(1 + i % 4);
-      drops = 1 + i % 4;
-      wait_ns(SETTLE_NS);
-      expect_counts(0, drops);
-      id = post_clear();
-      while (ring_queue.size() > 0) @(negedge ring_clk);
-      #(offset);
-      poll_drop = '{16'(drops), 16'h0, 16'h0};
-      poll_pair = '{16'h0, 16'h0, 16'h0};
-      poll_start(POLL_ANY);
-      core_reset_pulse();
-      ring_wait(id, value, answered);
-      if (!answered || value !== 16'h1) fail($sformatf("CLEAR write answered %h", value));
-      start = $realtime;
-      wait_ns(REFRESH_NS);
-      ring_poll = 0;
-      wait_clear_done(start);
-      wait_ns(SETTLE_NS);
-      expect_counts(0, 0);
-    end
-
-    // ring reset through a CLEAR
-    for (int i = 0; i * 16.1 < 420.0; i++) begin
-      offset = real'(i) * 16.1 + 0.21;
-      make_drops(1 + i % 3);
-      drops = 1 + i % 3;
-      wait_ns(SETTLE_NS);
-      expect_counts(0, drops);
-      id = post_clear();
-      while (ring_queue.size() > 0) @(negedge ring_clk);
-      #(offset);
-      poll_drop = '{16'(drops), 16'h0, 16'h0};
-      poll_pair = '{16'h0, 16'h0, 16'h0};
-      poll_start(POLL_ANY);
-      ring_reset_pulse(RESET_NS);
-      ring_wait(id, value, answered);
-      if (answered && value !== 16'h1) fail($sformatf("CLEAR write answered %h", value));
-      wait_ns(SETTLE_NS);
-      ring_poll = 0;
-      ring_expect(0, ADDR_CONTROL, 16'h0, 16'h0);
-      ring_access(0, ADDR_DROPS, 16'h0, value);
-      $display("ring reset %0.2f ns after CLEAR: DROP_COUNT %0d", offset, value);
-      if (value !== 16'(drops) && value !== 16'h0) fail($sformatf("DROP_COUNT %h after a ring reset in CLEAR", value));
-      ring_expect(0, ADDR_DROPS, 16'h0, value);
-
-      // the crossing must still work
-      if (value != 0) begin
-        one_drop();
-        clear_counters(0);
-        wait_ns(SETTLE_NS);
-        expect_counts(0, 0);
-      end
-      one_drop();
-      wait_ns(SETTLE_NS);
-      expect_counts(0, 1);
-      core_reset_pulse();
-      @(negedge clk);
-    end
-  endtask
-
-  task automatic run_reset_sweep();
-    if (transfer_name == "clear") sweep_clear();
-    else sweep_refresh();
-  endtask
-
   task automatic run_registers();
     int          busy_single;
     int          busy_double;
@@ -1653,7 +1997,7 @@ module sundress_tpd_tb;
       "core_reset":   cycle_limit = 50000;
       "ring_reset":   cycle_limit = 30000;
       "both_resets":  cycle_limit = 45000;
-      "reset_sweep":  cycle_limit = 60000;
+      "reset_sweep":  cycle_limit = 500000;
       "registers":    cycle_limit = 75000;
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
