@@ -107,3 +107,42 @@ fast-crossbar-proof-bad: $(CROSSBAR_PROOF_INPUTS)
 	! scripts/crossbar_proof.sh $(FAST_PROOF)/crossbar_bad $(FAST_PROOF)/bad_crossbar.sv $(METAL_RTL)
 	@grep -q "DONE (FAIL" $(FAST_PROOF)/crossbar_bad/sby.log
 	@echo "fast-crossbar-proof-bad: a crossbar whose rotation copies load stage 0's row fails the check"
+
+# ----------------------------------------------------------------------------
+# SISO output register proved by induction
+# ----------------------------------------------------------------------------
+# The grade's SISO registers the scaled extrinsic and the decision (80 bits)
+# where release 1.1 registers the raw extrinsic and a-priori values (224
+# bits). Both SISO and update units of each release are flattened, the clock
+# gates become register enables, and Yosys's equiv_induct proves every
+# signal of the same name equal, release 1.1's scaled and decision wires
+# included, for one step from any state where they are all equal. A second
+# proof holds test_mode low and matches registers and ports only, with the
+# scaled and decision values compared while siso_out_valid is high, which
+# a reset brings about whatever the output registers hold. The row SISOs
+# are the same files in both releases and are shared as black boxes.
+# The check must fail on a grade SISO with the rounding constant of the
+# scaling at 1 and on one with the decision inverted.
+SISO_PROOF_INPUTS := $(METAL_DIR)/rtl.applied $(FAST_DIR)/rtl.applied fast/rtl/component_siso.sv \
+                     fast/proof/siso_cell.sv fast/proof/siso_release_unit.sv fast/proof/siso_grade_unit.sv \
+                     fast/proof/siso_gates.py scripts/siso_proof.sh
+
+.PHONY: fast-siso-proof fast-siso-proof-bad
+fast-siso-proof: $(SISO_PROOF_INPUTS)
+	scripts/siso_proof.sh $(FAST_PROOF)/siso $(FAST_RTL)/component_siso.sv $(METAL_RTL) $(FAST_RTL)
+	@echo "fast-siso-proof: the grade's SISO and update equal release 1.1's from every corresponding state"
+
+fast-siso-proof-bad: $(SISO_PROOF_INPUTS)
+	@mkdir -p $(FAST_PROOF)
+	sed "s/10'd3 + 10'd2) >> 2/10'd3 + 10'd1) >> 2/" $(FAST_RTL)/component_siso.sv > $(FAST_PROOF)/bad_siso_scale.sv
+	sed 's/done_decision\[position\] = total\[8\];/done_decision[position] = ~total[8];/' \
+	  $(FAST_RTL)/component_siso.sv > $(FAST_PROOF)/bad_siso_decision.sv
+	! cmp -s $(FAST_RTL)/component_siso.sv $(FAST_PROOF)/bad_siso_scale.sv
+	! cmp -s $(FAST_RTL)/component_siso.sv $(FAST_PROOF)/bad_siso_decision.sv
+	! scripts/siso_proof.sh $(FAST_PROOF)/siso_bad_scale $(FAST_PROOF)/bad_siso_scale.sv $(METAL_RTL) $(FAST_RTL)
+	@grep -q "Unproven .*u_extrinsic_update\.scaled" $(FAST_PROOF)/siso_bad_scale/any/equiv.log
+	@grep -q "Unproven .*seen_scaled" $(FAST_PROOF)/siso_bad_scale/functional/equiv.log
+	! scripts/siso_proof.sh $(FAST_PROOF)/siso_bad_decision $(FAST_PROOF)/bad_siso_decision.sv $(METAL_RTL) $(FAST_RTL)
+	@grep -q "Unproven .*u_extrinsic_update\.decision" $(FAST_PROOF)/siso_bad_decision/any/equiv.log
+	@grep -q "Unproven .*seen_decision" $(FAST_PROOF)/siso_bad_decision/functional/equiv.log
+	@echo "fast-siso-proof-bad: a scaling rounded with 1 and an inverted decision both fail the proof"
