@@ -534,3 +534,4 @@ include eco/eco.mk
 include eco/metal.mk
 include fast/fast.mk
 include scripts/own.mk
+include tests/proof/mutants.mk

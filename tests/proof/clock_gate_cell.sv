@@ -1,0 +1,23 @@
+// ===========================================================================
+// clock_gate_cell.sv
+// Function of the latch-based clock-gate cell
+// ===========================================================================
+
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
