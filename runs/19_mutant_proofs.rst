@@ -43,7 +43,10 @@ Mutant   Level     Unit                        Engine                   Result  
 93       final     sequencer and input buffer  PDR                      proved   328 s, four runs
 93       metal     sequencer and input buffer  PDR                      proved   322 s, four runs
 93       base      sequencer and input buffer  PDR                      stopped  no answer in 15 min
-91       base      component SISO              PDR, four set-ups        open     no answer
+91       base      component SISO              induction, depth 1       proved   40 s
+91       final     component SISO              induction, depth 1       proved   44 s
+91       metal     component SISO              induction, depth 1       proved   39 s
+91       grade     component SISO              induction, depth 1       proved   61 s
 =======  ========  ==========================  =======================  =======  ===================
 
 The whole ``mutant-proofs`` target (four checks of 15 and the grade's check
@@ -66,12 +69,13 @@ below.
 =======  =================================================  ===============  =====================
 Mutant   Bad input                                          Result           Step
 =======  =================================================  ===============  =====================
-15       one ``clk`` edge per ``ring_clk`` period, lemmas   fails, 2 s       24, ``ring_out_data``
+15       one ``clk`` edge per ``ring_clk`` period, lemmas   fails, 2 s       22, ``ring_out_data``
          left out, bounded check of 100 steps
 93       sequencer starts whenever idle, without            fails, 1 s       first steps
          ``pair_start``
-91       Hamming path clocked only while a row enters       PDR failure,     trace not written
-                                                            251 s
+91       Hamming path enabled only by ``in_valid``          fails, 7 s       4, stage 2 lemmas
+91       mutant 91 with the stage lemmas taken without      fails, 6 s       2, ``tag[1]``
+         their valid bits
 =======  =================================================  ===============  =====================
 
 For mutant 15 the reset length turned out not to be needed. The check
@@ -79,16 +83,56 @@ holds for ring resets of any length, because a ring reset clears the CLEAR
 request at once and the core's acknowledge falls within three ``clk``
 edges, before the first ``ring_clk`` edge of the reset. What it needs is
 the clock ratio: with two ``clk`` edges per ``ring_clk`` period the bounded
-check failed at step 50 after 25 min, and with one at step 24 in 2 s. A
+check failed at step 50 after 25 min, and with one at step 22 in 2 s. A
 one-cycle ring reset therefore does not fail the check and is not used as
 its bad input.
 
-4. Not proved
-=============
+4. Mutant 91
+============
 
-Mutant 91 stays a survivor. The component SISO with the clock gates
-modelled by their latch function gave no answer by PDR in 10 min, nor with
-the gated flops written as enable flops (PDR 5 min, k-induction with its
-base case at step 5 after 14 min), nor the Hamming SISO alone with its data
-compared only while valid (PDR 15 min). The bad input's failure has no
-written trace, so the 91 check has no bad input seen to fail either.
+The first attempts gave no answer: the component SISO with the clock
+gates modelled by their latch function (PDR, 10 min), with the gated flops
+written as enable flops (PDR 5 min, k-induction with its base case at
+step 5 after 14 min), and the Hamming SISO alone with its data compared
+only while valid (PDR 15 min). The outputs alone are not inductive, and
+every engine had to carry the equality of each stage through the metric
+adders.
+
+The check now runs as a one-step induction with lemmas, as described in
+section 4 of the property check README. The clock gates become register
+enables, every register outside the Hamming path is asserted equal in the
+two copies, and each Hamming stage is asserted equal while its valid bit
+is set. With these lemmas alone the induction step still had to show that
+two copies of the adders and minimum trees agree on equal inputs, which
+grew with the stages taken, as given in the table below (base revision,
+with the output comparison only in the last row).
+
+==========================  ==============================
+Lemmas                      Induction, wall time
+==========================  ==============================
+stages 1 and 2              8 s
+stages 1 to 3               41 s
+stages 1 to 4               7 min 24 s
+stages 1 to 5               8 min 6 s
+all, with the outputs       no answer after 15 min
+==========================  ==============================
+
+Splitting the mutant's stage inputs on the design's valid bits (the
+script ``siso_stages.py``) lets ``opt_merge`` join each stage's logic with
+the design's, and the whole check then takes 40 s to 61 s per level. These
+checks were run at commit 5c03618 with the working tree's ``tests/proof``
+and ``scripts/mutant_proof.sh``, by the commands of section 1 given
+together with ``make -j4``. Their times in section 2 come from that run,
+in which the whole ``mutant-proofs`` target, now nine checks, and
+``mutant-proofs-bad`` took 2 min 5 s.
+
+Both bad inputs fail on the lemmas for the intended reason. With the path
+enabled only by ``in_valid`` the mutant's stage 2 does not load behind a
+row, so ``magnitude[2]``, ``hard[2]``, ``branch`` and ``hard_syndrome_2``
+differ at step 4. Without the valid bits the lemma on ``tag[1]`` fails at
+step 2, after the mutant's idle load. Neither trace was examined beyond the
+failing assertions.
+
+The proof starts from the all-zero state, as the other checks do. It does
+not cover the timing of the clock gates, or scan, which is inserted in
+synthesis.

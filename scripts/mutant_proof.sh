@@ -4,7 +4,8 @@
 # Property check of one surviving mutant at one level
 # ============================================================================
 # Arguments: check (ring, siso, sequencer), sby task, design file of the
-# level, work folder, and "bad" for the check's bad input.
+# level, work folder, and "bad" for the check's bad input ("ungated" for the
+# SISO miter with its stage lemmas taken without the valid bits).
 # Exits with the property checker's status: 0 only if proved.
 set -u
 check=$1
@@ -55,7 +56,8 @@ ring)
   ;;
 siso)
   copy sundress_pkg clock_gate hamming_siso parity_siso component_siso
-  cp tests/proof/siso_miter.sv tests/proof/siso.sby tests/proof/clock_gate_cell.sv "$work/"
+  cp tests/proof/siso_miter.sv tests/proof/siso.sby tests/proof/clock_gate_cell.sv tests/proof/siso_stages.py \
+    fast/proof/siso_gates.py "$work/"
   if [ "$variant" = bad ]; then
     enable="s/assign path_enable = in_valid | (|valid\[STAGES-1:1\]);/assign path_enable = in_valid;/"
   else
@@ -84,6 +86,26 @@ esac
 
 cd "$work"
 start_time=$(date +%s)
+
+# The SISO miter is flattened, its clock gates become register enables, and
+# the mutant's Hamming stages are split on the design's valid bits
+if [ "$check" = siso ]; then
+  case $task in
+  final) defines="-D LEVEL_FINAL" ;;
+  fast)  defines="-D LEVEL_FINAL -D LEVEL_FAST" ;;
+  *)     defines="" ;;
+  esac
+  [ "$variant" = ungated ] && defines="$defines -D NO_VALID_CONDITION"
+  yosys -ql units.log -p "read_slang $defines sundress_pkg.sv clock_gate.sv clock_gate_cell.sv hamming_siso.sv \
+      parity_siso.sv component_siso.sv hamming_siso_mutant.sv component_siso_mutant.sv siso_miter.sv --top siso_miter; \
+    hierarchy -top siso_miter; proc; flatten; \
+    select -assert-count 2 t:\$check a:src=component_siso* %i; chformal -remove t:\$check a:src=component_siso* %i; \
+    opt_clean; memory_collect; memory_map; opt_expr; opt_clean; write_json flat.json" \
+    || { echo "mutant_proof: miter not read (units.log)"; exit 1; }
+  python3 siso_gates.py units.json flat.json || exit 1
+  python3 siso_stages.py units.json stages.json siso_miter || exit 1
+fi
+
 sby -f "$check.sby" "$task" > sby.log 2>&1
 status=$?
 grep -E "summary: (engine_0|failed assertion)|DONE" sby.log | sed 's/^SBY [0-9:]* \[[a-z_]*\] //'

@@ -1,23 +1,13 @@
 // ===========================================================================
 // clock_gate_cell.sv
-// Function of the latch-based clock-gate cell
+// Clock-gate cell of the kit, as a black box
 // ===========================================================================
 
+(* blackbox *)
 module sg13g2_slgcp_1 (
   output logic GCLK,
   input  logic GATE,
   input  logic CLK,
   input  logic SCE
 );
-
-  logic enable_latched;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latched = GATE | SCE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latched;
-
 endmodule

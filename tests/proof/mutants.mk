@@ -7,7 +7,7 @@
 # sby task of each follows its level's ports and clock.
 
 PROOF_DIR    := build/proof
-PROOF_INPUTS := scripts/mutant_proof.sh $(wildcard tests/proof/*.sv tests/proof/*.sby) \
+PROOF_INPUTS := scripts/mutant_proof.sh $(wildcard tests/proof/*.sv tests/proof/*.sby tests/proof/*.py) fast/proof/siso_gates.py \
                 $(METAL_DIR)/rtl.applied $(FAST_DIR)/rtl.applied
 
 # Check, sby task and design file of each proof
@@ -16,26 +16,27 @@ PROOF_15_final := ring final design_drop.json
 PROOF_15_metal := ring final design_metal.json
 PROOF_15_fast  := ring fast design_fast.json
 PROOF_93_fast  := sequencer proof design_fast.json
-PROOFS         := 15_base 15_final 15_metal 15_fast 93_fast
+PROOF_91_base  := siso base design.json
+PROOF_91_final := siso final design_drop.json
+PROOF_91_metal := siso final design_metal.json
+PROOF_91_fast  := siso fast design_fast.json
+PROOFS         := 15_base 15_final 15_metal 15_fast 93_fast 91_base 91_final 91_metal 91_fast
 
 # The sequencer and input buffer are the same files at every level, and
 # mutant 93 survives only on the speed grade, so the other levels run apart
 PROOF_93_base  := sequencer proof design.json
 PROOF_93_final := sequencer proof design_drop.json
 PROOF_93_metal := sequencer proof design_metal.json
+PROOFS_OPEN    := 93_base 93_final 93_metal
 
-# Mutant 91 is not proved: PDR gives no answer, so it stays a survivor
-PROOF_91_base  := siso base design.json
-PROOF_91_final := siso final design_drop.json
-PROOF_91_metal := siso final design_metal.json
-PROOF_91_fast  := siso fast design_fast.json
-PROOFS_OPEN    := 93_base 93_final 93_metal 91_base 91_final 91_metal 91_fast
-
-# Bad inputs: one clk edge per ring_clk period, and a sequencer that starts
-# a pair whenever it is idle
-PROOF_BAD_15 := ring base_slow design.json
-PROOF_BAD_93 := sequencer proof design_fast.json bad
-PROOFS_BAD   := 15 93
+# Bad inputs: one clk edge per ring_clk period, a sequencer that starts a
+# pair whenever it is idle, a Hamming path enabled only while a row enters,
+# and the Hamming stage lemmas without their valid bits
+PROOF_BAD_15       := ring base_slow design.json
+PROOF_BAD_93       := sequencer proof design_fast.json bad
+PROOF_BAD_91       := siso base_deep design.json bad
+PROOF_BAD_91_lemma := siso base_deep design.json ungated
+PROOFS_BAD         := 15 93 91 91_lemma
 
 .PHONY: mutant-proofs mutant-proofs-bad $(addprefix mutant-proof-,$(PROOFS) $(PROOFS_OPEN)) $(addprefix mutant-proof-bad-,$(PROOFS_BAD))
 

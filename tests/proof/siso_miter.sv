@@ -4,6 +4,7 @@
 // ===========================================================================
 
 module siso_miter (
+  input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        in_valid,
@@ -14,15 +15,8 @@ module siso_miter (
   input  logic [63:0] in_extrinsic_b
 );
 
-  // Core clock, one edge per step of the global clock
-  logic clk = 1'b0;
-
-  always @($global_clock) begin
-    clk <= !clk;
-  end
-
   // -------------------------------------------------------------------------
-  // Outputs of each release
+  // Outputs of each copy
   // -------------------------------------------------------------------------
 `ifdef LEVEL_FAST
   localparam int WIDTH = 113;
@@ -84,13 +78,13 @@ module siso_miter (
   // -------------------------------------------------------------------------
   // Start in reset
   // -------------------------------------------------------------------------
-  logic started = 1'b0;
+  logic started;
 
-  always @($global_clock) begin
+  always_ff @(posedge clk) begin
     started <= 1'b1;
   end
 
-  always @* begin
+  always_comb begin
     if (!started) begin
       assume (!rst_n);
     end
@@ -99,8 +93,75 @@ module siso_miter (
   // -------------------------------------------------------------------------
   // Every output equal
   // -------------------------------------------------------------------------
-  always @* begin
+  always_comb begin
     assert (design_out == mutant_out);
+  end
+
+  // -------------------------------------------------------------------------
+  // Induction lemmas
+  // -------------------------------------------------------------------------
+`define SAME(name) assert (u_design.name == u_mutant.name);
+
+  // Component registers
+  always_comb begin
+    `SAME(apriori)
+    `SAME(tag)
+    `SAME(hamming_valid)
+    `SAME(parity_valid)
+`ifdef LEVEL_FINAL
+    `SAME(channel_sign)
+`endif
+  end
+
+  // Parity path
+  always_comb begin
+    `SAME(u_parity_siso.valid)
+    `SAME(u_parity_siso.quad_1)
+    `SAME(u_parity_siso.apriori_1)
+    `SAME(u_parity_siso.tag_1)
+    `SAME(u_parity_siso.row_2)
+    `SAME(u_parity_siso.row_parity_2)
+    `SAME(u_parity_siso.apriori_2)
+    `SAME(u_parity_siso.tag_2)
+`ifdef LEVEL_FINAL
+    `SAME(u_parity_siso.channel_sign_1)
+    `SAME(u_parity_siso.channel_sign_2)
+`endif
+  end
+
+  // Hamming path, each stage while it holds a row. The mutant loads every
+  // stage at every edge, so a stage without a row may differ.
+`ifdef NO_VALID_CONDITION
+`define STAGE(k, name) `SAME(u_hamming_siso.name)
+`else
+`define STAGE(k, name) if (u_design.u_hamming_siso.valid[k]) assert (u_design.u_hamming_siso.name == u_mutant.u_hamming_siso.name);
+`endif
+
+  always_comb begin
+    `SAME(u_hamming_siso.valid)
+    for (int stage = 1; stage <= 6; stage++) begin
+      `STAGE(stage, tag[stage])
+      `STAGE(stage, magnitude[stage])
+      `STAGE(stage, hard[stage])
+    end
+    `STAGE(1, pair_with_0)
+    `STAGE(1, pair_without_0)
+    `STAGE(1, hard_parity)
+    `STAGE(1, hard_syndrome)
+    `STAGE(2, branch)
+    `STAGE(2, hard_parity_2)
+    `STAGE(2, hard_syndrome_2)
+    `STAGE(3, pair_metric)
+    `STAGE(3, branch_3)
+    `STAGE(3, hard_parity_3)
+    `STAGE(3, low_sum)
+    `STAGE(3, high_sum)
+    `STAGE(4, through)
+    `STAGE(4, subset)
+    `STAGE(5, group_high)
+    `STAGE(5, group_low)
+    `STAGE(6, minimum_same)
+    `STAGE(6, minimum_other)
   end
 
 endmodule
