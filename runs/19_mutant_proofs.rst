@@ -55,10 +55,16 @@ revision's and the grade's register ring are the same files, as are the
 sequencer, input buffer and package of every level, and the final and
 metal revisions' component SISO.
 
-The PDR time of mutant 93 varies with the load, because ABC's PDR stops
-and retries hard queries on a time limit. The base revision's run, on the
-same files as the grade's, was stopped after 15 min while three other
-checks ran beside it. It is not part of ``mutant-proofs``.
+The PDR time of mutant 93 varies from run to run on the same model, and
+not only with the load. After these runs, five runs of one PDR engine on
+the identical AIGER model (same checksum) of the grade's check, on the same
+machine, took 60 s (19 s of it in PDR), 112 s, more than 5 min (twice,
+stopped) and more than 30 min (the CI run of commit 5c03618, stopped at PDR
+frame 241). The check therefore runs four PDR engines side by side
+and takes the first answer, which proved it in 2 min 12 s and 2 min 14 s in
+two runs. The base revision's run, on the same files as the grade's, was
+stopped after 15 min while three other checks ran beside it, with one
+engine. It is not part of ``mutant-proofs``.
 
 3. Bad inputs
 =============
