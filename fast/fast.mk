@@ -132,17 +132,23 @@ fast-siso-proof: $(SISO_PROOF_INPUTS)
 	scripts/siso_proof.sh $(FAST_PROOF)/siso $(FAST_RTL)/component_siso.sv $(METAL_RTL) $(FAST_RTL)
 	@echo "fast-siso-proof: the grade's SISO and update equal release 1.1's from every corresponding state"
 
-fast-siso-proof-bad: $(SISO_PROOF_INPUTS)
+fast-siso-proof-bad: fast-siso-proof-bad-scale fast-siso-proof-bad-decision
+	@echo "fast-siso-proof-bad: a scaling rounded with 1 and an inverted decision both fail the proof"
+
+.PHONY: fast-siso-proof-bad-scale fast-siso-proof-bad-decision
+fast-siso-proof-bad-scale: $(SISO_PROOF_INPUTS)
 	@mkdir -p $(FAST_PROOF)
 	sed "s/10'd3 + 10'd2) >> 2/10'd3 + 10'd1) >> 2/" $(FAST_RTL)/component_siso.sv > $(FAST_PROOF)/bad_siso_scale.sv
-	sed 's/done_decision\[position\] = total\[8\];/done_decision[position] = ~total[8];/' \
-	  $(FAST_RTL)/component_siso.sv > $(FAST_PROOF)/bad_siso_decision.sv
 	! cmp -s $(FAST_RTL)/component_siso.sv $(FAST_PROOF)/bad_siso_scale.sv
-	! cmp -s $(FAST_RTL)/component_siso.sv $(FAST_PROOF)/bad_siso_decision.sv
 	! scripts/siso_proof.sh $(FAST_PROOF)/siso_bad_scale $(FAST_PROOF)/bad_siso_scale.sv $(METAL_RTL) $(FAST_RTL)
 	@grep -q "Unproven .*u_extrinsic_update\.scaled" $(FAST_PROOF)/siso_bad_scale/any/equiv.log
 	@grep -q "Unproven .*seen_scaled" $(FAST_PROOF)/siso_bad_scale/functional/equiv.log
+
+fast-siso-proof-bad-decision: $(SISO_PROOF_INPUTS)
+	@mkdir -p $(FAST_PROOF)
+	sed 's/done_decision\[position\] = total\[8\];/done_decision[position] = ~total[8];/' \
+	  $(FAST_RTL)/component_siso.sv > $(FAST_PROOF)/bad_siso_decision.sv
+	! cmp -s $(FAST_RTL)/component_siso.sv $(FAST_PROOF)/bad_siso_decision.sv
 	! scripts/siso_proof.sh $(FAST_PROOF)/siso_bad_decision $(FAST_PROOF)/bad_siso_decision.sv $(METAL_RTL) $(FAST_RTL)
 	@grep -q "Unproven .*u_extrinsic_update\.decision" $(FAST_PROOF)/siso_bad_decision/any/equiv.log
 	@grep -q "Unproven .*seen_decision" $(FAST_PROOF)/siso_bad_decision/functional/equiv.log
-	@echo "fast-siso-proof-bad: a scaling rounded with 1 and an inverted decision both fail the proof"

@@ -86,7 +86,7 @@ step fast_crossbar_proof_bad make fast-crossbar-proof-bad
 # Property checks side by side: the grade's SISO change against release
 # 1.1's, and the mutants that no testbench run catches, each with its bad
 # inputs
-step proofs make -j4 -O fast-siso-proof fast-siso-proof-bad mutant-proofs mutant-proofs-bad
+step proofs make -j6 -O fast-siso-proof fast-siso-proof-bad mutant-proofs mutant-proofs-bad
 
 echo
 for name in "${failures[@]}"; do
