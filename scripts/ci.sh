@@ -29,6 +29,37 @@ step() {
     fi
 }
 
+# A step in the background, beside the others, collected at the end
+background=()
+background_step() {
+    local name=$1
+    shift
+    echo "=== $name (background): $*"
+    ( start=$SECONDS
+      "$@" > "$out/$name.log" 2>&1
+      echo "$? $((SECONDS - start))" > "$out/$name.status" ) &
+    background+=("$name")
+}
+
+collect() {
+    local name status seconds
+    wait
+    for name in "${background[@]}"; do
+        status=1
+        seconds=0
+        [ -f "$out/$name.status" ] && read -r status seconds < "$out/$name.status"
+        if [ "$status" -eq 0 ]; then
+            passed=$((passed + 1))
+            echo "--- $name passed in $seconds s (background)"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "--- $name FAILED in $seconds s (background); last lines:"
+            tail -40 "$out/$name.log"
+        fi
+    done
+}
+
 # Installs and tools
 step install bash scripts/install.sh
 
@@ -37,6 +68,18 @@ step model python3 model/test_model.py
 
 # Final revision's source against its patch
 step drop_patch make drop-patch-check
+
+# The patched RTL of the metal revision and of the speed grade, then their
+# function sign-offs and the property checks beside the other steps: the
+# grade's SISO change against release 1.1's, and the mutants that no
+# testbench run catches, each with its bad inputs
+step metal_rtl make metal-rtl metal-design-check
+step fast_rtl make fast-rtl fast-design-check
+background_step metal_signoff_function signoff run signoff/sundress_tpd_metal.toml \
+    --only lock,design,bench,coverage,mutants --out "$out/metal_signoff_function"
+background_step fast_signoff_function signoff run signoff/sundress_tpd_fast.toml \
+    --only lock,design,bench,coverage,mutants --out "$out/fast_signoff_function"
+background_step proofs make -j6 -O fast-siso-proof fast-siso-proof-bad mutant-proofs mutant-proofs-bad
 
 # Both revisions: function sign-off, flow through global placement with its
 # checks, early sign-off, equivalence of the placed netlist, own checks
@@ -58,21 +101,15 @@ for revision in base drop; do
     step "${revision}_own_checks" make REVISION=$revision own-checks
 done
 
-# Metal revision: patched RTL, function sign-off and the unit testbench of
-# the held count, which must miss on the final revision
-step metal_rtl make metal-rtl metal-design-check
-step metal_signoff_function signoff run signoff/sundress_tpd_metal.toml \
-    --only lock,design,bench,coverage,mutants --out "$out/metal_signoff_function"
+# Metal revision: the unit testbench of the held count, which must miss on
+# the final revision
 step metal_ring_saturation make ring-saturation
 step metal_ring_saturation_bad make ring-saturation-bad
 
-# Speed grade: its copy of the RTL, function sign-off at 8.00 ns, flow
-# through global placement with its constraint and floorplan checks, early
-# sign-off on the placed DEF, equivalence of the placed netlist, own checks,
-# and the property check of the crossbar's copies against release 1.1's
-step fast_rtl make fast-rtl fast-design-check
-step fast_signoff_function signoff run signoff/sundress_tpd_fast.toml \
-    --only lock,design,bench,coverage,mutants --out "$out/fast_signoff_function"
+# Speed grade: flow through global placement with its constraint and
+# floorplan checks, early sign-off on the placed DEF, equivalence of the
+# placed netlist, own checks, and the property check of the crossbar's
+# copies against release 1.1's
 step fast_flow make REVISION=fast place
 step fast_floorplan_targets make REVISION=fast check-floorplan
 step fast_early_def make REVISION=fast early-def
@@ -83,10 +120,7 @@ step fast_own_checks make REVISION=fast own-checks
 step fast_crossbar_proof make fast-crossbar-proof
 step fast_crossbar_proof_bad make fast-crossbar-proof-bad
 
-# Property checks side by side: the grade's SISO change against release
-# 1.1's, and the mutants that no testbench run catches, each with its bad
-# inputs
-step proofs make -j6 -O fast-siso-proof fast-siso-proof-bad mutant-proofs mutant-proofs-bad
+collect
 
 echo
 for name in "${failures[@]}"; do
