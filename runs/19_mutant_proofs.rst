@@ -62,7 +62,10 @@ machine, took 60 s (19 s of it in PDR), 112 s, more than 5 min (twice,
 stopped) and more than 30 min (the CI run of commit 5c03618, stopped at PDR
 frame 241). The check therefore runs four PDR engines side by side
 and takes the first answer, which proved it in 2 min 12 s and 2 min 14 s in
-two runs. The base revision's run, on the same files as the grade's, was
+two runs. In a CI run of commit c4bd23d, beside the other checks, the
+four engines had not answered after 8 minutes, so the grade's check of 93
+was taken out of ``mutant-proofs`` and CI and runs as ``make
+mutant-proofs-slow``. The base revision's run, on the same files as the grade's, was
 stopped after 15 min while three other checks ran beside it, with one
 engine. It is not part of ``mutant-proofs``.
 

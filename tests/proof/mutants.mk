@@ -20,7 +20,12 @@ PROOF_91_base  := siso base design.json
 PROOF_91_final := siso final design_drop.json
 PROOF_91_metal := siso final design_metal.json
 PROOF_91_fast  := siso fast design_fast.json
-PROOFS         := 15_base 15_final 15_metal 15_fast 93_fast 91_base 91_final 91_metal 91_fast
+PROOFS         := 15_base 15_final 15_metal 15_fast 91_base 91_final 91_metal 91_fast
+
+# Mutant 93's check takes from under a minute to more than half an hour by
+# the course of PDR on the same model, so it runs apart from
+# mutant-proofs and CI
+PROOFS_SLOW    := 93_fast
 
 # The sequencer and input buffer are the same files at every level, and
 # mutant 93 survives only on the speed grade, so the other levels run apart
@@ -38,12 +43,15 @@ PROOF_BAD_91       := siso base_deep design.json bad
 PROOF_BAD_91_lemma := siso base_deep design.json ungated
 PROOFS_BAD         := 15 93 91 91_lemma
 
-.PHONY: mutant-proofs mutant-proofs-bad $(addprefix mutant-proof-,$(PROOFS) $(PROOFS_OPEN)) $(addprefix mutant-proof-bad-,$(PROOFS_BAD))
+.PHONY: mutant-proofs mutant-proofs-slow mutant-proofs-bad $(addprefix mutant-proof-,$(PROOFS) $(PROOFS_SLOW) $(PROOFS_OPEN)) $(addprefix mutant-proof-bad-,$(PROOFS_BAD))
 
 mutant-proofs: $(addprefix mutant-proof-,$(PROOFS))
 	@echo "mutant-proofs: $(words $(PROOFS)) checks proved"
 
-$(addprefix mutant-proof-,$(PROOFS) $(PROOFS_OPEN)): mutant-proof-%: $(PROOF_INPUTS)
+mutant-proofs-slow: $(addprefix mutant-proof-,$(PROOFS_SLOW))
+	@echo "mutant-proofs-slow: $(words $(PROOFS_SLOW)) checks proved"
+
+$(addprefix mutant-proof-,$(PROOFS) $(PROOFS_SLOW) $(PROOFS_OPEN)): mutant-proof-%: $(PROOF_INPUTS)
 	@echo "mutant-proof-$*:"
 	scripts/mutant_proof.sh $(word 1,$(PROOF_$*)) $(word 2,$(PROOF_$*)) $(word 3,$(PROOF_$*)) $(PROOF_DIR)/$*
 
