@@ -312,7 +312,9 @@ names are those of the top-level testbench (``+test=NAME``) or of the flow.
        at either clock, so some core cycles of a transfer get no reset edge,
        6 of 53 at 8.00 ns against 3 of 50 at 8.47 ns.
      - low
-     - None in the design. The testbench is locked for the grade, so the
-       sweep's step stays, and the cycles that no reset edge reaches are
-       recorded.
-     - run 14's record of the reset sweep's unreached cycles
+     - None in the design. At release 1.2 the testbench was locked and
+       the unreached cycles were recorded (run 14). After the release the
+       sweeps were rewritten to aim a core reset, a ring reset and both at
+       every ``clk`` and ``ring_clk`` cycle of a transfer from the run's
+       periods, and they reach every one at 8.47 and 8.00 ns (run 18).
+     - run 14's record of the unreached cycles, run 18's of the new sweeps

@@ -107,6 +107,33 @@ The items that the release leaves open are the following:
   mutant check, which runs the top-level testbench alone.
 * Release 1.0's global-route overflow of 999 tracks stays, since the
   revision keeps release 1.0's wiring (``signoff/pending``).
-* The kit's density and extra DRC rules were not run on release 1.1.
+* The kit's density rules were not run on release 1.1, because the chip
+  adds the metal fill. Its extra DRC rules ran after the release (section
+  4).
 * The items of release 1.0 that stay open are those of its release notes
   (sections 3 and 4).
+
+4. Checks after the release
+===========================
+
+The checks below were run on release 1.1 before the chip's tape-out. None
+of them found a fault, so its RTL, ECO script and layout are unchanged, and
+no mask above Metal4 changed.
+
+* The kit's extra DRC rules, which every sign-off run of this size leaves
+  out, on release 1.1's GDS: 862 rules, no marker, in 44 minutes (run 16).
+* The testbench's reset sweeps now reach every ``clk`` and ``ring_clk``
+  cycle of a transfer at 8.47 ns, for a core reset, a ring reset and both
+  together (119 of 119 and 20 of 20, where a ring reset alone in a CLEAR
+  can reach 39 of the ``clk`` cycles), against 47 of 50 before (run 18).
+  A least-lag check of the counter copies catches mutants 108 and 110. The
+  metal revision's function sign-off covers 558 of 558 lines and 179 of 180
+  branches and catches 29 of 30 and 19 of 20 mutants.
+* The two survivors, 15 and 91, are proved unobservable at the ports by
+  property checks from the all-zero start, at the register ring and at the
+  component SISO (run 19).
+* ``make signoff-metal`` from a clean checkout of 5c03618 with the new
+  testbench, on release 1.0's layout rebuilt and checked against its
+  checksums: SIGNOFF PASS with the lock and record checks passed, the
+  routed DEF equal to run 10's and run 10's figures (setup +0.106 ns, hold
+  +0.035 ns, 108.0 mW), in 41 minutes on a shared machine (run 20).

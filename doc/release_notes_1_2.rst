@@ -123,31 +123,62 @@ The items that the release leaves open are the following:
   alone, in both of its modes for free registers. The crossbar change is
   proved by a property check against release 1.1's crossbar from an
   all-zero start (``make fast-crossbar-proof``, run 14), and the SISO change
-  is not proved. The changes are
-  covered by the locked testbench, whose 12 runs pass on the RTL and both
-  netlists, and by sign-off's proofs of the netlists against the grade's own
-  RTL.
+  by induction after the release (section 4). Neither the crossbar from
+  another start nor the whole top in one proof is proved.
 * The placed stage, with ideal clocks and before any repair, read -0.40 ns
   on the fitted wire estimates, not within 0.1 ns of closing (run 13). The
   grade closes through the repair after the clock trees (+0.401 ns), the
   repair on the global routes (+0.108 ns) and the ECO stage.
-* The testbench's core-reset sweep steps 9.05 ns, more than one period at
-  8.00 ns, so 6 of the 53 core cycles of a transfer get no reset edge (6
-  or 7 in the CLEAR sweep, by the ring phase). The testbench is locked for
-  the grade, and run 14 lists the cycles.
 * The held count needs 65,535 failing frames, which the top-level testbench
   cannot reach. It is simulated only in the unit testbench of the register
   ring on release 1.1's RTL, whose register ring the grade takes unchanged,
   and on the grade's netlists it is covered by sign-off's equivalence
   checks.
-* The kit's density and extra DRC rules were not run on release 1.2,
-  because the chip adds the metal fill and the extra rules are left out of
-  every sign-off run of this size.
+* The kit's density rules were not run on release 1.2, because the chip
+  adds the metal fill. Its extra DRC rules, which every sign-off run of this
+  size leaves out, ran after the release on release 1.2's GDS in a run of
+  their own (run 16, commit 328c1de): 862 rules, no marker, 47 minutes.
 * The transmitter's encoder must use the Hamming position order of the
   specification (section 1.1), which has not been confirmed.
 * Sign-off holds the static drop to the whole 3%, while the block's share is
   1%. The grade lies under 0.14% on both rails.
 * The other known weaknesses of release 1.0 stay (release notes of release
-  1.0, section 4): the mutants that no port check can catch, the gaps of
+  1.0, section 4): the mutants that no port check can catch (each now
+  caught or proved unobservable, section 4), the gaps of
   the testbench, the assumed TopMetal2 grid of the chip and power from a
   workload run without cell delays.
+
+4. Checks after the release
+===========================
+
+The checks below were run on release 1.2 before the chip's tape-out. None
+of them found a fault, so its RTL, constraints, layout and views are
+unchanged.
+
+* The kit's extra DRC rules on release 1.2's GDS: 862 rules, no marker, in
+  47 minutes (run 16).
+* The SISO change proved equal to release 1.1's SISO and extrinsic update
+  by induction, with the invariant that the grade's 80-bit output register
+  holds the scaled extrinsic and decision formed from release 1.1's 224-bit
+  register and that every other register is equal (``make
+  fast-siso-proof``, run 17). The earlier PDR failure came from the
+  harness: free inputs broke the SISO's own assertion that the two paths
+  never finish in the same cycle. The proof fails on a wrong rounding of
+  the scaling and on an inverted decision. With the crossbar's proof (run
+  14), the unchanged files and the changed wiring between the two units,
+  it covers the grade against release 1.1 at the level of the units, from
+  the all-zero start.
+* The testbench's reset sweeps now reach every ``clk`` and ``ring_clk``
+  cycle of a transfer at 8.00 ns, for a core reset, a ring reset and both
+  together (125 of 125 and 20 of 20, where a ring reset alone in a CLEAR
+  can reach 34 of the ``clk`` cycles), against 47 of 53 before (run 18).
+  A least-lag check of the counter copies catches mutant 109. The grade's
+  function sign-off covers 583 of 583 lines and 183 of 184 branches and
+  catches 29 of 30 and 18 of 20 mutants.
+* The three survivors are proved unobservable at the ports by property
+  checks from the all-zero start: 15 at the register ring, 91 at the
+  component SISO and 93 at the sequencer and input buffer (run 19).
+* ``make signoff-fast`` from a clean checkout of 5c03618 with the new
+  testbench: SIGNOFF PASS with the lock and record checks passed, the
+  routed DEF equal to run 14's and run 14's figures (setup +0.124 ns, hold
+  +0.079 ns, 115.5 mW), in 39 minutes on a shared machine (run 20).

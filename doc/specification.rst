@@ -883,14 +883,18 @@ hard decision of each position (80 bits in all), formed from the values that
 release 1.1's register takes, and the extrinsic update uses them directly.
 
 Both changes keep release 1.1's behaviour cycle for cycle. The top-level
-testbench is locked for the grade and passes its 12 runs unchanged at 8.00
-ns on the RTL and on the synthesized and final netlists. The equivalence
+testbench passes its 12 runs at 8.00 ns on the RTL and on the synthesized
+and final netlists, the testbench of release 1.2 unchanged (run 14) and the
+later one with its new reset sweeps (runs 18 and 20). The equivalence
 checker could not pair the copied registers or the moved logic with release
 1.1's RTL, for the grade as a whole or for either change alone. The
 crossbar change is proved instead by a property check of both crossbars
-side by side from an all-zero start (run 14), and the SISO change stays
-unproved. Sign-off's equivalence check proves
-the grade's netlists equal to the grade's own RTL.
+side by side from an all-zero start (run 14), and the SISO change by an
+induction over the SISO and extrinsic update of both releases, whose
+invariant states that the grade's output register holds the scaled
+extrinsic and decision formed from release 1.1's register and that every
+other register is equal (run 17). Sign-off's equivalence check proves the
+grade's netlists equal to the grade's own RTL.
 
 12.4 Timing budgets
 -------------------

@@ -125,7 +125,7 @@ Two abstractions make the proofs small:
   value that they give. Without this the first proof had not ended when
   it was stopped after 15 minutes.
 
-The command and its figures are given below (commit: this commit, one
+The command and its figures are given below (commit 3d70e50, one
 thread for each proof).
 
 ::

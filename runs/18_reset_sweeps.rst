@@ -107,7 +107,7 @@ Mutant                       Period  Result of ``+test=reset_sweep +transfer=ref
 109, speed grade             8.00    ``request 60037c65 sampled at ring_clk edge 3 ... 0003``
 ===========================  ======  ===================================================================
 
-The function sign-off of each level ran on the working tree of this commit,
+The function sign-off of each level ran on the working tree of commit c1dfeac,
 after ``make metal-rtl fast-rtl``, with its own output folder, two at a time
 on four cores, each with ``-j 2``, for example:
 

@@ -171,3 +171,43 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - n/a
      - 0 (extra and main rules)
      - n/a
+   * - `17 <17_siso_proof.rst>`_
+     - 3d70e50
+     - property check of the speed grade's SISO change against release
+       1.1, proved by induction; no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `18 <18_reset_sweeps.rst>`_
+     - c1dfeac
+     - function sign-off of the four levels with the testbench's new reset
+       sweeps and least-lag check; no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `19 <19_mutant_proofs.rst>`_
+     - 59a8279
+     - property checks of surviving mutants 15 and 93; 91 not proved; no
+       layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `20 <20_tapeout_signoff.rst>`_
+     - 5c03618
+     - full sign-off of the four levels again from clean checkouts, with
+       the new testbench; grade, metal, final, base
+     - +0.124, +0.106, +0.105, +0.141
+     - 0
+     - +0.079, +0.035, +0.035, +0.038
+     - 1,449, 999, 999, 850
+     - 0
+     - 755,008 (grade)
