@@ -12,11 +12,13 @@ include tools/tools.mk
 
 # REVISION=base builds the base revision, REVISION=drop the final revision
 # (release 1.0), REVISION=metal the metal revision (release 1.1) and
-# REVISION=fast the 125 MHz speed grade (release 1.2). Each has its own
+# REVISION=fast the 125 MHz speed grade (release 1.2) and REVISION=lowpower
+# the low-power revision (release 1.3). Each has its own
 # design file, build folder, sign-off configuration and sign-off folder. The
 # first two share the flow's scripts and settings; the metal revision is an
-# ECO on release 1.0's routed layout; the speed grade runs the same scripts
-# with its own settings (FLOW_SETTINGS) and constraints.
+# ECO on release 1.0's routed layout; the speed grade and the low-power
+# revision run the same scripts with their own settings (FLOW_SETTINGS) and
+# constraints.
 REVISION ?= base
 ifeq ($(REVISION),base)
 DESIGN_FILE    := design.json
@@ -56,8 +58,19 @@ FLOORPLAN_PINS := build/flow/pins.tcl
 FLOORPLAN_BASE := build/flow/1_floorplan.def
 FLOW_SETTINGS  := flow/fast_settings.tcl flow/fast_wire_rc.tcl
 CONSTRAINTS    := constraints/fast
+else ifeq ($(REVISION),lowpower)
+DESIGN_FILE    := design_lowpower.json
+FLOW_DIR       := build/flow_lowpower
+SIGNOFF_CONFIG := signoff/sundress_tpd_lowpower.toml
+SIGNOFF_OUT    := build/signoff/full_lowpower
+HANDOFF_DIR    := build/handoff_lowpower
+PICTURE_ROUTED := doc/layout_routed_lowpower.png
+FLOORPLAN_PINS := build/flow/pins.tcl
+FLOORPLAN_BASE := build/flow/1_floorplan.def
+FLOW_SETTINGS  := flow/lowpower_settings.tcl
+CONSTRAINTS    := constraints/lowpower
 else
-$(error REVISION must be base, drop, metal or fast, not $(REVISION))
+$(error REVISION must be base, drop, metal, fast or lowpower, not $(REVISION))
 endif
 # The released revisions keep the shared settings and constraints
 FLOW_SETTINGS ?=
@@ -75,7 +88,7 @@ export NETLIST := $(FLOW_DIR)/synth/sundress_tpd.v
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed eco eco-check clock-report signoff signoff-drop signoff-metal signoff-fast signoff-scripts worst-paths picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
+.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed eco eco-check clock-report signoff signoff-drop signoff-metal signoff-fast signoff-lowpower signoff-scripts worst-paths picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -160,9 +173,9 @@ $(NETLIST): $(FLOW_DIR)/synth.hash
 $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/pins.tcl &: $(FLOW_DIR)/floorplan.hash
 	STAGE_INPUT= $(call pnr_run,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
 
-# The final revision and the speed grade start from the base revision's
-# floorplan, which the base's own rules build.
-ifneq ($(filter drop fast,$(REVISION)),)
+# The final revision, the speed grade and the low-power revision start from
+# the base revision's floorplan, which the base's own rules build.
+ifneq ($(filter drop fast lowpower,$(REVISION)),)
 build/flow/pins.tcl build/flow/1_floorplan.def build/flow/1_floorplan.odb &: FORCE
 	$(MAKE) REVISION=base floorplan
 endif
@@ -520,6 +533,10 @@ signoff-metal:
 signoff-fast:
 	$(MAKE) REVISION=fast signoff
 
+# The low-power revision's sign-off, laid out anew from its own synthesis
+signoff-lowpower:
+	$(MAKE) REVISION=lowpower signoff
+
 ci:
 	bash scripts/ci.sh
 
@@ -533,5 +550,6 @@ clean-flow:
 include eco/eco.mk
 include eco/metal.mk
 include fast/fast.mk
+include lowpower/lowpower.mk
 include scripts/own.mk
 include tests/proof/mutants.mk
