@@ -98,6 +98,7 @@ module sundress_tpd
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .llr_in_valid (llr_in_valid),
     .llr_in_first (llr_in_first),
     .llr_in_data  (llr_in_data),
