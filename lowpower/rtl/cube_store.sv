@@ -304,26 +304,28 @@ module cube_store
     end
   end
 
-  // Each first-pass read is written back FIRST_WRITE_DELAY edges later, on
-  // port B at the word's address, with the channel LLRs that the input
-  // buffer gave for it (the word that release 1.1 wrote on port A), zero y
-  // and z extrinsics and every bit enabled; and port B makes no other
-  // first-pass write. The delay is that of an x pass from the capture
-  // register to port B's write registers. A core reset abandons the reads
-  // in flight, and the pipeline's valid bits clear with it.
+  // Each first-pass write carries the channel LLRs that the input buffer
+  // gave for its word FIRST_WRITE_DELAY edges earlier (the word that release
+  // 1.1 wrote on port A then), at the same address, with zero y and z
+  // extrinsics and every bit enabled; and every first-pass read gets its
+  // write unless a core reset came between. The delay is that of an x pass
+  // from the capture register to port B's write registers, and the reset
+  // history below lists one term per edge of it.
   localparam int FIRST_WRITE_DELAY = 13;
 
   for (genvar bank = 0; bank < 8; bank++) begin : gen_first_write_check
     first_write_channel: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      channel_valid |-> ##FIRST_WRITE_DELAY
-        (b_enable_q[bank] && b_field_q[bank][0]
+      (b_enable_q[bank] && b_field_q[bank][0]) |->
+        ($past(channel_valid, FIRST_WRITE_DELAY)
          && b_address_q[bank] == $past({channel_row, channel_half}, FIRST_WRITE_DELAY)
          && {b_data_in[bank][19:16], b_data_in[bank][3:0]} == $past(channel_data[bank], FIRST_WRITE_DELAY)
          && b_data_in[bank][31:24] == 8'd0 && b_data_in[bank][15:8] == 8'd0
          && b_mask[bank] == {32{1'b1}}));
 
-    first_write_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      (b_enable_q[bank] && b_field_q[bank][0]) |-> $past(channel_valid, FIRST_WRITE_DELAY));
+    first_write_every_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      ($past(channel_valid, FIRST_WRITE_DELAY)
+       && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8) && $past(rst_n, 9) && $past(rst_n, 10) && $past(rst_n, 11) && $past(rst_n, 12) && $past(rst_n, 13))
+      |-> (b_enable_q[bank] && b_field_q[bank][0]));
   end
 
 endmodule
