@@ -551,5 +551,6 @@ include eco/eco.mk
 include eco/metal.mk
 include fast/fast.mk
 include lowpower/lowpower.mk
+include lowpower/activity.mk
 include scripts/own.mk
 include tests/proof/mutants.mk
