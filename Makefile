@@ -552,5 +552,6 @@ include eco/metal.mk
 include fast/fast.mk
 include lowpower/lowpower.mk
 include lowpower/activity.mk
+include lowpower/proof.mk
 include scripts/own.mk
 include tests/proof/mutants.mk
