@@ -118,18 +118,20 @@ module cube_store
     b_channel_q <= update_channel;
   end
 
-  // Later passes copy the new extrinsic into every field and the mask picks
-  // one; a first-pass write fills the word.
+  // Later passes copy the new extrinsic into every extrinsic field and the
+  // mask picks one; a first-pass write fills the word with zero y and z
+  // fields. The channel field is written only in the first pass, so it takes
+  // the channel register straight.
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       for (int frame = 0; frame < 2; frame++) begin
-        if (b_field_q[bank][0]) begin
-          b_data_in[bank][16 * frame +: 16] = {8'd0, b_data_q[bank][4 * frame +: 4], b_channel_q[bank][4 * frame +: 4]};
-        end else begin
-          b_data_in[bank][16 * frame +: 16] = {4{b_data_q[bank][4 * frame +: 4]}};
-        end
-        b_mask[bank][16 * frame +: 16] = {{4{b_field_q[bank][3]}}, {4{b_field_q[bank][2]}},
-                                          {4{b_field_q[bank][1]}}, {4{b_field_q[bank][0]}}};
+        logic [3:0] extrinsic;
+        logic [3:0] other_field;
+        extrinsic   = b_data_q[bank][4 * frame +: 4];
+        other_field = b_field_q[bank][0] ? 4'd0 : extrinsic;
+        b_data_in[bank][16 * frame +: 16] = {other_field, other_field, extrinsic, b_channel_q[bank][4 * frame +: 4]};
+        b_mask[bank][16 * frame +: 16]    = {{4{b_field_q[bank][3]}}, {4{b_field_q[bank][2]}},
+                                             {4{b_field_q[bank][1]}}, {4{b_field_q[bank][0]}}};
       end
     end
   end

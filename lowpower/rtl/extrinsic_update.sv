@@ -3,9 +3,10 @@
 // Extrinsic scaling, write-back format and decision output (low-power
 // revision)
 // ============================================================================
-// Against release 1.1: the first pass's channel LLRs are taken from the
-// a-priori value and go to the write-back beside the extrinsic, so that the
-// cube store writes each word once in that pass; the frame registers and
+// Against release 1.1: the scaled extrinsic and the decision come registered
+// from the SISO, as in the speed grade; the first pass's channel LLRs, also
+// registered by the SISO, go to the write-back beside the extrinsic, so that
+// the cube store writes each word once in that pass; the frame registers and
 // the decision beat register stand under clock gates.
 
 module extrinsic_update
@@ -17,8 +18,9 @@ module extrinsic_update
 
   input  logic                siso_valid,
   input  logic [TAG_BITS-1:0] siso_tag,
-  input  logic [127:0]        siso_extrinsic,
-  input  logic [95:0]         siso_apriori,
+  input  logic [15:0][3:0]    siso_scaled,
+  input  logic [15:0]         siso_decision,
+  input  logic [15:0][3:0]    siso_channel,
   input  logic [15:0]         siso_channel_sign,
 
   output logic                update_valid,
@@ -41,33 +43,14 @@ module extrinsic_update
   assign tag = row_tag_t'(siso_tag);
 
   // ------------------------------------------------------------------------
-  // Scaling by 3/4 and saturation
+  // Scaled extrinsic and decision, registered by the SISO
   // ------------------------------------------------------------------------
 
   logic [15:0][3:0] scaled;
   logic [15:0]      decision;
 
-  always_comb begin
-    for (int position = 0; position < 16; position++) begin
-      logic signed [7:0] extrinsic;
-      logic signed [5:0] apriori;
-      logic signed [8:0] total;
-      logic [7:0]        magnitude;
-      logic [9:0]        product;
-      logic [2:0]        level;
-
-      extrinsic = siso_extrinsic[8 * position +: 8];
-      apriori   = siso_apriori[6 * position +: 6];
-
-      magnitude = extrinsic[7] ? 8'(-extrinsic) : 8'(extrinsic);
-      product   = (10'(magnitude) * 10'd3 + 10'd2) >> 2;
-      level     = product > 10'd7 ? 3'd7 : product[2:0];
-      scaled[position] = extrinsic[7] ? 4'(-{1'b0, level}) : {1'b0, level};
-
-      total = 9'(apriori) + 9'(extrinsic);
-      decision[position] = total[8];
-    end
-  end
+  assign scaled   = siso_scaled;
+  assign decision = siso_decision;
 
   // ------------------------------------------------------------------------
   // Frame realignment and half-row writes
@@ -152,9 +135,9 @@ module extrinsic_update
   // Channel LLRs of the first pass
   // ------------------------------------------------------------------------
 
-  // In the first pass both extrinsic inputs are zero, so the a-priori value
-  // is the channel LLR sign-extended and its low four bits are the LLR. The
-  // registers load only in that pass, under gates of their own.
+  // The SISO registers the first pass's channel LLRs, and holds them between
+  // first-pass rows. These registers load only in that pass, under gates of
+  // their own.
   logic [15:0][3:0] channel0_q;
   logic [15:0][3:0] channel1_q;
   logic [7:0][3:0]  channel0_half1_q;
@@ -163,11 +146,7 @@ module extrinsic_update
   logic             channel1_clk;
   logic             channel_half1_clk;
 
-  always_comb begin
-    for (int position = 0; position < 16; position++) begin
-      channel[position] = siso_apriori[6 * position +: 4];
-    end
-  end
+  assign channel = siso_channel;
 
   clock_gate u_channel0_gate (
     .clk       (clk),

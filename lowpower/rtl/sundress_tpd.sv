@@ -4,7 +4,8 @@
 // ============================================================================
 // Against release 1.1: the first pass's channel LLRs and its flag go from
 // the extrinsic update through the write rotator to the cube store, which
-// writes each word of that pass once on port B.
+// writes each word of that pass once on port B. As in the speed grade, the
+// SISO hands the update the scaled extrinsic and the decision.
 
 module sundress_tpd
   import sundress_pkg::*;
@@ -201,8 +202,9 @@ module sundress_tpd
 
   logic                siso_out_valid;
   logic [TAG_BITS-1:0] siso_out_tag;
-  logic [127:0]        siso_out_extrinsic;
-  logic [95:0]         siso_out_apriori;
+  logic [15:0][3:0]    siso_out_scaled;
+  logic [15:0]         siso_out_decision;
+  logic [15:0][3:0]    siso_out_channel;
   logic [15:0]         siso_out_channel_sign;
   logic [15:0]         corrected_flips;
   logic                frame_failed;
@@ -221,8 +223,9 @@ module sundress_tpd
     .in_extrinsic_b   (siso_in_extrinsic_b),
     .out_valid        (siso_out_valid),
     .out_tag          (siso_out_tag),
-    .out_extrinsic    (siso_out_extrinsic),
-    .out_apriori      (siso_out_apriori),
+    .out_scaled       (siso_out_scaled),
+    .out_decision     (siso_out_decision),
+    .out_channel      (siso_out_channel),
     .out_channel_sign (siso_out_channel_sign)
   );
 
@@ -232,8 +235,9 @@ module sundress_tpd
     .test_mode            (test_mode),
     .siso_valid           (siso_out_valid),
     .siso_tag             (siso_out_tag),
-    .siso_extrinsic       (siso_out_extrinsic),
-    .siso_apriori         (siso_out_apriori),
+    .siso_scaled          (siso_out_scaled),
+    .siso_decision        (siso_out_decision),
+    .siso_channel         (siso_out_channel),
     .siso_channel_sign    (siso_out_channel_sign),
     .update_valid         (update_valid),
     .update_axis          (update_axis),
