@@ -43,8 +43,8 @@ quote="'"
 
 case $check in
 ring)
-  copy reset_sync sync_2ff register_ring_core register_ring_node register_ring
-  cp tests/proof/ring_pair.sv tests/proof/ring_miter.sv tests/proof/ring.sby "$work/"
+  copy reset_sync sync_2ff register_ring_core register_ring_node register_ring clock_gate
+  cp tests/proof/ring_pair.sv tests/proof/ring_miter.sv tests/proof/ring.sby tests/proof/clock_gate_model.sv "$work/"
   mutate sync_2ff sync_2ff_mutant -e 's/^module sync_2ff ($/module sync_2ff_mutant (/' \
     -e "/^      meta   <= 1${quote}b0;\$/d" -e '/^      meta   <= d;$/d' \
     -e 's/^  logic stable;$/  logic stable;\n\n  always_ff @(posedge clk) begin\n    meta <= d;\n  end/'
@@ -93,6 +93,7 @@ if [ "$check" = siso ]; then
   case $task in
   final) defines="-D LEVEL_FINAL" ;;
   fast)  defines="-D LEVEL_FINAL -D LEVEL_FAST" ;;
+  lowpower) defines="-D LEVEL_FINAL -D LEVEL_LOWPOWER" ;;
   *)     defines="" ;;
   esac
   [ "$variant" = ungated ] && defines="$defines -D NO_VALID_CONDITION"

@@ -8,19 +8,21 @@
 
 PROOF_DIR    := build/proof
 PROOF_INPUTS := scripts/mutant_proof.sh $(wildcard tests/proof/*.sv tests/proof/*.sby tests/proof/*.py) fast/proof/siso_gates.py \
-                $(METAL_DIR)/rtl.applied $(FAST_DIR)/rtl.applied
+                $(METAL_DIR)/rtl.applied $(FAST_DIR)/rtl.applied $(LOWPOWER_DIR)/rtl.applied
 
 # Check, sby task and design file of each proof
 PROOF_15_base  := ring base design.json
 PROOF_15_final := ring final design_drop.json
 PROOF_15_metal := ring final design_metal.json
 PROOF_15_fast  := ring fast design_fast.json
+PROOF_15_lowpower := ring lowpower design_lowpower.json
 PROOF_93_fast  := sequencer proof design_fast.json
 PROOF_91_base  := siso base design.json
 PROOF_91_final := siso final design_drop.json
 PROOF_91_metal := siso final design_metal.json
 PROOF_91_fast  := siso fast design_fast.json
-PROOFS         := 15_base 15_final 15_metal 15_fast 91_base 91_final 91_metal 91_fast
+PROOF_91_lowpower := siso lowpower design_lowpower.json
+PROOFS         := 15_base 15_final 15_metal 15_fast 15_lowpower 91_base 91_final 91_metal 91_fast 91_lowpower
 
 # Mutant 93's check takes from under a minute to more than half an hour by
 # the course of PDR on the same model, so it runs apart from

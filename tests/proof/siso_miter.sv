@@ -18,7 +18,16 @@ module siso_miter (
   // -------------------------------------------------------------------------
   // Outputs of each copy
   // -------------------------------------------------------------------------
-`ifdef LEVEL_FAST
+`ifdef LEVEL_LOWPOWER
+  localparam int WIDTH = 177;
+`define SISO_OUTPUTS(out) \
+    .out_valid        (out[0]), \
+    .out_tag          (out[16:1]), \
+    .out_scaled       (out[80:17]), \
+    .out_decision     (out[96:81]), \
+    .out_channel      (out[160:97]), \
+    .out_channel_sign (out[176:161])
+`elsif LEVEL_FAST
   localparam int WIDTH = 113;
 `define SISO_OUTPUTS(out) \
     .out_valid        (out[0]), \

@@ -1,0 +1,23 @@
+// ===========================================================================
+// clock_gate_model.sv
+// Clock-gate cell of the kit, as a latch and an AND
+// ===========================================================================
+
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
