@@ -69,12 +69,15 @@ FLOORPLAN_PINS := build/flow/pins.tcl
 FLOORPLAN_BASE := build/flow/1_floorplan.def
 FLOW_SETTINGS  := flow/lowpower_settings.tcl
 CONSTRAINTS    := constraints/lowpower
+CTS_INPUT      := $(FLOW_DIR)/3_3_reset.odb
 else
 $(error REVISION must be base, drop, metal, fast or lowpower, not $(REVISION))
 endif
-# The released revisions keep the shared settings and constraints
+# The released revisions keep the shared settings and constraints, and build
+# the clock trees on the placed design
 FLOW_SETTINGS ?=
 CONSTRAINTS   ?= constraints
+CTS_INPUT     ?= $(FLOW_DIR)/3_place.odb
 FUNC_SDC      := $(CONSTRAINTS)/func.sdc
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
 # The first file of FLOW_SETTINGS is the one that the layout scripts source
@@ -140,7 +143,7 @@ $(FLOW_DIR)/stitch.hash: $(FLOW_DIR)/3_1_gplace.odb flow/scan_stitch.tcl flow/sp
 $(FLOW_DIR)/place.hash: $(FLOW_DIR)/3_2_stitch.odb flow/place.tcl flow/report.tcl $(FLOW_TCL) FORCE
 	$(call stamp)
 
-$(FLOW_DIR)/cts.hash: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/clock_measure.tcl flow/report.tcl $(FLOW_TCL) FORCE
+$(FLOW_DIR)/cts.hash: $(CTS_INPUT) flow/cts.tcl flow/clock_measure.tcl flow/report.tcl $(FLOW_TCL) FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/repair.hash: $(FLOW_DIR)/4_1_cts.odb flow/repair.tcl flow/report.tcl $(FLOW_TCL) FORCE
@@ -192,8 +195,15 @@ $(FLOW_DIR)/3_2_stitch.odb $(FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/stitch.has
 $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(FLOW_DIR)/place.hash
 	STAGE_INPUT=$(FLOW_DIR)/3_2_stitch.odb $(call pnr_run,flow/place.tcl,$(FLOW_DIR)/3_place.log)
 
+# The low-power revision's core reset gets a tree of its own first
+$(FLOW_DIR)/reset.hash: $(FLOW_DIR)/3_place.odb flow/reset_tree.tcl flow/report.tcl $(FLOW_TCL) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/3_3_reset.odb: $(FLOW_DIR)/reset.hash
+	STAGE_INPUT=$(FLOW_DIR)/3_place.odb $(call pnr_run,flow/reset_tree.tcl,$(FLOW_DIR)/3_3_reset.log)
+
 $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/cts.hash
-	STAGE_INPUT=$(FLOW_DIR)/3_place.odb $(call pnr_run,flow/cts.tcl,$(FLOW_DIR)/4_1_cts.log)
+	STAGE_INPUT=$(CTS_INPUT) $(call pnr_run,flow/cts.tcl,$(FLOW_DIR)/4_1_cts.log)
 
 $(FLOW_DIR)/4_2_repair.odb: $(FLOW_DIR)/repair.hash
 	STAGE_INPUT=$(FLOW_DIR)/4_1_cts.odb $(call pnr_run,flow/repair.tcl,$(FLOW_DIR)/4_2_repair.log)

@@ -13,9 +13,22 @@ set sdc_file constraints/lowpower/func.sdc
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# A larger macro clock advance than release 1.0's 0.35 (about 0.5 ns at the
-# slow corner) gives the macro inputs more hold time, so that hold repair
-# puts fewer delay cells on them. The write and address registers stand
-# beside their macros and keep their setup at 8.47 ns. The speed grade built
-# 0.65 (about 0.9 ns) at 8.00 ns.
-set macro_clock_advance  0.65
+# Release 1.0 asked 0.35 ns of macro clock advance. 0.42 took the hold delay
+# cells from 634 to 432 (0.31 to 0.19 mW); 0.50 missed setup on the first
+# pass's channel write path, and 0.65 put over 1,100 delay cells on the read
+# capture (run 22).
+set macro_clock_advance  0.42
+# A slew aim of 0.15 ns in place of 0.10 took the clock buffers from 7.3 to
+# 6.3 mW, with register clock pins still under 0.2 ns at the slow corner.
+set cts_max_slew         0.15
+
+# ----------------------------------------------------------------------------
+# Reset tree
+# ----------------------------------------------------------------------------
+# The core reset gets a tree of its own after placement (reset_tree.tcl):
+# clusters of at most eight pins, within the library's fanout limit.
+set reset_tree_source     {u_core_reset_sync/stable$_DFF_P_}
+set reset_tree_bypass_cells {sg13g2_mux2_1 sg13g2_mux2_2}
+set reset_tree_cell       sg13g2_buf_4
+set reset_tree_fanout     8
+set reset_tree_min_sinks  200
