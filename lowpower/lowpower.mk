@@ -39,3 +39,35 @@ lowpower-design-check:
 	  b=json.load(open('design_lowpower.json'))['files']; \
 	  sys.exit(0 if b == ['$(LOWPOWER_RTL)/'+f for f in a] else 'design_lowpower.json does not list the revision\'s copy of design_drop.json\'s files')"
 	@echo "design_lowpower.json lists the $(words $(METAL_SRC_FILES)) units of the revision's copy"
+
+# ----------------------------------------------------------------------------
+# Power with the macro strobes counted edge by edge
+# ----------------------------------------------------------------------------
+# Sign-off's power takes the static probabilities of MEN, WEN and REN as
+# independent. The revision's strobes follow MEN, so its macro figure reads
+# low. The clock pin power of the macros is counted edge by edge in the RTL
+# workload run, which makes the same accesses, and put in place of sign-off's
+# estimate; the low-power revision's corrected figure must meet the power
+# goal. The RTL runs of the metal and low-power revisions are dumped.
+SRAM_TYP_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: power-corrected
+power-corrected: build/activity/$(REVISION)/register_activity.rst scripts/macro_energy.py
+	@mkdir -p build/own/$(REVISION)
+	python3 scripts/macro_energy.py --vcd build/activity/$(REVISION)/workload.vcd --lib $(SRAM_TYP_LIB) \
+	    --period-ns 8.47 --activity $(SIGNOFF_OUT)/activity/activity.tcl --report $(SIGNOFF_OUT)/report.json \
+	    $(if $(filter lowpower,$(REVISION)),--limits signoff/sundress_tpd_lowpower.limits.toml) \
+	    --title "SRAM access energy of the $(REVISION) revision" --out build/own/$(REVISION)/power_corrected.rst
+
+# ----------------------------------------------------------------------------
+# Power split of the last full sign-off
+# ----------------------------------------------------------------------------
+# By cell class, by unit and by clock gate, from sign-off's instance power
+# and workload activity, for any revision
+.PHONY: power-split
+power-split: scripts/power_split.py
+	@mkdir -p build/own/$(REVISION)
+	python3 scripts/power_split.py --instances $(SIGNOFF_OUT)/power/instances.tsv --netlist $(ECO_DIR)/6_final.v \
+	    --activity $(SIGNOFF_OUT)/activity/activity.tcl --clock clk --clock ring_clk \
+	    --title "Workload power of the $(REVISION) revision" --out build/own/$(REVISION)/power_split.rst \
+	    --csv build/own/$(REVISION)/power_split.csv
