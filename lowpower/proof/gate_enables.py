@@ -126,3 +126,23 @@ for module_name, module in design["modules"].items():
 
 design["modules"].pop(GATE_CELL, None)
 json.dump(design, open(sys.argv[1], "w"))
+
+# ----------------------------------------------------------------------------
+# Combinational nets
+# ----------------------------------------------------------------------------
+
+# Nets that are neither ports nor register outputs, listed beside OUT.json
+# for a proof that matches registers and ports only
+combinational = set()
+for module in design["modules"].values():
+    outputs = set()
+    for cell in module.get("cells", {}).values():
+        if cell["type"] in WITH_ENABLE:
+            outputs.update(bit for bit in cell["connections"]["Q"] if isinstance(bit, int))
+    for name, net in module.get("netnames", {}).items():
+        driven = [bit for bit in net["bits"] if isinstance(bit, int)]
+        if name not in module["ports"] and driven and not all(bit in outputs for bit in driven):
+            combinational.add(name)
+
+with open(sys.argv[1].removesuffix(".json") + ".combinational", "w") as listing:
+    listing.writelines(name + "\n" for name in sorted(combinational))
