@@ -14,6 +14,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 # Layout steps that need the place-and-route tool's own commands
 export PNR_HOOKS = tools/pnr_hooks.tcl
 export PNR_METAL_HOOKS = tools/pnr_metal_hooks.tcl
+export PNR_POWER_HOOKS = tools/pnr_power_hooks.tcl
 
 # ----------------------------------------------------------------------------
 # Synthesis
