@@ -70,6 +70,7 @@ FLOORPLAN_BASE := build/flow/1_floorplan.def
 FLOW_SETTINGS  := flow/lowpower_settings.tcl
 CONSTRAINTS    := constraints/lowpower
 CTS_INPUT      := $(FLOW_DIR)/3_3_reset.odb
+JUDGED_NAME    := 8_power
 else
 $(error REVISION must be base, drop, metal, fast or lowpower, not $(REVISION))
 endif
@@ -78,6 +79,9 @@ endif
 FLOW_SETTINGS ?=
 CONSTRAINTS   ?= constraints
 CTS_INPUT     ?= $(FLOW_DIR)/3_place.odb
+# Stage whose folder sign-off judges: the timing ECO's, or for the low-power
+# revision the power recovery's after it
+JUDGED_NAME   ?= 7_eco
 FUNC_SDC      := $(CONSTRAINTS)/func.sdc
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
 # The first file of FLOW_SETTINGS is the one that the layout scripts source
@@ -106,7 +110,7 @@ route:     $(FLOW_DIR)/5_2_route.odb
 routed-repair: $(FLOW_DIR)/5_3_routed_repair.odb
 final:     $(FLOW_DIR)/6_final.odb
 gds:       $(FLOW_DIR)/6_final.gds
-eco:       $(FLOW_DIR)/7_eco/6_final.gds
+eco:       $(FLOW_DIR)/$(JUDGED_NAME)/6_final.gds
 ifeq ($(REVISION),metal)
 eco:       $(NETLIST)
 endif
@@ -354,8 +358,37 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def flow/gds.py
 	$(call merge_gds,$(ECO_DIR)/6_final.def,$(FLOW_DIR)/7_eco_gds.log)
 	ln -sf 7_eco/6_final.gds $(FLOW_DIR)/7_eco.gds
 
-eco-check: $(ECO_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(ECO_DIR) --only slack,electrical,clocks,routing,antenna \
+# ----------------------------------------------------------------------------
+# Power recovery on sign-off's parasitics of the ECO's layout
+# ----------------------------------------------------------------------------
+# Cells are downsized and buffers removed on paths with slack, keeping the
+# ECO's margins, and the changed nets are routed again. Only the low-power
+# revision runs it.
+ifeq ($(REVISION),lowpower)
+POWER_INPUT := build/signoff/power_input_$(REVISION)
+POWER_SPEFS := $(addprefix $(POWER_INPUT)/parasitics/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)
+POWER_DIR   := $(FLOW_DIR)/8_power
+
+$(POWER_SPEFS) &: $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds $(NETLIST) $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(ECO_DIR) --only parasitics,slack,electrical \
+	  --out $(POWER_INPUT) || true
+	test -s $(word 1,$(POWER_SPEFS)) && test -s $(word 2,$(POWER_SPEFS))
+
+$(FLOW_DIR)/power.hash: $(FLOW_DIR)/7_eco.odb $(POWER_SPEFS) flow/power_recovery.tcl flow/report.tcl \
+                        $(PNR_POWER_HOOKS) $(FLOW_TCL) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/8_power.odb $(POWER_DIR)/6_final.def &: $(FLOW_DIR)/power.hash
+	POWER_SPEF_DIR=$(POWER_INPUT)/parasitics STAGE_INPUT=$(FLOW_DIR)/7_eco.odb \
+	  $(call pnr_run,flow/power_recovery.tcl,$(FLOW_DIR)/8_power.log)
+	ln -sfn ../synth $(POWER_DIR)/synth
+
+$(POWER_DIR)/6_final.gds: $(POWER_DIR)/6_final.def flow/gds.py
+	$(call merge_gds,$(POWER_DIR)/6_final.def,$(FLOW_DIR)/8_power_gds.log)
+endif
+
+eco-check: $(FLOW_DIR)/$(JUDGED_NAME)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_DIR)/$(JUDGED_NAME) --only slack,electrical,clocks,routing,antenna \
 	  --out $(ECO_CHECK)
 
 ifeq ($(REVISION),metal)
@@ -391,6 +424,8 @@ equiv: $(FLOW_DIR)/3_place.odb
 # The metal revision's tree is release 1.0's, read from the ECO's database.
 ifeq ($(REVISION),metal)
 CLOCK_LAYOUT := $(FLOW_DIR)/7_eco.odb
+else ifeq ($(REVISION),lowpower)
+CLOCK_LAYOUT := $(FLOW_DIR)/8_power.odb
 else
 CLOCK_LAYOUT := $(FLOW_DIR)/6_final.odb
 endif
@@ -405,7 +440,8 @@ clock-report: $(CLOCK_LAYOUT) flow/clock_report.tcl flow/clock_measure.tcl
 # The views are written from the signed-off layout and its sign-off SPEF as
 # they stand, so make signoff must have run first. These rules never rebuild
 # the layout: a stamp of its files stands in for it.
-HANDOFF_LAYOUT   := $(FLOW_DIR)/7_eco.odb
+HANDOFF_LAYOUT   := $(FLOW_DIR)/$(JUDGED_NAME).odb
+HANDOFF_FOLDER   := $(FLOW_DIR)/$(JUDGED_NAME)
 # The metal revision keeps release 1.0's chains
 ifeq ($(REVISION),metal)
 SCAN_CHAINS_FILE := build/flow_drop/scan_chains.txt
@@ -415,7 +451,7 @@ endif
 HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 HANDOFF_CORNERS  := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 HANDOFF_MODES    := func shift
-HANDOFF_INPUTS   := $(HANDOFF_LAYOUT) $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds \
+HANDOFF_INPUTS   := $(HANDOFF_LAYOUT) $(HANDOFF_FOLDER)/6_final.def $(HANDOFF_FOLDER)/6_final.gds \
                     $(addprefix $(HANDOFF_SPEF_DIR)/,$(addsuffix .spef,$(HANDOFF_CORNERS)))
 export HANDOFF_DIR HANDOFF_LAYOUT HANDOFF_SPEF_DIR
 export HANDOFF_CONSTRAINTS := $(CONSTRAINTS)
@@ -433,7 +469,7 @@ $(HANDOFF_DIR)/layout.hash: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(HANDOFF_DIR)/sundress_tpd.gds: $(HANDOFF_DIR)/layout.hash
-	cp $(ECO_DIR)/6_final.gds $@
+	cp $(HANDOFF_FOLDER)/6_final.gds $@
 
 $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_DIR)/layout.hash
 	cp $(SCAN_CHAINS_FILE) $@
@@ -461,7 +497,7 @@ $(HANDOFF_DIR)/sdc/%.written.sdc: $(HANDOFF_DIR)/layout.hash $(CONSTRAINTS)/%.sd
 
 $(HANDOFF_DIR)/check.log: $(HANDOFF_VIEWS) flow/handoff_check.py
 	python3 flow/handoff_check.py --top sundress_tpd --netlist $(HANDOFF_DIR)/sundress_tpd.v \
-	  --def $(ECO_DIR)/6_final.def --lef $(HANDOFF_DIR)/sundress_tpd.lef \
+	  --def $(HANDOFF_FOLDER)/6_final.def --lef $(HANDOFF_DIR)/sundress_tpd.lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),--lib $(HANDOFF_DIR)/sundress_tpd_$(corner).lib) \
 	  --clock clk --clock ring_clk --constant scan_en --constant test_mode \
 	  --no-hold rst_n --no-hold ring_rst_n --supply-layer TopMetal1 \

@@ -32,3 +32,17 @@ set reset_tree_bypass_cells {sg13g2_mux2_1 sg13g2_mux2_2}
 set reset_tree_cell       sg13g2_buf_4
 set reset_tree_fanout     8
 set reset_tree_min_sinks  200
+
+# ----------------------------------------------------------------------------
+# Power recovery
+# ----------------------------------------------------------------------------
+# Timed on sign-off's parasitics as the ECO is, so the margins only cover
+# the changed nets, which are estimated until the next extraction. Slew and
+# load limits keep the ECO's 10% in hand.
+set power_setup_margin    0.10
+set power_hold_margin     0.04
+set power_slew_margin     10
+set power_cap_margin      10
+set power_recover_percent 100
+# Buffers tried for removal at once; a batch that misses a floor is halved.
+set power_buffer_batch    32

@@ -59,6 +59,26 @@ power-corrected: build/activity/$(REVISION)/register_activity.rst scripts/macro_
 	    $(if $(filter lowpower,$(REVISION)),--limits signoff/sundress_tpd_lowpower.limits.toml) \
 	    --title "SRAM access energy of the $(REVISION) revision" --out build/own/$(REVISION)/power_corrected.rst
 
+# The count on a handmade dump of known energy, and the corrected figure held
+# against a goal below it, which must fail
+.PHONY: power-corrected-sample power-corrected-bad
+power-corrected-sample: tests/power/macro_sample.vcd scripts/macro_energy.py
+	@mkdir -p build/own/sample
+	python3 scripts/macro_energy.py --vcd tests/power/macro_sample.vcd --lib $(SRAM_TYP_LIB) --period-ns 5 \
+	    --expect-pj 78.8653 --out build/own/sample/macro_energy.rst
+
+power-corrected-bad: power-corrected-sample build/activity/lowpower/register_activity.rst
+	@mkdir -p build/own/sample
+	sed 's/^max    = 103.0$$/max    = 90.0/' signoff/sundress_tpd_lowpower.limits.toml > build/own/sample/limits.toml
+	! cmp -s signoff/sundress_tpd_lowpower.limits.toml build/own/sample/limits.toml
+	! python3 scripts/macro_energy.py --vcd build/activity/lowpower/workload.vcd --lib $(SRAM_TYP_LIB) \
+	    --period-ns 8.47 --activity $(SIGNOFF_OUT)/activity/activity.tcl --report $(SIGNOFF_OUT)/report.json \
+	    --limits build/own/sample/limits.toml --out build/own/sample/power_corrected.rst
+	@grep -q "misses the goal of 90.0 mW" build/own/sample/power_corrected.rst
+	! python3 scripts/macro_energy.py --vcd tests/power/macro_sample.vcd --lib $(SRAM_TYP_LIB) --period-ns 5 \
+	    --expect-pj 78.9 --out build/own/sample/macro_energy_bad.rst
+	@echo "power-corrected-bad: a goal below the corrected figure and a wrong expected energy both fail"
+
 # ----------------------------------------------------------------------------
 # Power split of the last full sign-off
 # ----------------------------------------------------------------------------
@@ -67,7 +87,7 @@ power-corrected: build/activity/$(REVISION)/register_activity.rst scripts/macro_
 .PHONY: power-split
 power-split: scripts/power_split.py
 	@mkdir -p build/own/$(REVISION)
-	python3 scripts/power_split.py --instances $(SIGNOFF_OUT)/power/instances.tsv --netlist $(ECO_DIR)/6_final.v \
+	python3 scripts/power_split.py --instances $(SIGNOFF_OUT)/power/instances.tsv --netlist $(FLOW_DIR)/$(JUDGED_NAME)/6_final.v \
 	    --activity $(SIGNOFF_OUT)/activity/activity.tcl --clock clk --clock ring_clk \
 	    --title "Workload power of the $(REVISION) revision" --out build/own/$(REVISION)/power_split.rst \
 	    --csv build/own/$(REVISION)/power_split.csv

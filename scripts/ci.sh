@@ -75,11 +75,15 @@ step drop_patch make drop-patch-check
 # testbench run catches, each with its bad inputs
 step metal_rtl make metal-rtl metal-design-check
 step fast_rtl make fast-rtl fast-design-check
+step lowpower_rtl make lowpower-rtl lowpower-design-check
 background_step metal_signoff_function signoff run signoff/sundress_tpd_metal.toml \
     --only lock,design,bench,coverage,mutants --out "$out/metal_signoff_function"
 background_step fast_signoff_function signoff run signoff/sundress_tpd_fast.toml \
     --only lock,design,bench,coverage,mutants --out "$out/fast_signoff_function"
+background_step lowpower_signoff_function signoff run signoff/sundress_tpd_lowpower.toml \
+    --only lock,design,bench,coverage,mutants --out "$out/lowpower_signoff_function"
 background_step proofs make -j6 -O fast-siso-proof fast-siso-proof-bad mutant-proofs mutant-proofs-bad
+background_step lowpower_proofs make -j2 -O lowpower-proofs lowpower-proofs-bad lowpower-first-write-bad
 
 # Both revisions: function sign-off, flow through global placement with its
 # checks, early sign-off, equivalence of the placed netlist, own checks
@@ -119,6 +123,19 @@ step fast_equivalence make REVISION=fast equiv
 step fast_own_checks make REVISION=fast own-checks
 step fast_crossbar_proof make fast-crossbar-proof
 step fast_crossbar_proof_bad make fast-crossbar-proof-bad
+
+# Low-power revision: flow through global placement with its checks, early
+# sign-off on the placed DEF, equivalence of the placed netlist, own checks,
+# and the register activity and SRAM energy counts on their handmade inputs
+step lowpower_flow make REVISION=lowpower place
+step lowpower_floorplan_targets make REVISION=lowpower check-floorplan
+step lowpower_early_def make REVISION=lowpower early-def
+step lowpower_signoff_early signoff run signoff/sundress_tpd_lowpower.toml \
+    --early build/flow_lowpower/3_place.def --out "$out/lowpower_signoff_early"
+step lowpower_equivalence make REVISION=lowpower equiv
+step lowpower_own_checks make REVISION=lowpower own-checks
+step register_activity_bad make register-activity-bad
+step power_count_sample make power-corrected-sample
 
 collect
 

@@ -178,6 +178,7 @@ def main():
     parser.add_argument("--report", help="sign-off's report.json with power_mw")
     parser.add_argument("--top-scope", default="sundress_tpd_tb.dut.", help="dump scope of the design's top")
     parser.add_argument("--limits", help="limits file whose power_mw goal the corrected figure must meet")
+    parser.add_argument("--expect-pj", type=float, help="total clock pin energy that the count must give, within 0.01 pJ")
     arguments = parser.parse_args()
     if bool(arguments.activity) != bool(arguments.report):
         fail("--activity and --report go together")
@@ -215,6 +216,11 @@ def main():
     lines += [rule, "", f"Clock pin energy of all macros: {total * 1e9:.1f} nJ, {counted * 1e3:.3f} mW.", ""]
 
     status = 0
+    if arguments.expect_pj is not None:
+        matches = abs(total * 1e12 - arguments.expect_pj) <= 0.01
+        lines += [f"Expected {arguments.expect_pj:.4f} pJ, counted {total * 1e12:.4f} pJ: "
+                  f"{'equal' if matches else 'different'}.", ""]
+        status = 0 if matches else 1
     if arguments.activity:
         activity = read_activity(arguments.activity)
         figures = json.load(open(arguments.report)).get("figures", {})
@@ -239,7 +245,7 @@ def main():
             limit = goals[0]["max"]
             verdict = "meets" if corrected <= limit else "misses"
             lines += [f"The corrected figure {verdict} the goal of {limit:.1f} mW.", ""]
-            status = 0 if corrected <= limit else 1
+            status = status if corrected <= limit else 1
     with open(arguments.out, "w") as report:
         report.write("\n".join(lines))
     print("\n".join(lines))

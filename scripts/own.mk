@@ -29,9 +29,12 @@ endif
 SCAN_CHAINS  ?= $(PLACE_DIR)/scan_chains.txt
 
 # Empty for the base revision's range; 48 holds the final and metal
-# revisions to 48 +- 0.5
+# revisions to 48 +- 0.5, and 48.3 the low-power revision to its trial's
+# figure
 ifeq ($(REVISION),base)
 UTILIZATION_LIMIT ?=
+else ifeq ($(REVISION),lowpower)
+UTILIZATION_LIMIT ?= 48.3
 else
 UTILIZATION_LIMIT ?= 48
 endif

@@ -10,7 +10,7 @@ design  = "design_lowpower.json"
 # copy of a run
 [vars]
 decks  = "main"
-layout = "build/flow_lowpower/7_eco"
+layout = "build/flow_lowpower/8_power"
 
 [files]
 synth = "$layout/synth/sundress_tpd.v"
