@@ -385,6 +385,12 @@ $(FLOW_DIR)/8_power.odb $(POWER_DIR)/6_final.def &: $(FLOW_DIR)/power.hash
 
 $(POWER_DIR)/6_final.gds: $(POWER_DIR)/6_final.def flow/gds.py
 	$(call merge_gds,$(POWER_DIR)/6_final.def,$(FLOW_DIR)/8_power_gds.log)
+
+# Five bad copies of the stage, each of which must stop on its own check
+.PHONY: power-recovery-bad
+power-recovery-bad: $(FLOW_DIR)/7_eco.odb $(POWER_SPEFS) flow/power_recovery.tcl scripts/power_recovery_bad.sh
+	scripts/power_recovery_bad.sh $(FLOW_DIR)/power_bad sh -c 'POWER_SPEF_DIR=$(POWER_INPUT)/parasitics \
+	  STAGE_INPUT=$(FLOW_DIR)/7_eco.odb $(PNR) -exit $$STAGE_SCRIPT'
 endif
 
 eco-check: $(FLOW_DIR)/$(JUDGED_NAME)/6_final.gds
@@ -531,6 +537,9 @@ power-sources-check: build/flow/1_floorplan.def scripts/feed_points.py
 ifeq ($(REVISION),metal)
 SIGNOFF_SCRIPTS ?= clock-report scan-shift reset-xcheck loop-latency utilization ring-saturation \
                    ring-saturation-bad groute-overflow
+else ifeq ($(REVISION),lowpower)
+SIGNOFF_SCRIPTS ?= check-floorplan clock-report scan-shift reset-xcheck loop-latency utilization groute-overflow \
+                   power-corrected power-corrected-bad
 else
 SIGNOFF_SCRIPTS ?= check-floorplan clock-report scan-shift reset-xcheck loop-latency utilization groute-overflow
 endif

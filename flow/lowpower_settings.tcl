@@ -36,13 +36,20 @@ set reset_tree_min_sinks  200
 # ----------------------------------------------------------------------------
 # Power recovery
 # ----------------------------------------------------------------------------
-# Timed on sign-off's parasitics as the ECO is, so the margins only cover
-# the changed nets, which are estimated until the next extraction. Slew and
-# load limits keep the ECO's 10% in hand.
-set power_setup_margin    0.10
+# Paths through a changed net keep these margins on sign-off's parasitics
+# and the estimates of the changed nets. Placement estimates of the changed
+# nets read 0.1 to 0.4 ns short of sign-off on the longest of them.
+set power_setup_margin    0.25
 set power_hold_margin     0.04
+# Slew and load margins of the limit repair, in percent, as in the ECO
 set power_slew_margin     10
 set power_cap_margin      10
+# Limits on each changed net, in pF and ns, under the library's 0.3 pF and
+# 2.507 ns. The fitted wire values read sign-off's load and slew at the
+# median and up to 1.45 times lower at the 90th percentile.
+set power_wire_rc_fit         flow/fast_wire_rc.tcl
+set power_net_max_capacitance 0.20
+set power_net_max_transition  1.60
 set power_recover_percent 100
-# Buffers tried for removal at once; a batch that misses a floor is halved.
+# Buffers tried for removal at once; a batch that misses is halved.
 set power_buffer_batch    32
