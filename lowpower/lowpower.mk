@@ -91,3 +91,24 @@ power-split: scripts/power_split.py
 	    --activity $(SIGNOFF_OUT)/activity/activity.tcl --clock clk --clock ring_clk \
 	    --title "Workload power of the $(REVISION) revision" --out build/own/$(REVISION)/power_split.rst \
 	    --csv build/own/$(REVISION)/power_split.csv
+
+# ----------------------------------------------------------------------------
+# Capture gate assertion on a bad copy
+# ----------------------------------------------------------------------------
+# The input buffer's capture gate opened in the cycle of the read, one cycle
+# early, closes while the macro outputs change, and the workload must stop
+# on capture_gate_closed_hold.
+LOWPOWER_BAD_CAPTURE := $(LOWPOWER_DIR)/bad_capture
+
+.PHONY: lowpower-capture-bad
+lowpower-capture-bad: $(LOWPOWER_DIR)/rtl.applied
+	rm -rf $(LOWPOWER_BAD_CAPTURE)
+	mkdir -p $(LOWPOWER_BAD_CAPTURE)
+	cp $(LOWPOWER_RTL_FILES) $(LOWPOWER_BAD_CAPTURE)/
+	sed 's/^    .enable    (read_done),$$/    .enable    (read_q),/' $(LOWPOWER_RTL)/input_buffer.sv \
+	  > $(LOWPOWER_BAD_CAPTURE)/input_buffer.sv
+	! cmp -s $(LOWPOWER_RTL)/input_buffer.sv $(LOWPOWER_BAD_CAPTURE)/input_buffer.sv
+	! $(SIM_RUN) --timeout 300 sundress_tpd_tb $(LOWPOWER_BAD_CAPTURE)/workload.log +define+SUNDRESS_FINAL +define+SUNDRESS_METAL \
+	  $(addprefix $(LOWPOWER_BAD_CAPTURE)/,$(notdir $(LOWPOWER_RTL_FILES))) tb/sundress_tpd_tb.sv +test=workload +period_ns=8.47
+	@grep -q "capture_gate_closed_hold" $(LOWPOWER_BAD_CAPTURE)/workload.log
+	@echo "lowpower-capture-bad: the workload stops on capture_gate_closed_hold"

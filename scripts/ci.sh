@@ -83,7 +83,7 @@ background_step fast_signoff_function signoff run signoff/sundress_tpd_fast.toml
 background_step lowpower_signoff_function signoff run signoff/sundress_tpd_lowpower.toml \
     --only lock,design,bench,coverage,mutants --out "$out/lowpower_signoff_function"
 background_step proofs make -j6 -O fast-siso-proof fast-siso-proof-bad mutant-proofs mutant-proofs-bad
-background_step lowpower_proofs make -j2 -O lowpower-proofs lowpower-proofs-bad lowpower-first-write-bad
+background_step lowpower_proofs make -j2 -O lowpower-proofs lowpower-proofs-bad lowpower-first-write-bad lowpower-capture-bad
 
 # Both revisions: function sign-off, flow through global placement with its
 # checks, early sign-off, equivalence of the placed netlist, own checks
