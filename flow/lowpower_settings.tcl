@@ -13,24 +13,37 @@ set sdc_file constraints/lowpower/func.sdc
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# Release 1.0 asked 0.35 ns of macro clock advance. 0.42 took the hold delay
-# cells from 634 to 432 (0.31 to 0.19 mW); 0.50 missed setup on the first
-# pass's channel write path, and 0.65 put over 1,100 delay cells on the read
-# capture (run 22).
-set macro_clock_advance  0.42
+# The macro clock advance stays at release 1.0's 0.35 ns. Raised to 0.42 it
+# took the hold delay cells from 634 to 432 in one layout, but it put the
+# port registers' clock skew over sign-off's 0.5 ns in two layouts of three;
+# 0.50 missed setup on the first pass's channel write path, and 0.65 put
+# over 1,100 delay cells on the read capture (run 22).
+set macro_clock_advance  0.35
 # A slew aim of 0.15 ns in place of 0.10 took the clock buffers from 7.3 to
 # 6.3 mW, with register clock pins still under 0.2 ns at the slow corner.
 set cts_max_slew         0.15
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Sign-off holds clock-pin slews to 150 ps at the typical corner, and leaves
+# of the Hamming SISO's gated tree read up to 166 ps there (run 22), so
+# clock drivers whose pins exceed 0.19 ns at the slow corner on sign-off's
+# parasitics take the next larger size, as in the speed grade.
+set eco_clock_slew_max   0.19
+
+# ----------------------------------------------------------------------------
 # Reset tree
 # ----------------------------------------------------------------------------
 # The core reset gets a tree of its own after placement (reset_tree.tcl):
-# clusters of at most eight pins, within the library's fanout limit.
+# clusters of at most eight pins, within the library's fanout limit, and of
+# at most 150 um of half-perimeter, since later slew repair strung leaf nets
+# of the first tree through up to 25 buffers again.
 set reset_tree_source     {u_core_reset_sync/stable$_DFF_P_}
 set reset_tree_bypass_cells {sg13g2_mux2_1 sg13g2_mux2_2}
 set reset_tree_cell       sg13g2_buf_4
 set reset_tree_fanout     8
+set reset_tree_span       150
 set reset_tree_min_sinks  200
 
 # ----------------------------------------------------------------------------

@@ -221,6 +221,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Buffers of the asynchronous resets keep the reset trees as built, since
+# the floors below hold setup and hold but not recovery.
+set reset_nets [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {RESET_B SET_B}} continue
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![dict exists $reset_nets [$net getName]]} {
+      dict set reset_nets [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set driver_inst [$driver getInst]
+      if {![regexp {^sg13g2_(buf|inv)_} [[$driver_inst getMaster] getName]]} break
+      if {![dict exists $protected [$driver_inst getName]]} { dict set protected [$driver_inst getName] reset }
+      set net [[$driver_inst findITerm A] getNet]
+    }
+  }
+}
+
 # Cells with an untimed output, such as the scan_en and test_mode trees,
 # cannot be judged by slack and are left as they are.
 foreach pin [get_pins -hier -filter "direction==output"] {

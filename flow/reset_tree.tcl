@@ -6,7 +6,9 @@
 # can string some fifty buffers across the die and miss recovery at the far
 # flops by several nanoseconds. Here those buffers are removed and the
 # loads are split into clusters by place, each driven by a buffer at its
-# centre, level by level up to the synchronizer.
+# centre, level by level up to the synchronizer. A leaf cluster spans at
+# most reset_tree_span around its box, so that no later slew repair strings
+# its net again.
 
 source flow/setup.tcl
 
@@ -87,15 +89,17 @@ proc pin_place {iterm} {
   return [list $x $y]
 }
 
-proc clusters {items size} {
-  if {[llength $items] <= $size} { return [list $items] }
+proc clusters {items size span} {
   set xs [lmap item $items { lindex $item 1 }]
   set ys [lmap item $items { lindex $item 2 }]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && $width + $height <= $span} { return [list $items] }
+  if {[llength $items] == 1} { return [list $items] }
+  set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size] [clusters [lrange $sorted $half end] $size]]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size $span] [clusters [lrange $sorted $half end] $size $span]]
 }
 
 proc direct_loads {net} {
@@ -110,7 +114,8 @@ while {[llength $pins] > $reset_tree_fanout} {
   set items [lmap iterm $pins { concat [list $iterm] [pin_place $iterm] }]
   set next {}
   set index 0
-  foreach group [clusters $items $reset_tree_fanout] {
+  set span [expr {$level == 1 ? $reset_tree_span * $dbu : 1e12}]
+  foreach group [clusters $items $reset_tree_fanout $span] {
     set load_pins [lmap item $group { set iterm [lindex $item 0]; format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
     set cx [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]) / $dbu}]
     set cy [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]) / $dbu}]
