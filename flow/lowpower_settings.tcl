@@ -37,13 +37,14 @@ set eco_clock_slew_max   0.19
 # ----------------------------------------------------------------------------
 # The core reset gets a tree of its own after placement (reset_tree.tcl):
 # clusters of at most eight pins, within the library's fanout limit, and of
-# at most 150 um of half-perimeter, since later slew repair strung leaf nets
-# of the first tree through up to 25 buffers again.
+# at most 150, 400 and 1,000 um of half-perimeter at the first three levels.
+# Later slew repair strung the nets of a tree without these limits through
+# up to 25 buffers again, so the tree is left as built.
 set reset_tree_source     {u_core_reset_sync/stable$_DFF_P_}
 set reset_tree_bypass_cells {sg13g2_mux2_1 sg13g2_mux2_2}
-set reset_tree_cell       sg13g2_buf_4
+set reset_tree_cell       sg13g2_buf_8
 set reset_tree_fanout     8
-set reset_tree_span       150
+set reset_tree_span       {150 400 1000}
 set reset_tree_min_sinks  200
 
 # ----------------------------------------------------------------------------

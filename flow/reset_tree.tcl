@@ -6,9 +6,8 @@
 # can string some fifty buffers across the die and miss recovery at the far
 # flops by several nanoseconds. Here those buffers are removed and the
 # loads are split into clusters by place, each driven by a buffer at its
-# centre, level by level up to the synchronizer. A leaf cluster spans at
-# most reset_tree_span around its box, so that no later slew repair strings
-# its net again.
+# centre, level by level up to the synchronizer. The clusters of each level
+# span at most that level's entry of reset_tree_span around their box.
 
 source flow/setup.tcl
 
@@ -114,7 +113,7 @@ while {[llength $pins] > $reset_tree_fanout} {
   set items [lmap iterm $pins { concat [list $iterm] [pin_place $iterm] }]
   set next {}
   set index 0
-  set span [expr {$level == 1 ? $reset_tree_span * $dbu : 1e12}]
+  set span [expr {$level <= [llength $reset_tree_span] ? [lindex $reset_tree_span [expr {$level - 1}]] * $dbu : 1e12}]
   foreach group [clusters $items $reset_tree_fanout $span] {
     set load_pins [lmap item $group { set iterm [lindex $item 0]; format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
     set cx [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]) / $dbu}]
@@ -128,6 +127,15 @@ while {[llength $pins] > $reset_tree_fanout} {
   puts "reset_tree: level $level, $index buffers"
 }
 puts "reset_tree: $inserted buffers in $level levels in place of [llength $old_buffers]"
+
+# Later repairs leave the tree's cells and nets as built, since their slew
+# repair strung its nets again. The net from the synchronizer to the top
+# level stays free for the repairs.
+set tree_cells [lmap inst [$block getInsts] { expr {[string match reset_tree_* [$inst getName]] ? [$inst getName] : [continue]} }]
+set tree_nets [lmap net [$block getNets] { expr {[string match reset_tree_net_* [$net getName]] ? [$net getName] : [continue]} }]
+set_dont_touch [get_cells $tree_cells]
+set_dont_touch [get_nets $tree_nets]
+puts "reset_tree: [llength $tree_cells] cells and [llength $tree_nets] nets left as built"
 
 detailed_placement
 check_placement
