@@ -19,7 +19,9 @@ constraints and flow. Cases 18 to 22 came from a reading of the metal
 revision's plan against the requirements and release 1.0's specification,
 interface, register ring RTL and spare-cell script. Cases 23 to 27 came from
 a reading of the speed grade's plan against the requirements, worked at its
-limits, mode changes and budgets.
+limits, mode changes and budgets. Cases 28 to 32 came from a reading of the
+low-power revision's plan, in which its power budget, first-pass write,
+clock gates, timing and proof method were worked.
 
 2. Findings
 ===========
@@ -318,3 +320,71 @@ names are those of the top-level testbench (``+test=NAME``) or of the flow.
        every ``clk`` and ``ring_clk`` cycle of a transfer from the run's
        periods, and they reach every one at 8.47 and 8.00 ns (run 18).
      - run 14's record of the unreached cycles, run 18's of the new sweeps
+   * - 28
+     - The power goal had no margin over the planned levers. The speed
+       grade's 80-bit output register cannot hold the 6-bit a-priori value,
+       so taking it means carrying the channel LLRs in 64 more bits, and
+       with the cost of a closed gate the estimate came to 102.2 to
+       103.5 mW against a goal of 102.0 mW.
+     - serious
+     - The lever table was corrected, a clock tree built for power was
+       added, the goal became 103.0 mW, and release 1.1's split by class
+       and unit and the cover of its five gates were measured before the
+       changes were chosen.
+     - run 21 (release 1.1's split), run 22 (each change), and the power
+       goal in the revision's sign-off with its corrected figure
+       (``power-corrected``, run 24)
+   * - 29
+     - A clock gate enabled from the last-pass tags alone gives a held
+       FAILED_FRAMES no edge for a CLEAR in pass 4, so it still reads
+       0xFFFF. A port B enable register gated without its own stage would
+       hold 1 after pass 11's last write and rewrite that word through
+       pass 12.
+     - serious
+     - A gate's enable is the OR of every condition under which release
+       1.1's register loads, its own stage, CLEAR and the ring strobes
+       included. Valid bits, ``hd_out_valid`` and the macro enable
+       registers stay ungated. A failing proof of a gate is a fault of the
+       change.
+     - ``make lowpower-proofs`` (every gated register of the update, the
+       SISO and the ring proved against release 1.1 with gates read as
+       enables), its bad copies ``frame1``, ``beat`` and ``clear`` in
+       ``make lowpower-proofs-bad``, and the testbench's CLEAR, counter and
+       register runs on the revision (run 23)
+   * - 30
+     - A gate on a register that release 1.1 loads on every edge, such as
+       the rotator output register, cannot be proved register for register:
+       from a state with the gate closed and an input that differs from the
+       stored value, the next states differ, though no reachable state shows
+       it.
+     - medium
+     - Gates go first on registers that already have a load enable. A gate
+       on an always-loaded register is made only where the split shows a
+       gain, is listed as unmatched, and carries an assertion that the
+       register's next value equals its present value whenever its gate is
+       closed. The 80-bit output register is proved by induction on the
+       corresponding registers.
+     - the input buffer's capture gate with ``capture_gate_closed_hold`` in
+       every testbench run and its bad copy, the ring counters proved as
+       enables since their value holds without an event, and the SISO
+       induction proof (run 23)
+   * - 31
+     - The changes remove about 8,800 to 13,200 um2 of cells and add the
+       channel carry and a few gates, so the revision starts near 47.3 to
+       47.6%, and a floorplan check that holds release 1.1's 48% would fail.
+     - minor
+     - The starting utilization is taken from the revision's own trial and
+       held by the floorplan check.
+     - ``utilization`` of the revision at 48.3 +- 0.5% (48.32% in run 24):
+       the channel carry added more than the removed cells, so the trial
+       started at 48.3%, not below 48%
+   * - 32
+     - The plan gave 0 to 0.5 pJ for a clock edge of a disabled port. The
+       kit charges 1.22 pJ with MEN low and WEN and REN high, so a port A
+       left with its strobes high in pass 1 costs about 0.09 mW.
+     - minor
+     - The energy table gives 0.3 to 1.2 pJ for that case and 0 with all
+       three low, and an idle port holds WEN and REN low with MEN.
+     - the wrapper's strobe proof in ``make lowpower-proofs``, and the
+       macros' edges counted by state in run 24, where no port has an idle
+       edge with a strobe high

@@ -17,7 +17,7 @@ deframer (east) of an optical inter-satellite modem. It is implemented flat as
 the level ``sundress_tpd`` on IHP SG13G2 with ten two-port 512 x 32 SRAM
 macros, and the core clock is 118 MHz (8.47 ns) at the slow corner. Release
 1.2 is a speed grade with the metal revision's function at 125 MHz (section
-12).
+12), and release 1.3 a low-power revision of it at 118 MHz (section 13).
 
 1. Function
 ===========
@@ -1020,7 +1020,7 @@ Synthesis at 8.00 ns gave 1,656 fewer cells than release 1.0's at 8.47 ns,
 so the trial started below 48%. The grade's synthesis, with the two RTL
 changes, gave 486 cells more than the trial and started 0.4 points higher.
 The grade's starting utilization is held to at most 48.5% by the floorplan
-check and to 48 +- 0.5% by the utilization check (section 13.2), which
+check and to 48 +- 0.5% by the utilization check (section 14.2), which
 leaves it 0.6 points, about 8,200 um2, below the floorplan check's limit. After
 placement the grade's utilization is 52.0%, and 54.9% at global route. Its
 global-route overflow is an open item, and detailed routing ends with no
@@ -1054,10 +1054,195 @@ The power is 7% above release 1.1's for a clock 6% faster. The drop lies
 far inside the limit of 3% per rail and the block's share of 1% (section
 7.2).
 
-13. Verification and sign-off
+13. Low-power revision
+======================
+
+13.1 Part
+---------
+
+Release 1.3 is the low-power revision of release 1.1, built with
+``REVISION=lowpower`` from ``design_lowpower.json`` and signed off as the
+level ``sundress_tpd_lowpower``. It has release 1.1's function cycle for
+cycle at 8.47 ns: the same ports, output beats and register map, IDENT
+0x7D03, the held FAILED_FRAMES, a pair period of 6,281 cycles, a fixed
+latency of 6,291 cycles and loops of 15 and 11 cycles. It keeps release
+1.0's outline, pins, pin order, supply pins, TopMetal1 straps and macro
+places, and it is laid out anew from its own synthesis, so every mask is
+new. Every limit of release 1.1 holds, and the workload power at the typical
+corner must be at most 103.0 mW. The RTL is release 1.1's patched copy with
+the units of ``lowpower/rtl/`` put in place, and the constraints
+(``constraints/lowpower/``) and layout settings
+(``flow/lowpower_settings.tcl``) are the revision's own. The released
+levels keep their own inputs.
+
+13.2 Power budget
+-----------------
+
+Release 1.1 draws 108.0 mW in sign-off, of which the macros take 67.6 mW,
+the registers 22.6 mW, the clock buffers 7.2 mW, other buffers and
+inverters 6.2 mW, other logic 4.3 mW and hold delay cells 0.15 mW (run 21).
+The energy of one macro port on a clock edge, in the kit's typical view,
+is given in the table below.
+
+=========================================  ==========
+Access of one port, by MEN, WEN and REN    Energy
+=========================================  ==========
+Read (1, 0, 1)                             36.0 pJ
+Write, any bit mask (1, 1, 0)              42.3 pJ
+Read and write (1, 1, 1)                   47.6 pJ
+Enabled with no strobe (1, 0, 0)           0
+Disabled, all low (0, 0, 0)                0
+Disabled, REN high (0, 0, 1)               0.32 pJ
+Disabled, WEN high (0, 1, 0)               0.54 pJ
+Disabled, both high (0, 1, 1)              1.22 pJ
+=========================================  ==========
+
+In the workload of 32,753 cycles each bank makes 28,160 reads and 28,160
+port B writes, and the input buffer's macros 2,560 of each. These accesses
+alone take 18,046 nJ, 65.05 mW, which no change of the design removes, so
+the cells other than the macros must draw at most 103.0 - 65.05 - 1.0 =
+36.9 mW, where 1.0 mW is the macros' other pins. Release 1.1's cells draw
+40.4 mW, so the revision must take 3.5 mW off the cells on top of the
+first-pass writes.
+
+Sign-off's power tool multiplies the static probabilities of MEN, WEN and
+REN as if they were independent. Where the strobes follow MEN, as in this
+revision, it reads about 9 mW below the macros' energy. The revision's power
+is therefore also given corrected: sign-off's figure with the macros' clock
+pin power from the strobes' probabilities replaced by the energy counted
+edge by edge in the RTL workload run, which makes the same accesses
+(``make REVISION=lowpower power-corrected``). Release 1.1 reads 109.99 mW
+corrected. The goal is held against both figures.
+
+13.3 RTL changes
+----------------
+
+The changes are given in the table below with their proofs against release
+1.1 (run 23).
+
+==============================  ====================================================  ===========================================
+Change                          What it does                                          Proof or cover
+==============================  ====================================================  ===========================================
+First-pass write                Each word is written once, on port B FIRST_WRITE       testbench; assertions first_write_channel
+                                DELAY = 13 edges after its read, with ch, ex and      and first_write_every_word
+                                zero ey and ez of both frames and every bit
+                                enabled. Port A only reads, and is idle in the
+                                first pass.
+Channel carry                   The SISO registers the first pass's a-priori value's  the same assertions
+                                low four bits (ch, since both extrinsics are zero)
+                                under a gate open on first-pass rows; the update
+                                and the port B registers carry them under gates
+                                of their own. The row tag's spare bit 0 marks the
+                                first pass.
+Idle strobes                    A port that is not enabled holds WEN and REN low.     SAT proof of the wrapper
+80-bit SISO output register     The SISO registers the scaled extrinsic and the       induction on corresponding registers
+                                decision (80 bits) in place of the extrinsic and
+                                a-priori values (224 bits), as in the speed grade.
+Gates on loaded registers       The update's frame registers, the decision beat       induction, gates read as enables
+                                register, the ring counters and the held snapshot.
+Gate on an always-loaded        The input buffer's capture register, whose macro      assertion capture_gate_closed_hold
+register                        outputs change only after a read.
+==============================  ====================================================  ===========================================
+
+The crossbar's half-row and SISO input registers are not gated, because they
+capture the rotator that tag_row_q selects on the path that closes with
++0.106 ns in release 1.1, and write_data_q is not gated, because the
+testbench changes its input between beats, so a gate would change its value
+against release 1.1.
+
+13.4 Clock gates
+----------------
+
+The revision has 17 gates against release 1.1's five. The new ones, their
+enables and the share of ``clk`` cycles in which each is open in the
+workload (run 24) are given in the table below. Each enable is the OR of
+every condition under which release 1.1's register loads, and test_mode
+opens every gate.
+
+=================================  ====================================  =========  ======
+Gate                               Enable                                Registers  Open %
+=================================  ====================================  =========  ======
+u_extrinsic_update.u_frame0_gate   frame 0 beat outside the last pass    64         43.0
+u_extrinsic_update.u_frame1_gate   write_row (frame 1 outside the last   75         43.0
+                                   pass)
+u_extrinsic_update.u_half1_gate    first write-back beat of a row        32         43.0
+u_extrinsic_update.u_beat_gate     check_beat                            32         7.8
+u_extrinsic_update.u_channel0_gate frame 0 beat of the first pass        64         3.9
+u_extrinsic_update.u_channel1_gate write_row of the first pass           64         3.9
+u_extrinsic_update.u_channel_      first write-back beat of the first    32         3.9
+half1_gate                         pass
+u_component_siso.u_channel_gate    Hamming row out of the first pass     64         7.8
+u_cube_store.u_channel_gate        update_valid in the first pass        64         7.8
+u_input_buffer.u_capture_gate      a read in the cycle before, or reset  64         8.0
+u_register_ring.u_count_gate       CLEAR or a counted event              64         4.4
+u_register_ring.u_snapshot_gate    capture, out of reset                 64         2.8
+=================================  ====================================  =========  ======
+
+The five gates of release 1.1 stay as they were: the a-priori and output
+gates (93.8% open), the Hamming and parity SISOs' (31.6% and 62.7%) and
+the quality check's (7.8%). 1,362 registers stay on the free clock, against
+1,818 in release 1.1.
+
+13.5 Layout
+-----------
+
+The revision is placed in the base revision's floorplan with release 1.0's
+macro places. Its cells start placement at 48.32%, taken from its trial
+(run 22): 37,925 cells and 5,857 registers after synthesis, and the channel
+carry adds more than the removed port A registers take away. The
+utilization check holds 48.3 +- 0.5%. The SISO region is 73.1% full after
+placement and 74.4% at global route, and global routing ends with 842 tracks
+of overflow, the tightest area at 108%, which detailed routing clears.
+
+Three steps of the flow differ from release 1.0's:
+
+* After placement the core reset is rebuilt as a tree of 82 buffers in three
+  levels, in clusters of at most eight pins and of at most 150, 400 and
+  1,000 um of half-perimeter, and the later repairs leave it as built,
+  because slew repair had strung the reset through up to 50 buffers and
+  missed recovery by up to 3.7 ns.
+* The clock trees aim at a slew of 0.15 ns, in place of 0.10, and the ECO
+  resizes clock drivers whose pins exceed 0.19 ns at the slow corner. The
+  macro clock advance asked stays at release 1.0's 0.35 ns, because a
+  larger one broke the port registers' clock skew (run 22).
+* After the timing ECO a power recovery stage works on sign-off's parasitics
+  of the ECO's layout. It removes data buffers and downsizes cells where
+  every path through a changed net keeps 0.25 ns of setup and 0.04 ns of
+  hold and every changed net stays under 0.20 pF and 1.60 ns, with each
+  changed net estimated anew. It leaves clock cells, registers, hold cells,
+  port buffers and spares as they are, and routes the changed nets again.
+
+13.6 Power before and after each change
+---------------------------------------
+
+The split by class is given in the table below in mW, for release 1.1, the
+first trial with the first-pass write, the idle strobes and the update's
+gates (A), the trial with the other gates and the new clock settings (e2),
+the revision before the power recovery (a3) and after it (run 24).
+
+===========================  ===========  ============  =============  ============  ============
+Class                        1.1 (run 21) A (run 22)    B, e2 (22)     C, a3 (22)    Release (24)
+===========================  ===========  ============  =============  ============  ============
+Macros, sign-off             67.57        55.92         55.91          55.76         55.75
+Registers                    22.58        21.96         21.92          20.33         20.36
+Clock gates                  0.04         0.07          0.07           0.08          0.08
+Clock buffers                7.19         7.37          6.32           5.89          5.89
+Other buffers and inverters  6.16         7.63          7.27           6.06          5.70
+Hold delay cells             0.15         0.72          0.30           0.49          0.49
+Other logic                  4.32         4.67          4.75           4.46          4.47
+Total, sign-off              108.00       98.33         96.54          93.07         92.74
+Total, corrected             109.99       108.47        106.68         103.22        102.89
+===========================  ===========  ============  =============  ============  ============
+
+The macros gain 3.4 mW counted edge by edge (68.46 to 65.05 mW) and the
+cells 3.4 mW (40.43 to 36.99 mW), so the corrected figure falls by 7.1 mW and
+meets the goal by 0.11 mW. The hold delay cells remain above release 1.1's
+and varied from 432 to 756 between layouts with the same settings.
+
+14. Verification and sign-off
 =============================
 
-13.1 Testbench and model
+14.1 Testbench and model
 ------------------------
 
 The reference model (``model/``) implements sections 1 to 4 bit for bit and
@@ -1066,7 +1251,7 @@ revision (sections 5.2, 10.2 and 11). The top-level testbench (``tb/``)
 compares every output beat with the model's and checks the port rules of the
 interface document. Its runs are listed in its own README.
 
-13.2 Checks beside the sign-off command
+14.2 Checks beside the sign-off command
 ---------------------------------------
 
 The sign-off command judges function, logic, timing, layout and the decks.
@@ -1081,14 +1266,16 @@ Check                  Rule
                        resets
 ``loop-latency``       the write-back delay at the bank pins is constant per pass
                        type and at most 20 cycles
-``utilization``        utilization at the start of placement (sections 9.4
-                       and 12.6)
+``utilization``        utilization at the start of placement (sections 9.4,
+                       12.6 and 13.5)
 ``scan-shift``         a pattern shifts through every chain of the stitched
                        netlist with the length of the chain list
 ``check-floorplan``    macro places and orientation, pin sides, keep-outs,
                        routing layers and scan cells of the placed design
 ``clock-report``       skew at the port registers, insertion delay and the
                        macro clock advance at the slow and fast corners
+``power-corrected``    the low-power revision's power with the macros' clock pin
+                       energy counted edge by edge meets the goal (section 13.2)
 =====================  ============================================================
 
 The block is implemented flat, so flat timing across a hierarchy does not
