@@ -47,6 +47,22 @@ sundress_tpd_fast,setup_slack_ns,0.124311
 sundress_tpd_fast,synth_cells,37174
 sundress_tpd_fast,timed_endpoints,24337
 sundress_tpd_fast,wire_length_um,3.33217e+06
+sundress_tpd_lowpower,bench_pair_cycles,6281
+sundress_tpd_lowpower,bench_pair_latency_cycles,6291
+sundress_tpd_lowpower,bench_pair_latency_spread_cycles,0
+sundress_tpd_lowpower,cell_area_um2,735347
+sundress_tpd_lowpower,core_area_um2,2.86786e+06
+sundress_tpd_lowpower,die_area_um2,2.9439e+06
+sundress_tpd_lowpower,excepted_endpoints,284
+sundress_tpd_lowpower,exceptions,18
+sundress_tpd_lowpower,hold_slack_ns,0.053119
+sundress_tpd_lowpower,max_delays_ns,58.47
+sundress_tpd_lowpower,period_ns,8.47
+sundress_tpd_lowpower,power_mw,92.7682
+sundress_tpd_lowpower,setup_slack_ns,0.419583
+sundress_tpd_lowpower,synth_cells,37915
+sundress_tpd_lowpower,timed_endpoints,24872
+sundress_tpd_lowpower,wire_length_um,3.1764e+06
 sundress_tpd_metal,bench_pair_cycles,6281
 sundress_tpd_metal,bench_pair_latency_cycles,6291
 sundress_tpd_metal,bench_pair_latency_spread_cycles,0
