@@ -1065,7 +1065,100 @@ and the grade's own constraints (``constraints/fast/``), whose ``clk`` is
 8.00 ns. The scan chain list is the grade's, from its own stitching. The
 checks of section 1.4 apply unchanged.
 
-12. Points for the chip
+12. Low-power revision (release 1.3)
+====================================
+
+12.1 Part
+---------
+
+Release 1.3 is the low-power revision of release 1.1
+(``sundress_tpd_lowpower``). The chip drives ``clk`` at 8.47 ns (118 MHz),
+as for release 1.1. The revision has release 1.1's function cycle for cycle
+and takes release 1.0's place in the chip, but it is laid out anew from its
+own synthesis, so its masks, netlist, timing views and scan chains are its
+own. It is compared with release 1.1 in the table below (specification
+section 13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.3
+     - Release 1.1
+   * - ``clk`` in the functional mode
+     - 8.47 ns (118 MHz)
+     - 8.47 ns (118 MHz)
+   * - Outline, pins, pin order, supply pins and TopMetal1 straps
+     - release 1.0's (sections 2 and 3)
+     - release 1.0's
+   * - Ports, output beats and register map
+     - release 1.1's
+     - section 10.1
+   * - IDENT
+     - 0x7D03
+     - 0x7D03
+   * - Pair period and latency
+     - 6,281 and 6,291 cycles
+     - 6,281 and 6,291 cycles
+   * - Setup and hold slack
+     - +0.420 and +0.053 ns (run 24)
+     - +0.106 and +0.035 ns (run 10)
+   * - Cells after synthesis
+     - 37,915
+     - 38,334 (release 1.0's)
+   * - Scan flip-flops and chains
+     - 5,857, with 716 or 717 on each chain of ``clk`` and 122 on
+       ``ring_clk``
+     - 5,764, with 705 or 706 and 122 (section 7)
+   * - Masks
+     - every mask new
+     - release 1.0's base layers, metal and via layers changed
+   * - Hand-off views
+     - ``build/handoff_lowpower``
+     - ``build/handoff_metal``
+
+12.2 Telling the parts apart
+----------------------------
+
+IDENT reads 0x7D03 on releases 1.1, 1.2 and 1.3, and their register maps are
+the same, so software on the ring cannot tell them apart. Releases 1.1 and
+1.3 also run at the same clock. The chip must tell release 1.3 from the
+others by its own identity register or by its part number, and it must build
+each part with the views of its own release: release 1.3's netlist, timing
+views and scan chains differ from release 1.1's, and release 1.2's are timed
+at 8.00 ns.
+
+12.3 Power and IR drop
+----------------------
+
+The revision is fed from the same supply pins and feed points as release
+1.0. Its power and static drop in the testbench's workload, at the typical
+corner, are given in the table below beside release 1.1's (runs 24 and 10).
+The corrected power puts the macros' clock pin energy counted edge by edge
+in place of sign-off's estimate, which takes the macro strobes as
+independent (specification section 13.2). The chip should budget the
+corrected figure.
+
+=============  ================  ====================  ===============  ===============
+Release        Power, sign-off   Power, corrected      VDD worst drop   VSS worst drop
+=============  ================  ====================  ===============  ===============
+1.3, 118 MHz   92.77 mW          102.91 mW            1.89 mV (0.16%)          1.85 mV (0.15%)
+1.1, 118 MHz   108.0 mW          110.0 mW              1.73 mV (0.14%)  1.94 mV (0.16%)
+=============  ================  ====================  ===============  ===============
+
+12.4 Hand-off
+-------------
+
+``make REVISION=lowpower handoff`` writes release 1.3's views into
+``build/handoff_lowpower``, the same files as section 1.2. They are written
+from the layout in ``build/flow_lowpower/8_power``, the SPEF of ``make
+signoff-lowpower`` and the revision's own constraints
+(``constraints/lowpower/``). The scan chain list is the revision's. The
+checks of section 1.4 apply unchanged. The chip balances its clock to the
+insertion delays of release 1.3's own timing views.
+
+13. Points for the chip
 =======================
 
 The points in the table below must be confirmed or settled at the chip
@@ -1085,12 +1178,17 @@ level.
        detect it.
    * - Revision
      - The chip reads the views of one release. Release 1.0 reads IDENT
-       0x7D02, and releases 1.1 and 1.2 both read 0x7D03.
+       0x7D02, and releases 1.1, 1.2 and 1.3 all read 0x7D03.
    * - Speed grade
      - A part clocked at 125 MHz takes release 1.2's views, and the chip
        tells it from release 1.1 by its own identity register or part
        number, not by IDENT (section 11.2). It draws 115.5 mW in the
        workload, 7.5 mW more than release 1.1 (section 11.4).
+   * - Low-power revision
+     - A part built with release 1.3 takes its own views and is told from
+       releases 1.1 and 1.2 by the chip's identity register or part number,
+       since IDENT and the clock are the same (section 12.2). Its supply
+       budget is 102.91 mW, the corrected figure (section 12.3).
    * - Counter polls
      - Software reads FAILED_FRAMES 0xFFFF as 65,535 or more, and reads
        CORRECTED_BITS at least every 51,200 ``clk`` cycles where it derives

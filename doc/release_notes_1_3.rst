@@ -13,8 +13,8 @@ cycle for cycle at 8.47 ns: the same ports, output beats and register map,
 the held FAILED_FRAMES, a pair period of 6,281 cycles, a fixed latency of
 6,291 cycles and the loop of 15 and 11 cycles. It keeps release 1.0's
 outline, pins, pin order, supply pins, TopMetal1 straps and macro places,
-so it takes the same place in the chip, and it draws @PSO@ mW in sign-off's
-workload, @PCORR@ mW with the macros' accesses counted edge by edge, against
+so it takes the same place in the chip, and it draws 92.77 mW in sign-off's
+workload, 102.91 mW with the macros' accesses counted edge by edge, against
 release 1.1's 108.0 and 110.0 mW.
 
 The revision is laid out anew from its own synthesis, and every mask is
@@ -62,7 +62,41 @@ revision's budget.
 2. Sign-off
 ===========
 
-@SIGNOFF@
+The revision gave SIGNOFF PASS in a whole sign-off run with ``--record``
+and again with ``--release`` (run 24), on the layout built from commit
+ebf7852; the record of its figures is commit 9e1adda. Its figures against
+release 1.1's are given in the table below.
+
+====================================  ========================  ========================
+Figure                                Release 1.3 (run 24)      Release 1.1 (run 10)
+====================================  ========================  ========================
+Setup slack, worst                    +0.420 ns (func, slow)    +0.106 ns
+Hold slack, worst                     +0.053 ns (func, fast)    +0.035 ns
+Timed endpoints                       24,872                    24,497
+Pair period and latency               6,281 and 6,291 cycles    6,281 and 6,291 cycles
+Power, workload, sign-off             92.77 mW                  108.0 mW
+Power, macro strobes counted          102.91 mW                 109.99 mW
+Static IR drop, VDD / VSS             1.89 / 1.85 mV            1.73 / 1.94 mV
+Cells after synthesis                 37,915                    38,334 (release 1.0's)
+Scan flip-flops                       5,857                     5,764
+Clock gates                           17                        5
+Utilization at start of placement     48.32%                    48.09% (release 1.0's)
+Cell area                             735,347 um2               738,363 um2
+Global-route overflow                 842 tracks                999 tracks (release 1.0's)
+DRC (main rules), LVS, router         clean, clean, 0           clean, clean, 0
+Coverage, lines and branches          100%, 99.4%               100%, 99.4%
+Mutants caught, all and control       96.7%, 95%                96.7%, 95%
+====================================  ========================  ========================
+
+The project's own scripts passed on the revision: the corrected power
+against the goal (``power-corrected``) with its failing goal and sample,
+scan shift through all nine chains, four-state reset on the RTL and the
+netlist, the loop delay, the utilization check (48.32%, held to 48.3 +-
+0.5%), the floorplan check and the clock report. ``groute-overflow`` fails
+and stands in ``signoff/pending``. The proofs against release 1.1 and their
+failing copies are run 23's. From clean checkouts of 9e1adda, ``make
+signoff-lowpower`` and the other four levels' sign-offs were run again (run
+25).
 
 3. Open items
 =============
@@ -71,10 +105,10 @@ The items that the release leaves open are the following:
 
 * Sign-off's power tool takes the macros' MEN, WEN and REN as independent
   and reads about 10 mW below the counted macro energy on this revision,
-  whose strobes follow MEN. Its figure of @PSO@ mW is not the revision's
-  power; the corrected @PCORR@ mW is, and the own check ``power-corrected``
-  holds it to the goal. The margin is @MARGIN@ mW.
-* Global routing ends with 718 tracks of overflow, the tightest area at 109%
+  whose strobes follow MEN. Its figure of 92.77 mW is not the revision's
+  power; the corrected 102.91 mW is, and the own check ``power-corrected``
+  holds it to the goal. The margin is 0.09 mW.
+* Global routing ends with 842 tracks of overflow, the tightest area at 108%
   of what detailed routing can fill. Detailed routing then closes with no
   violation. The own check ``groute-overflow`` fails, and the item stands in
   ``signoff/pending``.
@@ -84,10 +118,11 @@ The items that the release leaves open are the following:
   first_write_every_word and capture_gate_closed_hold in every run (run 23).
   The new channel registers, the gated registers with test_mode high and
   the top-level wiring are not proved.
-* The hold delay cells, 0.3 to 0.5 mW, remain above release 1.1's 0.15 mW,
-  and their count varied from 432 to 756 between layouts with the same
-  settings. Raising the macro clock advance cut them in one layout but broke
-  the port registers' clock skew in two of three (run 22).
+* The hold delay cells varied from 342 to 756 (0.14 to 0.49 mW) between
+  layouts with the same settings, and the corrected figure with them from
+  102.91 to 103.26 mW, so the margin of 0.09 mW rests on this layout. The
+  macro clock advance was not raised, because a larger one broke the port
+  registers' clock skew in two layouts of three (run 22).
 * The crossbar's half-row registers (about 0.8 mW) are not gated, because
   they capture the rotator on the path that closes with the least slack.
 * The kit's density and extra DRC rules were not run on release 1.3.

@@ -1188,7 +1188,7 @@ the quality check's (7.8%). 1,362 registers stay on the free clock, against
 
 The revision is placed in the base revision's floorplan with release 1.0's
 macro places. Its cells start placement at 48.32%, taken from its trial
-(run 22): 37,925 cells and 5,857 registers after synthesis, and the channel
+(run 22): 37,915 cells and 5,857 registers after synthesis, and the channel
 carry adds more than the removed port A registers take away. The
 utilization check holds 48.3 +- 0.5%. The SISO region is 73.1% full after
 placement and 74.4% at global route, and global routing ends with 842 tracks
@@ -1224,20 +1224,40 @@ the revision before the power recovery (a3) and after it (run 24).
 Class                        1.1 (run 21) A (run 22)    B, e2 (22)     C, a3 (22)    Release (24)
 ===========================  ===========  ============  =============  ============  ============
 Macros, sign-off             67.57        55.92         55.91          55.76         55.75
-Registers                    22.58        21.96         21.92          20.33         20.36
-Clock gates                  0.04         0.07          0.07           0.08          0.08
-Clock buffers                7.19         7.37          6.32           5.89          5.89
-Other buffers and inverters  6.16         7.63          7.27           6.06          5.70
-Hold delay cells             0.15         0.72          0.30           0.49          0.49
-Other logic                  4.32         4.67          4.75           4.46          4.47
-Total, sign-off              108.00       98.33         96.54          93.07         92.74
-Total, corrected             109.99       108.47        106.68         103.22        102.89
+Registers                    22.58        21.96         21.92          20.33         20.43
+Clock gates                  0.04         0.07          0.07           0.08          0.07
+Clock buffers                7.19         7.37          6.32           5.89          6.12
+Other buffers and inverters  6.16         7.63          7.27           6.06          5.75
+Hold delay cells             0.15         0.72          0.30           0.49          0.14
+Other logic                  4.32         4.67          4.75           4.46          4.50
+Total, sign-off              108.00       98.33         96.54          93.07         92.77
+Total, corrected             109.99       108.47        106.68         103.22        102.91
 ===========================  ===========  ============  =============  ============  ============
 
 The macros gain 3.4 mW counted edge by edge (68.46 to 65.05 mW) and the
-cells 3.4 mW (40.43 to 36.99 mW), so the corrected figure falls by 7.1 mW and
-meets the goal by 0.11 mW. The hold delay cells remain above release 1.1's
-and varied from 432 to 756 between layouts with the same settings.
+cells 3.4 mW (40.43 to 37.02 mW), so the corrected figure falls by 7.1 mW and
+meets the goal by 0.09 mW. The hold delay cells varied from 342 to 756
+between layouts with the same settings.
+
+13.7 Power and IR drop
+----------------------
+
+The revision's power and static IR drop at the chip's feed points, in the
+testbench's workload at the typical corner, are given in the table below
+beside release 1.1's.
+
+============================  ======================  ======================
+Figure                        Release 1.3 (run 24)    Release 1.1 (run 10)
+============================  ======================  ======================
+Core clock                    118 MHz                 118 MHz
+Power, sign-off               92.77 mW                108.0 mW
+Power, corrected              102.91 mW               109.99 mW
+Static IR drop, VDD           1.89 mV (0.157%)        1.73 mV (0.14%)
+Static IR drop, VSS           1.85 mV (0.155%)        1.94 mV (0.16%)
+============================  ======================  ======================
+
+The drop lies far inside the limit of 3% per rail and the block's share of
+1% (section 7.2).
 
 14. Verification and sign-off
 =============================

@@ -211,3 +211,43 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - 1,449, 999, 999, 850
      - 0
      - 755,008 (grade)
+   * - `21 <21_power_split.rst>`_
+     - e84a418
+     - release 1.1 rebuilt and signed off, power split by class, unit and
+       clock gate, register activity and macro energy counted
+     - +0.106
+     - 0
+     - +0.035
+     - 999
+     - 0
+     - 738,363
+   * - `22 <22_lowpower_trials.rst>`_
+     - bc46f40 to ebf7852
+     - low-power trials through the ECO and the power recovery, judged by
+       power, slack and clocks; best a9
+     - +0.420 (a9)
+     - 0
+     - +0.053 (a9)
+     - 842 (a9)
+     - not run
+     - 735,347 (a9)
+   * - `23 <23_lowpower_proofs.rst>`_
+     - b396686
+     - low-power units against release 1.1, proofs and failing copies; no
+       layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `24 <24_lowpower_signoff.rst>`_
+     - 9e1adda (layout ebf7852)
+     - full sign-off of the low-power revision with --record, own scripts,
+       --release
+     - +0.420
+     - 0
+     - +0.053
+     - 842
+     - 0
+     - 735,347
