@@ -16,6 +16,7 @@ status=0
 check() {
   name=$1
   message=$2
+  shift 2
   mkdir -p "$work/$name/reports"
   if FLOW_DIR="$work/$name" STAGE_SCRIPT="$work/$name.tcl" "$@" > "$work/$name.log" 2>&1; then
     echo "$name: the stage passed, but it must stop"
