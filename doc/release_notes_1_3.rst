@@ -94,9 +94,10 @@ scan shift through all nine chains, four-state reset on the RTL and the
 netlist, the loop delay, the utilization check (48.32%, held to 48.3 +-
 0.5%), the floorplan check and the clock report. ``groute-overflow`` fails
 and stands in ``signoff/pending``. The proofs against release 1.1 and their
-failing copies are run 23's. From clean checkouts of 9e1adda, ``make
-signoff-lowpower`` and the other four levels' sign-offs were run again (run
-25).
+failing copies are run 23's. From a clean checkout of 231bb83, ``make
+signoff-lowpower`` rebuilt the same routed layout and gave SIGNOFF PASS
+with every figure of run 24 in 20 minutes, and the other four levels passed
+again from clean checkouts of 9e1adda and 231bb83 (run 25).
 
 3. Open items
 =============

@@ -65,7 +65,9 @@ printed as open. The power split of the run by class, unit and gate is
 ``make REVISION=lowpower power-split`` and stands in the specification
 (sections 13.4 and 13.6).
 
-@RELEASE@
+``signoff run ... --release`` then gave SIGNOFF PASS with 31 checks passed,
+the record check among them, in 23 minutes 40 seconds on a machine shared
+with five sign-offs and CI (run 25).
 
 3. What was not checked
 =======================

@@ -251,3 +251,13 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - 842
      - 0
      - 735,347
+   * - `25 <25_clean_checkouts.rst>`_
+     - 9e1adda, 231bb83
+     - full sign-off of the five levels from clean checkouts; low-power,
+       grade, metal, final, base
+     - +0.420, +0.124, +0.106, +0.105, +0.141
+     - 0
+     - +0.053, +0.079, +0.035, +0.035, +0.038
+     - 842, 1,449, 999, 999, 850
+     - 0
+     - 735,347 (low-power)
