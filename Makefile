@@ -71,8 +71,20 @@ FLOW_SETTINGS  := flow/lowpower_settings.tcl
 CONSTRAINTS    := constraints/lowpower
 CTS_INPUT      := $(FLOW_DIR)/3_3_reset.odb
 JUDGED_NAME    := 8_power
+else ifeq ($(REVISION),counter)
+DESIGN_FILE    := design_counter.json
+FLOW_DIR       := build/flow_counter
+SIGNOFF_CONFIG := signoff/sundress_tpd_counter.toml
+SIGNOFF_OUT    := build/signoff/full_counter
+HANDOFF_DIR    := build/handoff_counter
+PICTURE_ROUTED := doc/layout_routed_counter.png
+FLOORPLAN_PINS :=
+FLOORPLAN_BASE :=
+FLOW_SETTINGS  := flow/lowpower_settings.tcl
+CONSTRAINTS    := constraints/lowpower
+JUDGED_NAME    := 9_counter
 else
-$(error REVISION must be base, drop, metal, fast or lowpower, not $(REVISION))
+$(error REVISION must be base, drop, metal, fast, lowpower or counter, not $(REVISION))
 endif
 # The released revisions keep the shared settings and constraints, and build
 # the clock trees on the placed design
@@ -606,6 +618,7 @@ include eco/eco.mk
 include eco/metal.mk
 include fast/fast.mk
 include lowpower/lowpower.mk
+include counter/counter.mk
 include lowpower/activity.mk
 include lowpower/proof.mk
 include scripts/own.mk
