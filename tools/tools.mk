@@ -15,6 +15,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export PNR_HOOKS = tools/pnr_hooks.tcl
 export PNR_METAL_HOOKS = tools/pnr_metal_hooks.tcl
 export PNR_POWER_HOOKS = tools/pnr_power_hooks.tcl
+export PNR_COUNTER_HOOKS = tools/pnr_counter_hooks.tcl
 
 # ----------------------------------------------------------------------------
 # Synthesis
