@@ -12,8 +12,9 @@ include tools/tools.mk
 
 # REVISION=base builds the base revision, REVISION=drop the final revision
 # (release 1.0), REVISION=metal the metal revision (release 1.1) and
-# REVISION=fast the 125 MHz speed grade (release 1.2) and REVISION=lowpower
-# the low-power revision (release 1.3). Each has its own
+# REVISION=fast the 125 MHz speed grade (release 1.2), REVISION=lowpower
+# the low-power revision (release 1.3) and REVISION=counter the counter
+# revision (release 1.4), an ECO on release 1.3's routed layout. Each has its own
 # design file, build folder, sign-off configuration and sign-off folder. The
 # first two share the flow's scripts and settings; the metal revision is an
 # ECO on release 1.0's routed layout; the speed grade and the low-power
@@ -107,7 +108,7 @@ export NETLIST := $(FLOW_DIR)/synth/sundress_tpd.v
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed eco eco-check clock-report signoff signoff-drop signoff-metal signoff-fast signoff-lowpower signoff-scripts worst-paths picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
+.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed eco eco-check clock-report signoff signoff-drop signoff-metal signoff-fast signoff-lowpower signoff-counter signoff-scripts worst-paths picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -442,6 +443,8 @@ equiv: $(FLOW_DIR)/3_place.odb
 # The metal revision's tree is release 1.0's, read from the ECO's database.
 ifeq ($(REVISION),metal)
 CLOCK_LAYOUT := $(FLOW_DIR)/7_eco.odb
+else ifeq ($(REVISION),counter)
+CLOCK_LAYOUT := $(FLOW_DIR)/9_counter.odb
 else ifeq ($(REVISION),lowpower)
 CLOCK_LAYOUT := $(FLOW_DIR)/8_power.odb
 else
@@ -463,6 +466,8 @@ HANDOFF_FOLDER   := $(FLOW_DIR)/$(JUDGED_NAME)
 # The metal revision keeps release 1.0's chains
 ifeq ($(REVISION),metal)
 SCAN_CHAINS_FILE := build/flow_drop/scan_chains.txt
+else ifeq ($(REVISION),counter)
+SCAN_CHAINS_FILE := $(FLOW_DIR)/9_counter/scan_chains.txt
 else
 SCAN_CHAINS_FILE := $(FLOW_DIR)/scan_chains.txt
 endif
@@ -546,7 +551,11 @@ power-sources-check: build/flow/1_floorplan.def scripts/feed_points.py
 # failing target that signoff/pending lists by name is printed as open, as
 # sign-off prints its own open items, and a listed one that passes fails
 # the run until its row is removed.
-ifeq ($(REVISION),metal)
+ifeq ($(REVISION),counter)
+SIGNOFF_SCRIPTS ?= clock-report scan-shift reset-xcheck loop-latency utilization groute-overflow \
+                   power-corrected power-corrected-bad ring-counter ring-counter-bad counter-report counter-report-bad \
+                   counter-clock-hold counter-frozen-check counter-frozen-bad
+else ifeq ($(REVISION),metal)
 SIGNOFF_SCRIPTS ?= clock-report scan-shift reset-xcheck loop-latency utilization ring-saturation \
                    ring-saturation-bad groute-overflow
 else ifeq ($(REVISION),lowpower)
@@ -588,6 +597,10 @@ signoff-scripts:
 	if [ -n "$$failed" ]; then echo "signoff-scripts: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff-scripts: $(REVISION): every own check passed$${open:+ but the open items of signoff/pending}"
 
+# The counter revision's sign-off, on the ECO of release 1.3's layout
+signoff-counter:
+	$(MAKE) REVISION=counter signoff
+
 # The final revision's sign-off, from the same flow
 signoff-drop:
 	$(MAKE) REVISION=drop signoff
@@ -618,8 +631,9 @@ include eco/eco.mk
 include eco/metal.mk
 include fast/fast.mk
 include lowpower/lowpower.mk
-include counter/counter.mk
 include lowpower/activity.mk
+include counter/counter.mk
 include lowpower/proof.mk
+include counter/proof.mk
 include scripts/own.mk
 include tests/proof/mutants.mk

@@ -4,8 +4,8 @@
 // ===========================================================================
 // Against release 1.3: CORRECTED_BITS counts in 32 bits and holds at
 // 0xFFFFFFFF until a CLEAR or a core reset, and the held snapshot carries its
-// bits 31:16 as bits 79:64. Bits 15:0 equal release 1.3's count below the
-// hold. The new bits stand under the existing count and snapshot gates.
+// bits 31:16 as bits 79:64. The new bits stand under the existing count and
+// snapshot gates.
 
 module register_ring_core (
   input  logic        clk,
@@ -28,8 +28,9 @@ module register_ring_core (
   logic [15:0] pair_count;
   logic [15:0] drop_count;
   logic [31:0] corrected_count;
-  logic [32:0] corrected_sum;
-  logic [31:0] corrected_next;
+  logic [5:0]  corrected_tail;
+  logic        corrected_carry;
+  logic        corrected_held;
   logic [15:0] failed_count;
   logic [4:0]  flip_total;
   logic        clear_now;
@@ -59,11 +60,14 @@ module register_ring_core (
     end
   end
 
-  // CORRECTED_BITS adds up to 16 a beat and holds at 0xFFFFFFFF: a sum past
-  // the top gives the top. The clear branch loads the beat's corrections from
-  // zero, also when the count was held.
-  assign corrected_sum  = {1'b0, corrected_count} + {28'd0, flip_total};
-  assign corrected_next = corrected_sum[32] ? 32'hFFFF_FFFF : corrected_sum[31:0];
+  // CORRECTED_BITS adds up to 16 a beat and holds at 0xFFFFFFFF until a
+  // CLEAR or a core reset. Bits 15:0 count as in release 1.3 and the high
+  // half takes their carry, which needs only bits 4:0 of the sum because a
+  // beat adds at most 16. A carry out of 0xFFFF in the high half sets
+  // corrected_held instead, which reads bits 15:0 as 0xFFFF from then on,
+  // so the count's own low bits and their logic stay release 1.3's.
+  assign corrected_tail  = {1'b0, corrected_count[4:0]} + {1'b0, flip_total};
+  assign corrected_carry = (&corrected_count[15:5]) & corrected_tail[5];
 
   // FAILED_FRAMES holds at 0xFFFF until a CLEAR or a core reset. The hold
   // gates the increment alone: the clear branch loads the pulse of its own
@@ -92,17 +96,26 @@ module register_ring_core (
       pair_count      <= 16'd0;
       drop_count      <= 16'd0;
       corrected_count <= 32'd0;
+      corrected_held  <= 1'b0;
       failed_count    <= 16'd0;
     end else if (clear_now) begin
       pair_count      <= {15'd0, pair_done};
       drop_count      <= {15'd0, pair_dropped};
       corrected_count <= {27'd0, flip_total};
+      corrected_held  <= 1'b0;
       failed_count    <= {15'd0, frame_failed};
     end else begin
       pair_count      <= pair_count + {15'd0, pair_done};
       drop_count      <= drop_count + {15'd0, pair_dropped};
-      corrected_count <= corrected_next;
+      corrected_count[15:0] <= corrected_count[15:0] + {11'd0, flip_total};
       failed_count    <= failed_count + {15'd0, frame_failed & ~failed_held};
+      if (corrected_carry && !corrected_held) begin
+        if (&corrected_count[31:16]) begin
+          corrected_held <= 1'b1;
+        end else begin
+          corrected_count[31:16] <= corrected_count[31:16] + 16'd1;
+        end
+      end
     end
   end
 
@@ -133,7 +146,8 @@ module register_ring_core (
   );
 
   always_ff @(posedge snapshot_clk) begin
-    snapshot_held <= {corrected_count[31:16], failed_count, corrected_count[15:0], drop_count, pair_count};
+    snapshot_held <= {corrected_count[31:16], failed_count, corrected_count[15:0] | {16{corrected_held}},
+                      drop_count, pair_count};
   end
 
 endmodule
