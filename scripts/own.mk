@@ -20,6 +20,13 @@ PLACE_DIR    := build/flow_drop
 SCAN_NETLIST ?= $(FLOW_DIR)/7_eco/6_final.v
 PLACED_DEF   := $(FLOW_DIR)/7_eco/6_final.def
 XCHECK_NETLIST := $(FLOW_DIR)/7_eco/6_final.v
+else ifeq ($(REVISION),counter)
+# The counter revision keeps release 1.3's placement, with its own chains
+PLACE_DIR    := build/flow_lowpower
+SCAN_NETLIST ?= $(FLOW_DIR)/9_counter/6_final.v
+PLACED_DEF   := $(FLOW_DIR)/9_counter/6_final.def
+XCHECK_NETLIST := $(FLOW_DIR)/9_counter/6_final.v
+SCAN_CHAINS  ?= $(FLOW_DIR)/9_counter/scan_chains.txt
 else
 PLACE_DIR    := $(FLOW_DIR)
 SCAN_NETLIST ?= $(FLOW_DIR)/3_place.v
@@ -34,6 +41,8 @@ SCAN_CHAINS  ?= $(PLACE_DIR)/scan_chains.txt
 ifeq ($(REVISION),base)
 UTILIZATION_LIMIT ?=
 else ifeq ($(REVISION),lowpower)
+UTILIZATION_LIMIT ?= 48.3
+else ifeq ($(REVISION),counter)
 UTILIZATION_LIMIT ?= 48.3
 else
 UTILIZATION_LIMIT ?= 48

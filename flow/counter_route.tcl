@@ -1,0 +1,93 @@
+# ============================================================================
+# counter_route.tcl
+# Routing of the counter ECO's nets around held wiring
+# ============================================================================
+
+source flow/counter_settings.tcl
+source $::env(PNR_METAL_HOOKS)
+set_thread_count $drt_thread_count
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+# Pass 1 routes the placed change; pass 2 the nets that the repair on
+# sign-off's parasitics touched, with every other net held.
+set pass $::env(COUNTER_PASS)
+read_def [expr {$pass == 1 ? "$flow_dir/9_counter/placed.def" : "$flow_dir/9_counter/repaired_routed_placed.def"}]
+
+set block      [ord::get_db_block]
+set output_dir $flow_dir/9_counter
+set report_dir $flow_dir/reports
+
+# ----------------------------------------------------------------------------
+# Held wiring
+# ----------------------------------------------------------------------------
+# The router moves the wires of neighbours when it is let loose on a routed
+# design, so every net that keeps its wiring is made special here, with its
+# wires as special boxes to route around. Only the nets of the change, which
+# have no wiring, stay regular. This database is never written back as a
+# layout: the change's wiring is spliced into the placed DEF.
+# Nets that only gained pins keep their wiring as regular nets, and the
+# router extends them.
+set extended [dict create]
+set handle [open $output_dir/patch.tcl]
+set lines [expr {$pass == 1 ? [split [read $handle] "\n"] : {}}]
+foreach line $lines {
+  if {[regexp {^counter_net \{(.*)\} (extended|changed) } $line -> name]} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "counter_route: no net $name" }
+    dict set extended [$net getName] 1
+  }
+}
+close $handle
+
+set shapes [odb::dbWireShapeItr]
+set shape  [odb::dbShape]
+set change {}
+set held 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $extended [$net getName]]} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend change [$net getName] }
+    continue
+  }
+  $net setSpecial
+  incr held
+  set swire [odb::dbSWire_create $net ROUTED]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      lassign [$shape getViaXY] x y
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  odb::dbWire_destroy $wire
+}
+puts "counter_route: [llength $change] nets to route, [dict size $extended] of them extended, $held held"
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+set report $report_dir/counter_route_$pass.drc.rpt
+set_routing_layers -signal $signal_layers
+route_change_nets $change $signal_layers $counter_route_iterations $report
+set handle [open $report]
+set violations [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+puts "counter_route: $violations violations"
+
+# The held nets' boxes are dropped before the routed nets are written
+foreach net [$block getNets] {
+  if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { $net destroySWires }
+}
+write_def $output_dir/routed_change_$pass.def
+set handle [open $output_dir/routed_nets_$pass.txt w]
+foreach name $change { puts $handle $name }
+close $handle
+# The spliced layout is checked whole in the final stage, which fails on
+# any violation left here
