@@ -75,15 +75,15 @@ the specification (section 5).
 3.2 Registers
 -------------
 
-The registers of the three revisions, the base revision, the final revision
-(release 1.0) and the metal revision (release 1.1), are given in the table
-below. Every register is 16 bits wide and resets to 0x0000 except
-IDENT, which tells the revisions apart. Other addresses read 0 and ignore
-writes.
+The registers of the base revision, the final revision (release 1.0), the
+metal revision (release 1.1) and the counter revision (release 1.4) are
+given in the table below. Releases 1.2 and 1.3 read as the metal revision.
+Every register is 16 bits wide and resets to 0x0000 except IDENT, which
+tells the revisions apart. Other addresses read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 16 7 23 23 23
+   :widths: 8 14 6 18 18 18 18
 
    * - Address
      - Name
@@ -91,22 +91,26 @@ writes.
      - Base revision
      - Final revision (1.0)
      - Metal revision (1.1)
+     - Counter revision (1.4)
    * - 0x00
      - IDENT
      - RO
      - 0x7D01
      - 0x7D02
      - 0x7D03
+     - 0x7D04
    * - 0x01
      - CONTROL
      - RW
      - bit 0 CLEAR clears PAIR_COUNT and DROP_COUNT
      - bit 0 CLEAR clears the four counters
      - as the final revision
+     - as the final revision
    * - 0x02
      - PAIR_COUNT
      - RO
      - pairs whose last decision was sent, mod 65536
+     - as the base revision
      - as the base revision
      - as the base revision
    * - 0x03
@@ -115,10 +119,12 @@ writes.
      - partial pairs dropped, mod 65536
      - as the base revision
      - as the base revision
+     - as the base revision
    * - 0x04
      - SCRATCH
      - RW
      - no function
+     - as the base revision
      - as the base revision
      - as the base revision
    * - 0x10
@@ -128,12 +134,23 @@ writes.
      - decisions that differ from the hard decision of the channel LLR,
        over every frame, mod 65536
      - as the final revision, mod 65536
+     - bits 15:0 of a 32-bit count held at 0xFFFFFFFF until a CLEAR or a
+       core reset, and a read or write here latches bits 31:16
    * - 0x11
      - FAILED_FRAMES
      - RO
      - reads 0
      - uncorrected frames, mod 65536
      - uncorrected frames, held at 0xFFFF until a CLEAR or a core reset
+     - as the metal revision
+   * - 0x12
+     - CORRECTED_BITS_HI
+     - RO
+     - reads 0
+     - reads 0
+     - reads 0
+     - bits 31:16 of the count as the last request to 0x10 latched them, 0
+       after a ring reset (specification section 14)
 
 The counters count in the core domain, and a read returns a copy that lags
 the count by at most 1 us while the core is out of reset. After a core reset

@@ -1020,7 +1020,7 @@ Synthesis at 8.00 ns gave 1,656 fewer cells than release 1.0's at 8.47 ns,
 so the trial started below 48%. The grade's synthesis, with the two RTL
 changes, gave 486 cells more than the trial and started 0.4 points higher.
 The grade's starting utilization is held to at most 48.5% by the floorplan
-check and to 48 +- 0.5% by the utilization check (section 14.2), which
+check and to 48 +- 0.5% by the utilization check (section 15.2), which
 leaves it 0.6 points, about 8,200 um2, below the floorplan check's limit. After
 placement the grade's utilization is 52.0%, and 54.9% at global route. Its
 global-route overflow is an open item, and detailed routing ends with no
@@ -1259,10 +1259,164 @@ Static IR drop, VSS           1.85 mV (0.155%)        1.94 mV (0.16%)
 The drop lies far inside the limit of 3% per rail and the block's share of
 1% (section 7.2).
 
-14. Verification and sign-off
+14. Counter revision
+====================
+
+14.1 Part
+---------
+
+Release 1.4 is the counter revision of release 1.3, built with
+``REVISION=counter`` from ``design_counter.json`` and signed off as the level
+``sundress_tpd_counter``. Releases 1.1 to 1.3 all read IDENT 0x7D03, and
+their CORRECTED_BITS can wrap within 0.43 ms, so a poll about once a second
+gives no correction rate (section 12.7). Release 1.4 therefore reads IDENT
+0x7D04 and counts corrections in 32 bits that hold at the top. The RTL is
+release 1.3's copy with the units of ``counter/rtl/`` put in place, and the
+change is made as a functional ECO on release 1.3's routed layout. The
+registers that change are given in the table below.
+
+=======  =================  ======  =========================  =========================================
+Address  Name               Access  Release 1.3                Release 1.4
+=======  =================  ======  =========================  =========================================
+0x00     IDENT              RO      0x7D03                     0x7D04
+0x10     CORRECTED_BITS     RO      corrections, mod 65536     bits 15:0 of the 32-bit count
+0x12     CORRECTED_BITS_HI  RO      reads 0, writes ignored    bits 31:16 of the count, as latched by
+                                                               the last request to 0x10
+=======  =================  ======  =========================  =========================================
+
+Both counter registers reset to 0x0000. Everything else that is seen at the
+ports and registers stays as in release 1.3 cycle for cycle: the output
+beats, FAILED_FRAMES, PAIR_COUNT, DROP_COUNT, CONTROL, SCRATCH, the
+forwarding of other nodes' packets, a pair period of 6,281 cycles, a latency
+of 6,291 cycles and loops of 15 and 11 cycles.
+
+14.2 Count
+----------
+
+The core count adds the corrected decisions of each output beat, up to 16 in
+a ``clk`` cycle, and saturates. A sum past 0xFFFFFFFF gives 0xFFFFFFFF, and
+the count then stays there until a CLEAR or a core reset. The rule of
+section 5.2 for a count in the cycle of a clear applies unchanged, also at
+the top, so the corrections of the ``clk`` cycle in which a CLEAR acts are
+counted after it. The count after one ``clk`` cycle with n corrections is
+given in the table below.
+
+=========================  =================================  ==============
+Event in the cycle         Count c before                     Count after
+=========================  =================================  ==============
+n corrections, 0 to 16     c + n at most 0xFFFFFFFF           c + n
+n corrections, 0 to 16     c + n above 0xFFFFFFFF             0xFFFFFFFF
+CLEAR and n corrections    any, 0xFFFFFFFF included           n
+Core reset                 any                                0
+=========================  =================================  ==============
+
+Below the top, bits 15:0 of the count equal release 1.3's CORRECTED_BITS.
+In the worst case every decision is corrected, 8,192 a pair at one pair per
+6,400 cycles, which is 151 million corrections a second at 118 MHz. The
+count then fills in 28 s, so a poll about once a second gives the rate from
+the difference of two reads, and 0xFFFFFFFF reads as 4,294,967,295 or more
+corrections.
+
+14.3 Reading the count
+----------------------
+
+The ring side keeps one 32-bit copy of the count. It is loaded from one
+snapshot of the core-to-ring handshake together with the other counters
+(section 6.2), with the lag of section 5.2. A request to 0x10 answers bits
+15:0 of the copy and latches bits 31:16 of the same copy into
+CORRECTED_BITS_HI. The answer and the latch both take the copy as it stood
+before the ``ring_clk`` edge that answers, so a refresh at that edge reaches
+neither of them. A new count passes the held register and the two flops of
+``sync_2ff`` before the copy loads it, so the first three ``ring_clk`` edges
+at or after the ``clk`` edge that changes the count still answer the old one.
+Every request to 0x10 for this node latches, read or write, and a write to
+0x10 changes nothing else. A request to 0x12 answers the latched value. A
+write to 0x12 is ignored and answered like a read, and it does not latch.
+After a ring reset CORRECTED_BITS_HI reads 0 until the first request to 0x10.
+
+Software reads the count as a read of 0x10 followed by a read of 0x12. The
+two halves then come from one copy, also when a refresh or a carry into bit
+16 falls between the two reads or at the edge that answers the first. Any
+other request to 0x10 between the two reads replaces the latched half, so
+the pair must not be interleaved with another reader's requests to 0x10.
+
+14.4 Resets and CLEAR
+---------------------
+
+What a CLEAR and each reset do to the count, its ring copy and the latch is
+given in the table below. A reset of either domain alone follows section
+6.3.
+
+===========  =============================  ==============================  =================
+Event        Core count                     Ring copy                       CORRECTED_BITS_HI
+===========  =============================  ==============================  =================
+CLEAR        0, and the corrections of      follows at the next refresh     unchanged
+             its ``clk`` cycle
+Core reset   0                              keeps its last value during     unchanged
+                                            the reset, 0 from the first
+                                            refresh after it
+Ring reset   unchanged                      0 until the first refresh       0
+                                            after it
+===========  =============================  ==============================  =================
+
+14.5 Verification
+-----------------
+
+The top-level testbench cannot bring the count near 2^16 within its twelve
+runs, so CORRECTED_BITS_HI reads 0 in every run. Its register run reads
+IDENT 0x7D04 and requests 0x12 before any request to 0x10, after reads and
+writes of 0x10 and after the counters have counted. The counter cases run
+at the ports of ``register_ring`` in the unit testbench
+``tests/unit/ring_counter_tb.sv`` on the revision's RTL (``make
+ring-counter``), one simulation for each case, with ``clk`` at 8.47 ns and
+``ring_clk`` at 50 ns. The top of the count is reached by a deposit into the
+core count, because 2^28 beats of 16 corrections would take 2.3 s of
+simulated time. The cases and the values that they must read are given in
+the table below.
+
+=================  ==========================================  ==========================================
+Case               Stimulus                                    Expected
+=================  ==========================================  ==========================================
+ident              both resets released, IDENT written         IDENT 0x7D04, 0 at 0x10 and 0x12
+carry              4,095 beats of 16 corrections, one more,    count 0x0000FFF0, 0x00010000,
+                   then 8 corrections                          0x00010008
+read_across_carry  read of 0x10 at 0x0002FFF0, 16              0x12 reads 0x0002, then the count
+                   corrections and a refresh, read of 0x12     0x00030000
+answer_edge        count deposited anew in every ``clk``       0x12 equals the read of 0x10 before it,
+                   cycle with equal halves, 320 reads of 0x12  and every read of 0x10 gives a count of
+                   after one to three reads of 0x10 in         the last 1,050 ns
+                   consecutive slots
+least_lag          one correction in each of 48 trials, at a   the old count at the first three
+                   ``clk`` edge moved through the refresh      ``ring_clk`` edges at or after that
+                   cycle, 0x10 read in every ring slot around  ``clk`` edge
+                   it
+hold               0xFFFFFFF5 and 10 or 16 corrections,        0xFFFFFFFF each time, 0x12 0xFFFF after
+                   5,000 beats more, 0xFFFFFFFE and 2, CLEAR,  the CLEAR until 0x10 is read, then 0 and 3
+                   3 corrections
+clear_cycle        CLEAR from 0xFFFFFFFF with 5 corrections    0, 5 and 5
+                   in the ``clk`` cycle before the clear, in
+                   it or after it
+high_first         0x12 read and written before any request    0, 0 and 0, then 0x0123 and 0x0005
+                   to 0x10 at 0x00050123, then 0x10 and 0x12
+writes             write to 0x10, write to 0x12 at another     a write to 0x10 latches and leaves the
+                   count                                       count, a write to 0x12 changes nothing
+core_reset         read of 0x10 at 0x00041230, core reset      0x12 reads 0x0004 during and after the
+                                                               reset, the count reads 0 after it
+ring_reset         read of 0x10 at 0x00041230, ring reset      0x12 reads 0, then the count 0x00041230
+=================  ==========================================  ==========================================
+
+A CLEAR write is sampled 2.0 to 2.9 ns after a rising ``clk`` edge in every
+trial, so the core clears in the same ``clk`` cycle each time. The first
+CLEAR of ``clear_cycle`` finds that cycle from PAIR_COUNT with a finished
+pair in every cycle of a window, and the later ones mark it with a pair in
+the cycle before it and in it, so that PAIR_COUNT must read 1.
+``make ring-counter-bad`` runs every case on twelve bad copies of the RTL and
+passes only when each of them makes a case miss.
+
+15. Verification and sign-off
 =============================
 
-14.1 Testbench and model
+15.1 Testbench and model
 ------------------------
 
 The reference model (``model/``) implements sections 1 to 4 bit for bit and
@@ -1271,7 +1425,7 @@ revision (sections 5.2, 10.2 and 11). The top-level testbench (``tb/``)
 compares every output beat with the model's and checks the port rules of the
 interface document. Its runs are listed in its own README.
 
-14.2 Checks beside the sign-off command
+15.2 Checks beside the sign-off command
 ---------------------------------------
 
 The sign-off command judges function, logic, timing, layout and the decks.

@@ -7,6 +7,7 @@ import pathlib
 
 import numpy as np
 
+import sundress_counter as counter
 import sundress_metal as metal
 import sundress_model as model
 
@@ -282,6 +283,141 @@ def test_committed_counts_held():
     assert final.read(metal.ADDRESS_CORRECTED_BITS) == corrected
     assert held.read(metal.ADDRESS_CORRECTED_BITS) == corrected
     assert held.read(metal.ADDRESS_PAIR_COUNT) == len(pairs)
+
+
+# -----------------------------------------------------------------------------
+# Counter revision
+# -----------------------------------------------------------------------------
+
+def test_counter_ident_and_map():
+    counters = counter.CounterRevision()
+    assert counters.read(metal.ADDRESS_IDENT) == 0x7D04
+    assert counters.read(counter.ADDRESS_CORRECTED_BITS_HI) == 0
+    assert counters.read(0x13) == 0
+
+
+def test_counter_carry_into_high_half():
+    counters = counter.CounterRevision()
+    for _ in range(4095):
+        counters.step(flips=16)
+    assert counters.read_count() == 0xFFF0
+    counters.step(flips=16)
+    assert counters.read(metal.ADDRESS_CORRECTED_BITS) == 0x0000
+    assert counters.request(counter.ADDRESS_CORRECTED_BITS_HI) == 0x0001
+    counters.step(flips=8)
+    assert counters.read_count() == 0x0001_0008
+
+
+def test_counter_holds_at_top():
+    counters = counter.CounterRevision()
+    counters.corrected_bits = 0xFFFF_FFF5
+    counters.step(flips=10)
+    assert counters.read_count() == 0xFFFF_FFFF
+    counters.corrected_bits = 0xFFFF_FFF5
+    counters.step(flips=16)
+    assert counters.read_count() == 0xFFFF_FFFF
+    for _ in range(100):
+        counters.step(flips=16)
+    assert counters.read_count() == 0xFFFF_FFFF
+    counters.step(clear=True)
+    assert counters.read_count() == 0
+    counters.step(flips=3)
+    assert counters.read_count() == 3
+
+
+def test_counter_correction_in_clear_cycle_from_top():
+    counters = counter.CounterRevision()
+    counters.corrected_bits = 0xFFFF_FFFF
+    counters.step(clear=True, flips=5, pair_done=True)
+    assert counters.read_count() == 5
+    assert counters.read(metal.ADDRESS_PAIR_COUNT) == 1
+    counters.step(flips=16)
+    assert counters.read_count() == 21
+
+
+def test_counter_halves_from_one_copy():
+    counters = counter.CounterRevision()
+    counters.corrected_bits = 0x0002_FFF0
+    assert counters.read(metal.ADDRESS_CORRECTED_BITS) == 0xFFF0
+
+    # a carry and a refresh between the two reads
+    counters.step(flips=16)
+    counters.refresh()
+    assert counters.request(counter.ADDRESS_CORRECTED_BITS_HI) == 0x0002
+    assert counters.read_count() == 0x0003_0000
+
+
+def test_counter_high_half_latched_by_every_request_to_0x10():
+    counters = counter.CounterRevision()
+    counters.corrected_bits = 0x0005_0123
+    counters.refresh()
+    assert counters.request(counter.ADDRESS_CORRECTED_BITS_HI) == 0
+    assert counters.request(counter.ADDRESS_CORRECTED_BITS_HI, write=True) == 0
+    assert counters.request(metal.ADDRESS_CORRECTED_BITS, write=True) == 0x0123
+    assert counters.request(counter.ADDRESS_CORRECTED_BITS_HI) == 0x0005
+
+    # a write to 0x12 neither latches nor changes the count
+    counters.corrected_bits = 0x0009_0020
+    counters.refresh()
+    assert counters.request(counter.ADDRESS_CORRECTED_BITS_HI, write=True) == 0x0005
+    assert counters.read_count() == 0x0009_0020
+
+
+def test_counter_resets():
+    counters = counter.CounterRevision()
+    counters.corrected_bits = 0x0004_1230
+    assert counters.read(metal.ADDRESS_CORRECTED_BITS) == 0x1230
+
+    # a core reset clears the count and keeps the latch and, until the next
+    # refresh, the copy
+    counters.core_reset()
+    assert counters.request(metal.ADDRESS_CORRECTED_BITS) == 0x1230
+    assert counters.request(counter.ADDRESS_CORRECTED_BITS_HI) == 0x0004
+    assert counters.read_count() == 0
+
+    # a ring reset clears the latch and the copy and keeps the count
+    counters.corrected_bits = 0x0004_1230
+    assert counters.read(metal.ADDRESS_CORRECTED_BITS) == 0x1230
+    counters.ring_reset()
+    assert counters.request(counter.ADDRESS_CORRECTED_BITS_HI) == 0
+    assert counters.request(metal.ADDRESS_CORRECTED_BITS) == 0
+    assert counters.read_count() == 0x0004_1230
+
+
+def test_counter_low_half_equals_release_1_3_below_top():
+    rng = np.random.default_rng(16)
+    held = counter.CounterRevision()
+    wraps = metal.RingCounters("metal")
+    for cycle in range(20000):
+        event = {"flips": int(rng.integers(0, 17)), "pair_done": bool(rng.random() < 0.05),
+                 "frame_failed": bool(rng.random() < 0.05), "clear": cycle % 7919 == 7918}
+        held.step(**event)
+        wraps.step(**event)
+        assert held.corrected_bits & 0xFFFF == wraps.corrected_bits
+        for address in (metal.ADDRESS_PAIR_COUNT, metal.ADDRESS_DROP_COUNT, metal.ADDRESS_FAILED_FRAMES):
+            assert held.read(address) == wraps.read(address)
+
+
+def test_committed_counts_counter():
+    counts = []
+    for name in ("pairs_counts_drop.hex", "check_counts_drop.hex"):
+        counts += [int(line, 16) for line in (CASES / name).read_text().split()]
+    pairs = [counts[4 * pair:4 * pair + 4] for pair in range(len(counts) // 4)]
+    counters = counter.CounterRevision()
+    for flips0, flips1, flag0, flag1 in pairs:
+        counters.count_pair(flips=(flips0, flips1), failed=(bool(flag0), bool(flag1)))
+    corrected = sum(flips0 + flips1 for flips0, flips1, _, _ in pairs)
+    assert corrected < 0x10000
+    assert counters.read_count() == corrected
+    assert counters.read(metal.ADDRESS_PAIR_COUNT) == len(pairs)
+
+
+def test_counter_fill_time():
+    # every decision of every pair corrected, one pair per 6,400 cycles of
+    # 118 MHz
+    worst_rate = 8192 * 118e6 / 6400
+    assert round(worst_rate / 1e6) == 151
+    assert round((1 << 32) / worst_rate) == 28
 
 
 if __name__ == "__main__":

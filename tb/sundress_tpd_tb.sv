@@ -44,14 +44,13 @@ module sundress_tpd_tb;
   localparam logic [7:0]  ADDR_SCRATCH   = 8'h04;
   localparam logic [7:0]  ADDR_CORRECTED = 8'h10;
   localparam logic [7:0]  ADDR_FAILED    = 8'h11;
+  localparam logic [7:0]  ADDR_HIGH      = 8'h12;
 
   localparam int CHECK_NONE   = 0;
   localparam int CHECK_RETURN = 1;
   localparam int CHECK_MODEL  = 2;
   localparam int CHECK_SET    = 3;
   localparam int CHECK_COUNT  = 4;
-
-  localparam logic [7:0] UNMAPPED [8] = '{8'h05, 8'h06, 8'h0F, 8'h12, 8'h20, 8'h7F, 8'h80, 8'hFF};
 
   // ==========================================================================
   // Revision
@@ -72,9 +71,19 @@ module sundress_tpd_tb;
 `else
   localparam bit          METAL       = 1'b0;
 `endif
-  localparam logic [15:0] IDENT_VALUE = METAL ? 16'h7D03 : FINAL ? 16'h7D02 : 16'h7D01;
-  localparam string       REVISION    = METAL ? "metal" : FINAL ? "final" : "base";
+
+  // The counter revision (release 1.4) adds CORRECTED_BITS_HI at 0x12 to the
+  // metal revision's map, so it is built with all three defines.
+`ifdef SUNDRESS_COUNTER
+  localparam bit          COUNTER     = 1'b1;
+`else
+  localparam bit          COUNTER     = 1'b0;
+`endif
+  localparam logic [15:0] IDENT_VALUE = COUNTER ? 16'h7D04 : METAL ? 16'h7D03 : FINAL ? 16'h7D02 : 16'h7D01;
+  localparam string       REVISION    = COUNTER ? "counter" : METAL ? "metal" : FINAL ? "final" : "base";
   localparam string       COUNTS_FILE = "pairs_counts_drop.hex";
+
+  localparam logic [7:0] UNMAPPED [8] = '{8'h05, 8'h06, 8'h0F, COUNTER ? 8'h13 : 8'h12, 8'h20, 8'h7F, 8'h80, 8'hFF};
 
   // ==========================================================================
   // Ports and design
@@ -1860,6 +1869,10 @@ module sundress_tpd_tb;
     ring_background = 1;
 
     // map and access rights
+    if (COUNTER) begin
+      ring_expect(0, ADDR_HIGH, 16'h0, 16'h0);
+      ring_expect(1, ADDR_HIGH, 16'hFFFF, 16'h0);
+    end
     ring_expect(0, ADDR_IDENT, 16'h0, IDENT_VALUE);
     ring_expect(1, ADDR_IDENT, 16'h1234, IDENT_VALUE);
     ring_expect(0, ADDR_IDENT, 16'h0, IDENT_VALUE);
@@ -1878,6 +1891,10 @@ module sundress_tpd_tb;
     ring_expect(1, ADDR_FAILED, 16'hFFFF, 16'h0);
     ring_expect(0, ADDR_CORRECTED, 16'h0, 16'h0);
     ring_expect(0, ADDR_FAILED, 16'h0, 16'h0);
+    if (COUNTER) begin
+      ring_expect(0, ADDR_HIGH, 16'h0, 16'h0);
+      ring_expect(1, ADDR_HIGH, 16'hFFFF, 16'h0);
+    end
     for (int k = 0; k < 8; k++) begin
       ring_expect(1, UNMAPPED[k], 16'hFFFF, 16'h0);
       ring_expect(0, UNMAPPED[k], 16'h0, 16'h0);
@@ -1948,6 +1965,18 @@ module sundress_tpd_tb;
     ring_expect(1, ADDR_FAILED, 16'hFFFF, FINAL ? model_failed : 16'h0);
     if (FINAL && model_failed != 16'd2) fail($sformatf("bench expects %0d uncorrected frames, not 2", model_failed));
 
+    // Bits 31:16 of the count stay 0 here, so the high half reads 0 after a
+    // read and after a write of 0x10, with bits 15:0 not 0.
+    if (COUNTER) begin
+      if (model_corrected == 16'h0) fail("bench expects corrected bits after the mixed pairs");
+      ring_expect(0, ADDR_CORRECTED, 16'h0, model_corrected);
+      ring_expect(0, ADDR_HIGH, 16'h0, 16'h0);
+      ring_expect(1, ADDR_HIGH, 16'h1234, 16'h0);
+      ring_expect(1, ADDR_CORRECTED, 16'h5678, model_corrected);
+      ring_expect(0, ADDR_HIGH, 16'h0, 16'h0);
+      ring_expect(0, ADDR_CORRECTED, 16'h0, model_corrected);
+    end
+
     // A CLEAR written while one is pending runs once more, so CONTROL reads 1
     // for at least another request and acknowledge round trip.
     clear_busy(1, busy_single);
@@ -1988,6 +2017,7 @@ module sundress_tpd_tb;
     $display("test %s, seed %0d, %0d pairs, clk %0.3f ns, ring_clk phase %0.2f ns, %s revision",
              test_name, seed, pair_total, clk_period_ns, ring_phase_ns, REVISION);
     if (METAL && !FINAL) fail("SUNDRESS_METAL is given without SUNDRESS_FINAL");
+    if (COUNTER && !METAL) fail("SUNDRESS_COUNTER is given without SUNDRESS_METAL");
 
     case (test_name)
       "workload":     cycle_limit = 50000;
