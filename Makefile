@@ -419,6 +419,15 @@ $(PICTURE_ROUTED) doc/layout_metal_zoom.png &: $(ECO_DIR)/6_final.def flow/pictu
 	METAL_PICTURE_AREA="$(METAL_PICTURE_AREA)" $(call picture_gui_run,flow/picture_metal.tcl,$(FLOW_DIR)/picture_metal.log)
 	/usr/bin/convert $(FLOW_DIR)/layout_metal.png -colors 64 $(PICTURE_ROUTED)
 	/usr/bin/convert $(FLOW_DIR)/layout_metal_zoom.png -colors 64 doc/layout_metal_zoom.png
+else ifeq ($(REVISION),counter)
+# The ECO's cells are marked, over the die and around the register ring and
+# the corrections' sources south of it.
+COUNTER_PICTURE_AREA := 1350 350 1950 1250
+
+$(PICTURE_ROUTED) doc/layout_counter_zoom.png &: $(FLOW_DIR)/9_counter/6_final.def flow/picture_counter.tcl
+	COUNTER_PICTURE_AREA="$(COUNTER_PICTURE_AREA)" $(call picture_gui_run,flow/picture_counter.tcl,$(FLOW_DIR)/picture_counter.log)
+	/usr/bin/convert $(FLOW_DIR)/layout_counter.png -colors 64 $(PICTURE_ROUTED)
+	/usr/bin/convert $(FLOW_DIR)/layout_counter_zoom.png -colors 64 doc/layout_counter_zoom.png
 else
 $(PICTURE_ROUTED): $(FLOW_DIR)/6_final.def flow/picture_routed.tcl
 	$(call picture_run,flow/picture_routed.tcl,$(FLOW_DIR)/picture_routed.log)
@@ -633,6 +642,7 @@ include fast/fast.mk
 include lowpower/lowpower.mk
 include lowpower/activity.mk
 include counter/counter.mk
+include counter/tests.mk
 include lowpower/proof.mk
 include counter/proof.mk
 include scripts/own.mk

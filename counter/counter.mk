@@ -70,11 +70,11 @@ $(FLOW_DIR)/start.ok: $(COUNTER_START) $(COUNTER_START_GDS) $(COUNTER_SUMS) scri
 # ----------------------------------------------------------------------------
 # Patch
 # ----------------------------------------------------------------------------
-$(FLOW_DIR)/patch.hash: $(FLOW_DIR)/start.ok $(COUNTER_START_V) $(COUNTER_CHAINS) $(NETLIST) counter/eco_registers.txt \
+$(FLOW_DIR)/counter_patch.hash: $(FLOW_DIR)/start.ok $(COUNTER_START_V) $(COUNTER_CHAINS) $(NETLIST) counter/eco_registers.txt \
                         scripts/counter_patch.py scripts/eco_layout.py FORCE
 	$(call stamp)
 
-$(COUNTER_ECO)/patch.tcl $(COUNTER_ECO)/scan_chains.txt $(COUNTER_ECO)/removed.txt &: $(FLOW_DIR)/patch.hash
+$(COUNTER_ECO)/patch.tcl $(COUNTER_ECO)/scan_chains.txt $(COUNTER_ECO)/removed.txt &: $(FLOW_DIR)/counter_patch.hash
 	@mkdir -p $(COUNTER_ECO)
 	python3 scripts/counter_patch.py --synth $(NETLIST) --start-netlist $(COUNTER_START_V) --start-def $(COUNTER_START) \
 	  --chains $(COUNTER_CHAINS) --registers counter/eco_registers.txt --lef $(COUNTER_LEFS) \
@@ -84,11 +84,11 @@ $(COUNTER_ECO)/patch.tcl $(COUNTER_ECO)/scan_chains.txt $(COUNTER_ECO)/removed.t
 # ----------------------------------------------------------------------------
 # Repair and placement
 # ----------------------------------------------------------------------------
-$(FLOW_DIR)/placement.hash: $(COUNTER_ECO)/patch.tcl flow/counter_eco.tcl flow/counter_patch_apply.tcl flow/counter_placed.tcl $(PNR_COUNTER_HOOKS) \
+$(FLOW_DIR)/counter_placement.hash: $(COUNTER_ECO)/patch.tcl flow/counter_eco.tcl flow/counter_patch_apply.tcl flow/counter_placed.tcl $(PNR_COUNTER_HOOKS) \
                             scripts/counter_legalize.py scripts/eco_layout.py $(COUNTER_TCL) $(SDC_FILES) FORCE
 	$(call stamp)
 
-$(COUNTER_ECO)/placed.def $(COUNTER_ECO)/placed.v &: $(FLOW_DIR)/placement.hash
+$(COUNTER_ECO)/placed.def $(COUNTER_ECO)/placed.v &: $(FLOW_DIR)/counter_placement.hash
 	COUNTER_ROUND=1 COUNTER_START=$(COUNTER_START) $(call pnr_run,flow/counter_eco.tcl,$(FLOW_DIR)/9_1_patch.log)
 	python3 scripts/counter_legalize.py --start $(COUNTER_START) --repaired $(COUNTER_ECO)/repaired.def \
 	  --lef $(COUNTER_LEFS) --out $(COUNTER_ECO)/placed_1.def --report $(COUNTER_ECO)/legalize_1.rpt \
@@ -106,10 +106,10 @@ $(COUNTER_ECO)/placed.def $(COUNTER_ECO)/placed.v &: $(FLOW_DIR)/placement.hash
 COUNTER_ROUTE_TCL := flow/counter_route.tcl flow/counter_final.tcl flow/checks.tcl scripts/counter_splice.py \
                      scripts/def_splice.py $(PNR_METAL_HOOKS) $(PNR_POWER_HOOKS) $(COUNTER_TCL)
 
-$(FLOW_DIR)/routing.hash: $(COUNTER_ECO)/placed.def $(COUNTER_ROUTE_TCL) FORCE
+$(FLOW_DIR)/counter_routing.hash: $(COUNTER_ECO)/placed.def $(COUNTER_ROUTE_TCL) FORCE
 	$(call stamp)
 
-$(COUNTER_ECO)/routed_1.def $(COUNTER_ECO)/routed_nets_1.txt &: $(FLOW_DIR)/routing.hash
+$(COUNTER_ECO)/routed_1.def $(COUNTER_ECO)/routed_nets_1.txt &: $(FLOW_DIR)/counter_routing.hash
 	COUNTER_PASS=1 $(call pnr_run,flow/counter_route.tcl,$(FLOW_DIR)/9_4_route.log)
 	python3 scripts/counter_splice.py --start $(COUNTER_START) --placed $(COUNTER_ECO)/placed.def \
 	  --routed $(COUNTER_ECO)/routed_change_1.def --patch $(COUNTER_ECO)/patch.tcl \
@@ -137,11 +137,11 @@ $(COUNTER_SPEFS) &: $(COUNTER_ROUTED)/6_final.gds $(NETLIST) $(SIGNOFF_CONFIG)
 # ----------------------------------------------------------------------------
 # Repair on sign-off's parasitics: pass 2
 # ----------------------------------------------------------------------------
-$(FLOW_DIR)/routed_repair.hash: $(COUNTER_ECO)/routed_1.def $(COUNTER_SPEFS) flow/counter_routed_repair.tcl $(PNR_COUNTER_HOOKS) \
+$(FLOW_DIR)/counter_routed_repair.hash: $(COUNTER_ECO)/routed_1.def $(COUNTER_SPEFS) flow/counter_routed_repair.tcl $(PNR_COUNTER_HOOKS) \
                                 scripts/counter_legalize.py $(COUNTER_ROUTE_TCL) FORCE
 	$(call stamp)
 
-$(COUNTER_ECO)/6_final.def $(COUNTER_ECO)/6_final.v $(FLOW_DIR)/9_counter.odb &: $(FLOW_DIR)/routed_repair.hash
+$(COUNTER_ECO)/6_final.def $(COUNTER_ECO)/6_final.v $(FLOW_DIR)/9_counter.odb &: $(FLOW_DIR)/counter_routed_repair.hash
 	COUNTER_INPUT=$(COUNTER_ECO)/routed_1.def COUNTER_SPEF_DIR=$(COUNTER_INPUT)/parasitics \
 	  $(call pnr_run,flow/counter_routed_repair.tcl,$(FLOW_DIR)/9_6_routed_repair.log)
 	python3 scripts/counter_legalize.py --start $(COUNTER_START) --previous $(COUNTER_ECO)/routed_1.def \
@@ -151,7 +151,8 @@ $(COUNTER_ECO)/6_final.def $(COUNTER_ECO)/6_final.v $(FLOW_DIR)/9_counter.odb &:
 	COUNTER_PASS=2 $(call pnr_run,flow/counter_route.tcl,$(FLOW_DIR)/9_7_route.log)
 	python3 scripts/counter_splice.py --start $(COUNTER_ECO)/routed_1.def \
 	  --placed $(COUNTER_ECO)/repaired_routed_placed.def --routed $(COUNTER_ECO)/routed_change_2.def \
-	  --patch $(COUNTER_ECO)/patch.tcl --out $(COUNTER_ECO)/spliced_2.def --report $(COUNTER_ECO)/splice_2.rpt
+	  --patch $(COUNTER_ECO)/patch.tcl --allowed $(COUNTER_ECO)/routed_nets_2.txt \
+	  --out $(COUNTER_ECO)/spliced_2.def --report $(COUNTER_ECO)/splice_2.rpt
 	COUNTER_PASS=2 $(call pnr_run,flow/counter_final.tcl,$(FLOW_DIR)/9_8_final.log)
 	python3 scripts/counter_splice.py --start $(COUNTER_START) --placed $(COUNTER_ECO)/6_final.def \
 	  --routed $(COUNTER_ECO)/6_final.def --patch $(COUNTER_ECO)/patch.tcl \

@@ -33,7 +33,7 @@ close $handle
 set parents {}
 set handle [open $flow_dir/9_counter/patch.rpt]
 foreach line [split [read $handle] "\n"] {
-  if {[regexp {^clock .* parent (\S+) sinks} $line -> parent]} { lappend parents $parent }
+  if {[regexp {^clock .* parent (\S+) sinks} $line -> parent] && ![string match counter_* $parent]} { lappend parents $parent }
 }
 close $handle
 set parents [lsort -unique $parents]

@@ -67,7 +67,7 @@ proc net_pins {net} {
 set locked {}
 set masters_before [dict create]
 foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set masters_before [$inst getName] "[[$inst getMaster] getName] [$inst getOrigin]"
   if {[dict exists $new_names [$inst getName]] && ![regexp {^counter_(leaf|branch)_} [$inst getName]]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -100,7 +100,8 @@ repair_change_timing $counter_routed_setup_margin $counter_routed_hold_margin 1
 report_worst_slack -max
 report_worst_slack -min
 
-# Nets whose pins changed, or that reach a resized cell, lose their wiring
+# Nets whose pins changed, or that reach a resized or moved cell, lose their
+# wiring
 set destroyed 0
 set resized 0
 foreach net [$block getNets] {
@@ -109,7 +110,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[dict exists $masters_before [$inst getName]] &&
-        [dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName]} { set touched 1 }
+        [dict get $masters_before [$inst getName]] ne "[[$inst getMaster] getName] [$inst getOrigin]"} { set touched 1 }
   }
   if {$touched} {
     odb::dbWire_destroy [$net getWire]
@@ -118,9 +119,9 @@ foreach net [$block getNets] {
 }
 foreach inst [$block getInsts] {
   if {[dict exists $masters_before [$inst getName]] &&
-      [dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName]} { incr resized }
+      [dict get $masters_before [$inst getName]] ne "[[$inst getMaster] getName] [$inst getOrigin]"} { incr resized }
 }
-puts "counter_routed_repair: $resized cells resized, $destroyed wires removed"
+puts "counter_routed_repair: $resized cells resized or moved, $destroyed wires removed"
 
 foreach inst $locked { $inst setPlacementStatus PLACED }
 write_def $output_dir/repaired_routed.def

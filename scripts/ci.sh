@@ -85,6 +85,17 @@ background_step lowpower_signoff_function signoff run signoff/sundress_tpd_lowpo
 background_step proofs make -j6 -O fast-siso-proof fast-siso-proof-bad mutant-proofs mutant-proofs-bad
 background_step lowpower_proofs make -j2 -O lowpower-proofs lowpower-proofs-bad lowpower-first-write-bad lowpower-capture-bad
 
+# Counter revision: function sign-off, the register ring's counter runs
+# with their bad copies, the proof against release 1.3 with its bad copies,
+# and the ECO through placement on release 1.3's rebuilt layout with its
+# equivalence, early sign-off and own checks
+step counter_rtl make counter-rtl counter-design-check
+background_step counter_signoff_function signoff run signoff/sundress_tpd_counter.toml \
+    --only lock,design,bench,coverage,mutants --out "$out/counter_signoff_function"
+background_step counter_proofs make -j4 -O counter-proofs counter-proofs-bad
+background_step counter_unit make ring-counter ring-counter-bad
+background_step counter_eco bash scripts/ci_counter.sh
+
 # Both revisions: function sign-off, flow through global placement with its
 # checks, early sign-off, equivalence of the placed netlist, own checks
 for revision in base drop; do

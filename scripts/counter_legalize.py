@@ -51,8 +51,9 @@ def main():
                 to_place.append(name)
             else:
                 old_master, old_x, old_y, old_orient, old_status = previous.cells[name]
+                # A new cell that the repair resized or moved is placed again
                 if (old_x, old_y, old_orient) != (x, y, orient) or sizes[old_master][0] != sizes[master][0]:
-                    errors.append(f"{name}: {previous.cells[name][:4]} became {(master, x, y, orient)}")
+                    to_place.append(name)
             continue
         if start.cells[name][:4] != (master, x, y, orient):
             errors.append(f"{name}: {start.cells[name][:4]} became {(master, x, y, orient)}")
@@ -60,7 +61,7 @@ def main():
     if errors:
         for error in errors[:20]:
             print(f"counter_legalize: {error}", file=sys.stderr)
-        print(f"counter_legalize: FAIL, {len(errors)} cells of release 1.3 changed", file=sys.stderr)
+        print(f"counter_legalize: FAIL, {len(errors)} cells moved or changed that must stand", file=sys.stderr)
         return 1
 
     # Sites with no cell of release 1.3 and clear of the held wiring; the

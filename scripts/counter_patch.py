@@ -648,6 +648,7 @@ def main():
 
     # Clock, reset and scan-enable leaves
     groups = []
+    gate_parents = []
     by_clock = collections.defaultdict(list)
     by_reset = collections.defaultdict(list)
     tie_high = []
@@ -676,7 +677,25 @@ def main():
         master = masters.most_common(1)[0][0]
         if int(master.rsplit("_", 1)[1]) < 4:
             master = "sg13g2_buf_4"
-        groups.append((f"clock {clock}", "CLK", sinks, parents, master, False))
+        # A new clock gate takes its clock beside the leaf buffers, one level
+        # up, so that with its own leaf buffer its registers are clocked
+        # about as late as the leaves' own
+        gates = [n for n in sinks if patch.kinds[n] == "clock_gate"]
+        for gate in gates:
+            taken = collections.Counter()
+            for name, pins in patch.pins_after.items():
+                for pin, net in pins.items():
+                    if net in parents and pin not in OUTPUT_PINS:
+                        taken[net] += 1
+            gx, gy = patch.centre(gate)
+            usable = sorted((n for n in parents if taken[n] < FANOUT - 1),
+                            key=lambda n: abs(patch.driver_point(n)[0] - gx) + abs(patch.driver_point(n)[1] - gy))
+            if not usable:
+                raise SystemExit(f"counter_patch: no free load for the clock of {gate}")
+            patch.connections[(gate, "CLK")] = usable[0]
+            patch.pins_after[gate]["CLK"] = usable[0]
+            gate_parents.append(f"clock {clock} {gate} parent {usable[0]} sinks 1")
+        groups.append((f"clock {clock}", "CLK", [n for n in sinks if n not in gates], parents, master, False))
     for reset, sinks in by_reset.items():
         groups.append((f"reset {reset}", "RESET_B", sinks, patch.sink_candidates(reset, "RESET_B"),
                        "sg13g2_buf_2", len(sinks) > FANOUT))
@@ -692,7 +711,7 @@ def main():
                     break
                 net = start.cells[driver[0]][1]["A"]
     groups.append(("scan_en", "SCE", flops, scan_enable, "sg13g2_buf_2", True))
-    leaf_report = patch.leaves(groups, free, orient, members)
+    leaf_report = gate_parents + patch.leaves(groups, free, orient, members)
 
     # Tie-high resets and the test inputs of new clock gates
     for index in range(0, len(tie_high), FANOUT):

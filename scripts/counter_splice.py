@@ -76,7 +76,7 @@ def main():
             lost += list(old_vias - new_vias) + list(old_patches - new_patches)
             if lost:
                 kind += "_mended"
-        elif start_entry is not None:
+        elif start_entry is not None and not arguments.allowed:
             errors.append(f"{plain}: outside the change but its entry differs from the start")
         placed_nets[name] = routed
         counts[kind] += 1
