@@ -113,6 +113,7 @@ $(COUNTER_ECO)/routed_1.def $(COUNTER_ECO)/routed_nets_1.txt &: $(FLOW_DIR)/coun
 	COUNTER_PASS=1 $(call pnr_run,flow/counter_route.tcl,$(FLOW_DIR)/9_4_route.log)
 	python3 scripts/counter_splice.py --start $(COUNTER_START) --placed $(COUNTER_ECO)/placed.def \
 	  --routed $(COUNTER_ECO)/routed_change_1.def --patch $(COUNTER_ECO)/patch.tcl \
+	  --routed-list $(COUNTER_ECO)/routed_nets_1.txt \
 	  --out $(COUNTER_ECO)/spliced_1.def --report $(COUNTER_ECO)/splice_1.rpt
 	COUNTER_PASS=1 $(call pnr_run,flow/counter_final.tcl,$(FLOW_DIR)/9_5_final.log)
 
@@ -152,6 +153,7 @@ $(COUNTER_ECO)/6_final.def $(COUNTER_ECO)/6_final.v $(FLOW_DIR)/9_counter.odb &:
 	python3 scripts/counter_splice.py --start $(COUNTER_ECO)/routed_1.def \
 	  --placed $(COUNTER_ECO)/repaired_routed_placed.def --routed $(COUNTER_ECO)/routed_change_2.def \
 	  --patch $(COUNTER_ECO)/patch.tcl --allowed $(COUNTER_ECO)/routed_nets_2.txt \
+	  --routed-list $(COUNTER_ECO)/routed_nets_2.txt \
 	  --out $(COUNTER_ECO)/spliced_2.def --report $(COUNTER_ECO)/splice_2.rpt
 	COUNTER_PASS=2 $(call pnr_run,flow/counter_final.tcl,$(FLOW_DIR)/9_8_final.log)
 	python3 scripts/counter_splice.py --start $(COUNTER_START) --placed $(COUNTER_ECO)/6_final.def \
@@ -236,3 +238,26 @@ $(ACTIVITY_DIR)/counter/register_activity.rst: $(COUNTER_DIR)/rtl.applied design
 	$(call activity_run,design_counter.json)
 	python3 scripts/register_activity.py --design design_counter.json --vcd $(@D)/workload.vcd \
 	    --title "Register activity of the counter revision" --rst $@ --csv $(@D)/register_activity.csv
+
+# The checksum check on a start with one cell moved by 1 nm must fail
+.PHONY: counter-start-bad
+counter-start-bad: $(COUNTER_START) $(COUNTER_SUMS) scripts/layout_checksum.py
+	@mkdir -p build/counter/start_bad
+	sed '0,/ + PLACED ( \([0-9]*\)0 /s// + PLACED ( \11 /' $(COUNTER_START) > build/counter/start_bad/6_final.def
+	! cmp -s $(COUNTER_START) build/counter/start_bad/6_final.def
+	cp $(COUNTER_START_GDS) build/counter/start_bad/6_final.gds
+	sed 's|build/flow_lowpower/8_power/|build/counter/start_bad/|' $(COUNTER_SUMS) > build/counter/start_bad/sums
+	! python3 scripts/layout_checksum.py --check build/counter/start_bad/sums \
+	  build/counter/start_bad/6_final.def build/counter/start_bad/6_final.gds
+	@echo "counter-start-bad: a changed start DEF stops the ECO"
+
+# ----------------------------------------------------------------------------
+# Masks of the revision
+# ----------------------------------------------------------------------------
+.PHONY: counter-masks
+counter-masks: $(COUNTER_ECO)/6_final.gds $(COUNTER_START_GDS) scripts/mask_layers.py
+	@mkdir -p $(FLOW_DIR)/reports
+	python3 scripts/mask_layers.py --before $(COUNTER_START_GDS) --after $(COUNTER_ECO)/6_final.gds \
+	  --top sundress_tpd --names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  --out $(FLOW_DIR)/reports/counter_masks.rpt
+	cat $(FLOW_DIR)/reports/counter_masks.rpt

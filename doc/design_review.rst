@@ -21,7 +21,10 @@ interface, register ring RTL and spare-cell script. Cases 23 to 27 came from
 a reading of the speed grade's plan against the requirements, worked at its
 limits, mode changes and budgets. Cases 28 to 32 came from a reading of the
 low-power revision's plan, in which its power budget, first-pass write,
-clock gates, timing and proof method were worked.
+clock gates, timing and proof method were worked. Cases 33 to 38 came from
+a reading of the counter revision's plan (the review's findings 26 to 31),
+in which its testbench reach, scan chains, trees, placement under held
+wiring, proof and resized cells were worked.
 
 2. Findings
 ===========
@@ -388,3 +391,78 @@ names are those of the top-level testbench (``+test=NAME``) or of the flow.
      - the wrapper's strobe proof in ``make lowpower-proofs``, and the
        macros' edges counted by state in run 24, where no port has an idle
        edge with a strobe high
+   * - 33
+     - The plan loaded the count in the top-level testbench. That bench may
+       not reach inside the design, has its twelve runs taken within 40 s,
+       and no run makes 65,536 corrections, so bits 31:16 read 0 in every
+       run and a CORRECTED_BITS_HI stuck at 0 passes.
+     - serious
+     - The counter cases run at the ports of ``register_ring`` in a unit
+       testbench on the revision's RTL, with the top of the count reached by
+       a deposit. The top-level register run reads IDENT 0x7D04 and requests
+       0x12.
+     - ``make ring-counter`` (11 cases) and ``make ring-counter-bad`` (12
+       bad copies caught, 0x12 stuck at 0 among them), in CI, and the
+       ``registers`` run of the revision's function sign-off (run 28)
+   * - 34
+     - The 32 new ``clk`` flip-flops stand together by the ring logic, so
+       joining the nearest chain gives it 748 or 749 against 716 or 717 on
+       the others, and a ``ring_clk`` flip-flop on a ``clk`` chain makes a
+       shift path between two trees.
+     - serious
+     - Each new ``clk`` flip-flop goes to the shortest ``clk`` chain, at the
+       link nearest to the group, and the ``ring_clk`` ones join the
+       ``ring_clk`` chain only. No link between a synchronizer's two stages
+       is used.
+     - ``counter-report`` (chains 721 x 8 and 154, release 1.3's flip-flops
+       in their order, each new one on its own clock) and its bad copy, and
+       ``scan-shift`` on all nine chains (runs 27 and 29)
+   * - 35
+     - The fanout limit of 8 binds the clock, reset and ``scan_en`` trees,
+       built to it, so adding the new pins to their nets breaks it, and a
+       load on a leaf moves the clock of its old sinks against a hold
+       margin of +0.053 ns.
+     - serious
+     - New leaf buffers of at most eight sinks, siblings of the tree's own
+       leaves, carry the new clock pins, and new leaves under one or two new
+       branch buffers the reset and ``scan_en`` pins. The latch's two gates
+       each drive a leaf of their own and take their clock one level up. No
+       cell of release 1.3 moves or is resized.
+     - sign-off's fanout, slew and hold checks, the frozen placement check,
+       and ``counter-clock-hold`` (hold of the old sinks below each clock net
+       that gained a load, at the fast and slow corners) (run 29)
+   * - 36
+     - Fill goes in after routing, so held wires on Metal1 and Metal2 cross
+       free sites, and a new cell put there either shorts to them or sends
+       the router into its neighbours and clock trunks.
+     - serious
+     - New cells take only sites whose Metal1 and Metal2 are clear of the
+       held wiring, fill is taken out under them and put back after
+       routing, every net outside the change is held as special wiring while
+       the change is routed, and the splice checks every other net against
+       release 1.3's.
+     - the splice and held-net checks of the ECO (46,122 nets equal to
+       release 1.3's), sign-off's routing and DRC checks, and the run
+       record's nets against ``nets_rerouted`` (runs 27 and 29)
+   * - 37
+     - ``ring_out_data`` answers 0x00, 0x10 and 0x12 differently, and left
+       out of the proof whole it takes the forwarding of other nodes'
+       packets and every other answer with it.
+     - medium
+     - ``ring_out_*`` is proved against release 1.3 with bits 15:0 masked
+       only in the cycle after an answer to 0x00 or 0x12, and the count's
+       bits 15:0 equal below saturation.
+     - ``make counter-proofs`` (279 pairs) and ``counter-proofs-bad`` (eight
+       copies, a forwarded packet at 0x12 and the answers to 0x10 and 0x11
+       among them) (run 28)
+   * - 38
+     - With every cell of release 1.3 locked, a wider size cannot be
+       placed, and the plan did not say whether a write to 0x10 latches the
+       high half.
+     - minor
+     - Only the change's own cells are sized, and one that grows or moves
+       is placed again on clear sites. Every request to 0x10, read or
+       write, latches bits 31:16.
+     - the frozen placement check (no cell of release 1.3 moved, resized or
+       removed but the listed dead gates), and the ``writes`` case of
+       ``make ring-counter`` (runs 28 and 29)

@@ -25,19 +25,21 @@ obtain them.
 The files of the model are given in the table below. They need Python 3 and
 NumPy only.
 
-===========================  ================================================
-File                         Contents
-===========================  ================================================
-``model/sundress_model.py``  encoder, channel, quantizer, row SISOs, decoder,
-                             beat formats
-``model/sundress_drop.py``   frame check and counts of the final revision,
-                             writes its expected beats and counts
-``model/sundress_metal.py``  core counters and IDENT of every revision
-``model/test_model.py``      self-test, run with ``python3 model/test_model.py``
-                             or pytest
-``model/make_cases.py``      writes the test pairs in ``tests/cases``
-``model/measure.py``         prints the results table of section 5
-===========================  ================================================
+=============================  ================================================
+File                           Contents
+=============================  ================================================
+``model/sundress_model.py``    encoder, channel, quantizer, row SISOs, decoder,
+                               beat formats
+``model/sundress_drop.py``     frame check and counts of the final revision,
+                               writes its expected beats and counts
+``model/sundress_metal.py``    core counters and IDENT of every revision
+``model/sundress_counter.py``  the counter revision's 32-bit held count,
+                               CORRECTED_BITS_HI latch and IDENT 0x7D04
+``model/test_model.py``        self-test, run with ``python3 model/test_model.py``
+                               or pytest
+``model/make_cases.py``        writes the test pairs in ``tests/cases``
+``model/measure.py``           prints the results table of section 5
+=============================  ================================================
 
 2. Decoder
 ==========

@@ -17,7 +17,9 @@ deframer (east) of an optical inter-satellite modem. It is implemented flat as
 the level ``sundress_tpd`` on IHP SG13G2 with ten two-port 512 x 32 SRAM
 macros, and the core clock is 118 MHz (8.47 ns) at the slow corner. Release
 1.2 is a speed grade with the metal revision's function at 125 MHz (section
-12), and release 1.3 a low-power revision of it at 118 MHz (section 13).
+12), release 1.3 a low-power revision of it at 118 MHz (section 13), and
+release 1.4 the counter revision of release 1.3, with a 32-bit held
+CORRECTED_BITS and IDENT 0x7D04 (section 14).
 
 1. Function
 ===========
@@ -1421,7 +1423,7 @@ passes only when each of them makes a case miss.
 
 The reference model (``model/``) implements sections 1 to 4 bit for bit and
 writes the test pairs. It also holds the counters and IDENT of every
-revision (sections 5.2, 10.2 and 11). The top-level testbench (``tb/``)
+revision (sections 5.2, 10.2, 11 and 14). The top-level testbench (``tb/``)
 compares every output beat with the model's and checks the port rules of the
 interface document. Its runs are listed in its own README.
 

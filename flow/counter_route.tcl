@@ -29,17 +29,27 @@ set report_dir $flow_dir/reports
 # layout: the change's wiring is spliced into the placed DEF.
 # Nets that only gained pins keep their wiring as regular nets, and the
 # router extends them.
+# In pass 2 every net that pass 1 routed is the change's too, and keeps its
+# wiring as a start in the same way.
 set extended [dict create]
-set handle [open $output_dir/patch.tcl]
-set lines [expr {$pass == 1 ? [split [read $handle] "\n"] : {}}]
-foreach line $lines {
-  if {[regexp {^counter_net \{(.*)\} (extended|changed) } $line -> name]} {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "counter_route: no net $name" }
-    dict set extended [$net getName] 1
+if {$pass == 1} {
+  set handle [open $output_dir/patch.tcl]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^counter_net \{(.*)\} (extended|changed) } $line -> name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "counter_route: no net $name" }
+      dict set extended [$net getName] 1
+    }
   }
+  close $handle
+} else {
+  set handle [open $output_dir/routed_nets_1.txt]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set extended [$net getName] 1 }
+  }
+  close $handle
 }
-close $handle
 
 set shapes [odb::dbWireShapeItr]
 set shape  [odb::dbShape]

@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--patch", required=True, help="patch script, for the nets' kinds")
     parser.add_argument("--allowed", action="append", default=[],
                         help="files of net names that may differ from the start; any other must not")
+    parser.add_argument("--routed-list", help="the nets that the router routed, whose wiring the splice takes")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -47,6 +48,9 @@ def main():
     _, _, routed_nets = nets_section(routed_text)
     start_plain = {unescape(n): n for n in start_nets}
     allowed = set()
+    routed_list = set()
+    if arguments.routed_list:
+        routed_list.update(unescape(line.strip()) for line in open(arguments.routed_list) if line.strip())
     for path in arguments.allowed:
         allowed.update(unescape(line.strip()) for line in open(path) if line.strip())
 
@@ -56,7 +60,10 @@ def main():
     for name, entry in placed_nets.items():
         plain = unescape(name)
         start_entry = start_nets.get(name)
-        if start_entry is not None and start_entry == entry:
+        # A net that the router routed takes the router's wiring, also where
+        # its entry before routing equals the start's
+        routed_here = arguments.routed_list and plain in routed_list
+        if start_entry is not None and start_entry == entry and not routed_here:
             counts["held"] += 1
             continue
         kind = kinds.get(plain, "repair" if start_entry is None else "changed")
