@@ -562,7 +562,7 @@ power-sources-check: build/flow/1_floorplan.def scripts/feed_points.py
 # the run until its row is removed.
 ifeq ($(REVISION),counter)
 SIGNOFF_SCRIPTS ?= clock-report scan-shift reset-xcheck loop-latency utilization groute-overflow \
-                   power-corrected power-corrected-bad ring-counter ring-counter-bad counter-report counter-report-bad \
+                   counter-power-corrected power-corrected-bad ring-counter ring-counter-bad counter-report counter-report-bad \
                    counter-clock-hold counter-frozen-check counter-frozen-bad
 else ifeq ($(REVISION),metal)
 SIGNOFF_SCRIPTS ?= clock-report scan-shift reset-xcheck loop-latency utilization ring-saturation \

@@ -261,3 +261,13 @@ counter-masks: $(COUNTER_ECO)/6_final.gds $(COUNTER_START_GDS) scripts/mask_laye
 	  --top sundress_tpd --names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	  --out $(FLOW_DIR)/reports/counter_masks.rpt
 	cat $(FLOW_DIR)/reports/counter_masks.rpt
+
+# ----------------------------------------------------------------------------
+# Corrected power
+# ----------------------------------------------------------------------------
+# The low-power revision's check of the corrected power against the goal,
+# under a name of the revision's own, so that signoff/pending can hold it
+# open for this level alone
+.PHONY: counter-power-corrected
+counter-power-corrected:
+	$(MAKE) REVISION=counter power-corrected

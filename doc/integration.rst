@@ -525,8 +525,9 @@ blocks Metal1 to Metal5 over the whole die and does not show where the
 block's wires leave room.
 
 Every sign-off run of the block has run the kit's main DRC rules. The kit's
-extra rules ran once on the final revision's GDS of run 07, in a run of their
-own, and found no marker. They were not run on the base revision.
+extra rules ran in runs of their own on the released GDS of releases 1.0
+(run 07), 1.1 and 1.2 (run 16), 1.3 and 1.4 (run 30), and found no marker.
+They were not run on the base revision.
 
 5. Clocks and resets
 ====================
@@ -1143,7 +1144,7 @@ corrected figure.
 =============  ================  ====================  ===============  ===============
 Release        Power, sign-off   Power, corrected      VDD worst drop   VSS worst drop
 =============  ================  ====================  ===============  ===============
-1.3, 118 MHz   92.77 mW          102.91 mW            1.89 mV (0.16%)          1.85 mV (0.15%)
+1.3, 118 MHz   92.77 mW          102.91 mW             1.89 mV (0.16%)  1.85 mV (0.15%)
 1.1, 118 MHz   108.0 mW          110.0 mW              1.73 mV (0.14%)  1.94 mV (0.16%)
 =============  ================  ====================  ===============  ===============
 
@@ -1158,7 +1159,126 @@ signoff-lowpower`` and the revision's own constraints
 checks of section 1.4 apply unchanged. The chip balances its clock to the
 insertion delays of release 1.3's own timing views.
 
-13. Points for the chip
+13. Counter revision (release 1.4)
+==================================
+
+13.1 Part
+---------
+
+Release 1.4 is the counter revision of release 1.3
+(``sundress_tpd_counter``, specification section 14). It is made as a
+functional ECO on release 1.3's routed layout, so every cell of release 1.3
+keeps its place, and the change adds 652 cells, removes 105 dead gates of
+the replaced cones and routes 952 nets again (run 29). The chip takes it in
+release 1.3's place with the same clock, outline, pins and supply. It is
+compared with release 1.3 in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.4
+     - Release 1.3
+   * - ``clk`` in the functional mode
+     - 8.47 ns (118 MHz)
+     - 8.47 ns (118 MHz)
+   * - Outline, pins, pin order, supply pins and TopMetal1 straps
+     - release 1.3's, which are release 1.0's
+     - release 1.0's
+   * - IDENT
+     - 0x7D04
+     - 0x7D03
+   * - CORRECTED_BITS (0x10)
+     - bits 15:0 of a 32-bit count that holds at 0xFFFFFFFF
+     - corrections mod 65,536
+   * - CORRECTED_BITS_HI (0x12)
+     - bits 31:16, latched by the last request to 0x10
+     - reads 0
+   * - Everything else at the ports and registers
+     - release 1.3's, cycle for cycle
+     - section 12.1
+   * - Setup and hold slack
+     - +0.211 and +0.035 ns (run 29)
+     - +0.420 and +0.053 ns (run 24)
+   * - Scan flip-flops and chains
+     - 5,922, with 721 on each chain of ``clk`` and 154 on ``ring_clk``
+     - 5,857, with 716 or 717 and 122
+   * - Masks
+     - base layers and Metal1 to Metal5 with Via1 to Via4 changed, TopMetal1
+       unchanged (section 13.4)
+     - every mask new
+   * - Hand-off views
+     - ``build/handoff_counter``
+     - ``build/handoff_lowpower``
+
+13.2 Reading the 32-bit count
+-----------------------------
+
+Software reads CORRECTED_BITS (0x10) and then CORRECTED_BITS_HI (0x12). The
+request to 0x10 latches bits 31:16 of the same ring copy whose bits 15:0 it
+answers, so the pair gives one 32-bit count even when a refresh or a carry
+into bit 16 falls between the two requests. No other request to 0x10 may
+come between the two, since each one latches again. A count of 0xFFFFFFFF
+reads as 4,294,967,295 corrections or more, and holds until a CLEAR or a
+core reset. At the worst case of 151 million corrections a second the count
+fills in 28 s, so a poll once a second gives the correction rate from the
+difference of two counts. FAILED_FRAMES, PAIR_COUNT and DROP_COUNT keep
+their 16 bits (section 10.1).
+
+13.3 Telling the parts apart
+----------------------------
+
+IDENT reads 0x7D04 on release 1.4 alone, so software on the ring tells it
+from releases 1.1 to 1.3 (all 0x7D03) and release 1.0 (0x7D02) directly.
+CORRECTED_BITS_HI reads 0 on releases 1.0 to 1.3, so it tells nothing by
+itself.
+
+13.4 Masks
+----------
+
+The layers that differ from release 1.3's GDS are given in the table below
+(``make REVISION=counter counter-masks``, run 29). New cells change the
+base layers, and the change's wiring changes Metal1 to Metal5 and their
+vias. TopMetal1, which holds the supply straps, is release 1.3's.
+
+=================================================  ================================
+Layers                                             Against release 1.3
+=================================================  ================================
+Activ, GatPoly, Cont, pSD, NWell                   changed (new cells)
+Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4,  changed (new cells and wiring)
+Via4, Metal5
+TopVia1, TopMetal1 and the pin and text layers     unchanged
+=================================================  ================================
+
+13.5 Power and IR drop
+----------------------
+
+The revision is fed from the same supply pins and feed points. Its power and
+static drop in the testbench's workload at the typical corner are given in
+the table below beside release 1.3's. The corrected figure counts the
+macros' clock-pin energy edge by edge (section 12.3), and the chip should
+budget it.
+
+=============  ================  ====================  ===============
+Release        Power, sign-off   Power, corrected      Worst drop
+=============  ================  ====================  ===============
+1.4, 118 MHz   92.90 mW          CORRECTED mW          1.92 mV (0.16%)
+1.3, 118 MHz   92.77 mW          102.91 mW             1.89 mV (0.16%)
+=============  ================  ====================  ===============
+
+13.6 Hand-off
+-------------
+
+``make REVISION=counter handoff`` writes release 1.4's views into
+``build/handoff_counter``, the same files as section 1.2, from the layout in
+``build/flow_counter/9_counter``, the SPEF of ``make signoff-counter`` and
+release 1.3's constraints (``constraints/lowpower/``). The scan chain list
+is the revision's own, with the new flip-flops in their chains. The chip
+balances its clocks to the insertion delays of release 1.4's own timing
+views.
+
+14. Points for the chip
 =======================
 
 The points in the table below must be confirmed or settled at the chip
@@ -1178,7 +1298,8 @@ level.
        detect it.
    * - Revision
      - The chip reads the views of one release. Release 1.0 reads IDENT
-       0x7D02, and releases 1.1, 1.2 and 1.3 all read 0x7D03.
+       0x7D02, releases 1.1, 1.2 and 1.3 all read 0x7D03, and release 1.4
+       reads 0x7D04.
    * - Speed grade
      - A part clocked at 125 MHz takes release 1.2's views, and the chip
        tells it from release 1.1 by its own identity register or part
@@ -1190,10 +1311,12 @@ level.
        since IDENT and the clock are the same (section 12.2). Its supply
        budget is 102.91 mW, the corrected figure (section 12.3).
    * - Counter polls
-     - Software reads FAILED_FRAMES 0xFFFF as 65,535 or more, and reads
-       CORRECTED_BITS at least every 51,200 ``clk`` cycles where it derives
-       a rate, 0.43 ms at 118 MHz and 0.41 ms at 125 MHz (sections 10.1 and
-       11.3).
+     - Software reads FAILED_FRAMES 0xFFFF as 65,535 or more. On releases
+       1.0 to 1.3 it reads CORRECTED_BITS at least every 51,200 ``clk``
+       cycles where it derives a rate, 0.43 ms at 118 MHz and 0.41 ms at
+       125 MHz (sections 10.1 and 11.3). On release 1.4 it reads 0x10 and
+       then 0x12, with no other request to 0x10 between them, and a poll
+       about once a second gives the rate (section 13.2).
    * - Uncorrected-frame flag
      - The deframer takes bit 25 only from the last beat of each frame
        (section 9.1).
@@ -1207,9 +1330,8 @@ level.
        on the merged layout (section 4).
    * - Extra DRC rules
      - The chip's run of the kit's extra DRC rules covers the block once
-       fill is added. The block alone passed them once on release 1.0's
-       layout, without fill, and they were not run on releases 1.1 and 1.2
-       (section 4).
+       fill is added. The block alone, without fill, passed them on the
+       layouts of releases 1.0 to 1.4 (runs 07, 16 and 30, section 4).
    * - Clock insertion
      - The chip balances its clocks to the insertion delays of the timing
        views of the signed-off layout of the release it takes (sections 5.2

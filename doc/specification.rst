@@ -1161,24 +1161,22 @@ workload (run 24) are given in the table below. Each enable is the OR of
 every condition under which release 1.1's register loads, and test_mode
 opens every gate.
 
-=================================  ====================================  =========  ======
-Gate                               Enable                                Registers  Open %
-=================================  ====================================  =========  ======
-u_extrinsic_update.u_frame0_gate   frame 0 beat outside the last pass    64         43.0
-u_extrinsic_update.u_frame1_gate   write_row (frame 1 outside the last   75         43.0
-                                   pass)
-u_extrinsic_update.u_half1_gate    first write-back beat of a row        32         43.0
-u_extrinsic_update.u_beat_gate     check_beat                            32         7.8
-u_extrinsic_update.u_channel0_gate frame 0 beat of the first pass        64         3.9
-u_extrinsic_update.u_channel1_gate write_row of the first pass           64         3.9
-u_extrinsic_update.u_channel_      first write-back beat of the first    32         3.9
-half1_gate                         pass
-u_component_siso.u_channel_gate    Hamming row out of the first pass     64         7.8
-u_cube_store.u_channel_gate        update_valid in the first pass        64         7.8
-u_input_buffer.u_capture_gate      a read in the cycle before, or reset  64         8.0
-u_register_ring.u_count_gate       CLEAR or a counted event              64         4.4
-u_register_ring.u_snapshot_gate    capture, out of reset                 64         2.8
-=================================  ====================================  =========  ======
+=======================================  =========================================  =========  ======
+Gate                                     Enable                                     Registers  Open %
+=======================================  =========================================  =========  ======
+u_extrinsic_update.u_frame0_gate         frame 0 beat outside the last pass         64         43.0
+u_extrinsic_update.u_frame1_gate         write_row (frame 1 outside the last pass)  75         43.0
+u_extrinsic_update.u_half1_gate          first write-back beat of a row             32         43.0
+u_extrinsic_update.u_beat_gate           check_beat                                 32         7.8
+u_extrinsic_update.u_channel0_gate       frame 0 beat of the first pass             64         3.9
+u_extrinsic_update.u_channel1_gate       write_row of the first pass                64         3.9
+u_extrinsic_update.u_channel_half1_gate  first write-back beat of the first pass    32         3.9
+u_component_siso.u_channel_gate          Hamming row out of the first pass          64         7.8
+u_cube_store.u_channel_gate              update_valid in the first pass             64         7.8
+u_input_buffer.u_capture_gate            a read in the cycle before, or reset       64         8.0
+u_register_ring.u_count_gate             CLEAR or a counted event                   64         4.4
+u_register_ring.u_snapshot_gate          capture, out of reset                      64         2.8
+=======================================  =========================================  =========  ======
 
 The five gates of release 1.1 stay as they were: the a-priori and output
 gates (93.8% open), the Hamming and parity SISOs' (31.6% and 62.7%) and
@@ -1222,19 +1220,19 @@ first trial with the first-pass write, the idle strobes and the update's
 gates (A), the trial with the other gates and the new clock settings (e2),
 the revision before the power recovery (a3) and after it (run 24).
 
-===========================  ===========  ============  =============  ============  ============
-Class                        1.1 (run 21) A (run 22)    B, e2 (22)     C, a3 (22)    Release (24)
-===========================  ===========  ============  =============  ============  ============
-Macros, sign-off             67.57        55.92         55.91          55.76         55.75
-Registers                    22.58        21.96         21.92          20.33         20.43
-Clock gates                  0.04         0.07          0.07           0.08          0.07
-Clock buffers                7.19         7.37          6.32           5.89          6.12
-Other buffers and inverters  6.16         7.63          7.27           6.06          5.75
-Hold delay cells             0.15         0.72          0.30           0.49          0.14
-Other logic                  4.32         4.67          4.75           4.46          4.50
-Total, sign-off              108.00       98.33         96.54          93.07         92.77
-Total, corrected             109.99       108.47        106.68         103.22        102.91
-===========================  ===========  ============  =============  ============  ============
+===========================  =============  ============  =============  ============  ============
+Class                        1.1 (run 21)   A (run 22)    B, e2 (22)     C, a3 (22)    Release (24)
+===========================  =============  ============  =============  ============  ============
+Macros, sign-off             67.57          55.92         55.91          55.76         55.75
+Registers                    22.58          21.96         21.92          20.33         20.43
+Clock gates                  0.04           0.07          0.07           0.08          0.07
+Clock buffers                7.19           7.37          6.32           5.89          6.12
+Other buffers and inverters  6.16           7.63          7.27           6.06          5.75
+Hold delay cells             0.15           0.72          0.30           0.49          0.14
+Other logic                  4.32           4.67          4.75           4.46          4.50
+Total, sign-off              108.00         98.33         96.54          93.07         92.77
+Total, corrected             109.99         108.47        106.68         103.22        102.91
+===========================  =============  ============  =============  ============  ============
 
 The macros gain 3.4 mW counted edge by edge (68.46 to 65.05 mW) and the
 cells 3.4 mW (40.43 to 37.02 mW), so the corrected figure falls by 7.1 mW and

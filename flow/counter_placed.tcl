@@ -23,7 +23,10 @@ global_connect
 # Placement
 # ----------------------------------------------------------------------------
 check_placement -verbose -report_file_name $report_dir/counter_placement.rpt
-set new_cells [lmap inst [$block getInsts] { expr {[string match counter_* [$inst getName]] ? $inst : [continue]} }]
+set new_cells {}
+set handle [open $flow_dir/9_counter/new_cells.txt]
+foreach name [split [string trim [read $handle]] "\n"] { lappend new_cells [$block findInst $name] }
+close $handle
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] eq "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} &&
@@ -54,3 +57,24 @@ foreach delay {max min} {
 puts "counter_placed: [llength $new_cells] new cells"
 report_worst_slack -max
 report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Power of the change before routing
+# ----------------------------------------------------------------------------
+# The new cells' share of the workload power, read on placement estimates at
+# the slow corner with every input toggling in one cycle of ten. It gives
+# the size of the addition against the corrected figure's margin before the
+# change is routed; the judged figure is sign-off's on the routed layout.
+set_power_activity -input -activity 0.1
+set cells [get_cells [lmap inst $new_cells { $inst getName }]]
+report_power -instances $cells -digits 6 > $report_dir/counter_placed_power.rpt
+set new_power 0.0
+set handle [open $report_dir/counter_placed_power.rpt]
+foreach line [split [read $handle] "\n"] {
+  # Internal, switching, leakage and total in W, then the instance
+  if {[regexp {^\s*([-\d.e+]+)\s+([-\d.e+]+)\s+([-\d.e+]+)\s+([-\d.e+]+)\s+\S} $line -> internal switching leakage total]} {
+    set new_power [expr {$new_power + $total}]
+  }
+}
+close $handle
+puts [format "counter_placed: %d new cells draw %.4f mW on placement estimates" [llength $new_cells] [expr {$new_power * 1e3}]]

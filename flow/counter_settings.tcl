@@ -24,5 +24,7 @@ set counter_route_iterations 30
 # ----------------------------------------------------------------------------
 # Repair on sign-off's parasitics
 # ----------------------------------------------------------------------------
-set counter_routed_setup_margin 0.15
+# The nets that this repair touches are routed again, which cost up to
+# 0.23 ns against its own reading at a margin of 0.15 ns (run 29).
+set counter_routed_setup_margin 0.30
 set counter_routed_hold_margin  0.08

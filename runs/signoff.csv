@@ -15,6 +15,22 @@ sundress_tpd,setup_slack_ns,0.141209
 sundress_tpd,synth_cells,36601
 sundress_tpd,timed_endpoints,20929
 sundress_tpd,wire_length_um,2.98474e+06
+sundress_tpd_counter,bench_pair_cycles,6281
+sundress_tpd_counter,bench_pair_latency_cycles,6291
+sundress_tpd_counter,bench_pair_latency_spread_cycles,0
+sundress_tpd_counter,cell_area_um2,744619
+sundress_tpd_counter,core_area_um2,2.86786e+06
+sundress_tpd_counter,die_area_um2,2.9439e+06
+sundress_tpd_counter,excepted_endpoints,352
+sundress_tpd_counter,exceptions,18
+sundress_tpd_counter,hold_slack_ns,0.053023
+sundress_tpd_counter,max_delays_ns,58.47
+sundress_tpd_counter,period_ns,8.47
+sundress_tpd_counter,power_mw,92.8686
+sundress_tpd_counter,setup_slack_ns,0.2903
+sundress_tpd_counter,synth_cells,38058
+sundress_tpd_counter,timed_endpoints,25236
+sundress_tpd_counter,wire_length_um,3.25374e+06
 sundress_tpd_drop,bench_pair_cycles,6281
 sundress_tpd_drop,bench_pair_latency_cycles,6291
 sundress_tpd_drop,bench_pair_latency_spread_cycles,0

@@ -671,12 +671,10 @@ def main():
         leaves = {n for n in candidates if all(
             "df" in start.cells[i][0] or "lgcp" in start.cells[i][0] for i, p in start.loads.get(n, []))}
         parents = {start.cells[start.driver[n][0]][1]["A"] for n in leaves if start.driver[n][0] != "PIN"}
-        masters = collections.Counter(start.cells[start.driver[n][0]][0] for n in leaves if start.driver[n][0] != "PIN")
-        # The new leaves stand farther from their sinks than the tree's own,
-        # so they are at least a size 4
-        master = masters.most_common(1)[0][0]
-        if int(master.rsplit("_", 1)[1]) < 4:
-            master = "sg13g2_buf_4"
+        # A new leaf stands farther from its sinks than the tree's own, so it
+        # is a size 4, whatever the tree's leaves are: the ring tree's size 8
+        # drew twice the power for eight sinks at 20 MHz (run 29).
+        master = "sg13g2_buf_4"
         # A new clock gate takes its clock beside the leaf buffers, one level
         # up, so that with its own leaf buffer its registers are clocked
         # about as late as the leaves' own

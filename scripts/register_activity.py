@@ -504,6 +504,7 @@ class Group:
         self.name = name
         self.root = root
         self.gate = gate
+        self.other_gates = []
         self.formula = FALSE
         self.locals = set()
         self.signals = []
@@ -531,8 +532,13 @@ def register_groups(instances, arguments):
                 if key not in groups:
                     groups[key] = Group(path, name, root, gate)
                 group = groups[key]
-                if (group.root, group.gate) != (root, gate):
+                if group.root != root:
                     raise Broken(f"{group.unit}.{name} is assigned on two clocks")
+                # A register split over gates of one enable, such as the
+                # counter revision's CORRECTED_BITS_HI, is counted with the
+                # openings of its first gate
+                if group.gate != gate and gate not in group.other_gates:
+                    group.other_gates.append(gate)
                 group.formula = either(group.formula, load_formula(body, name))
                 group.locals |= block["locals"]
     return list(groups.values())
