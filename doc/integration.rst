@@ -1168,8 +1168,8 @@ insertion delays of release 1.3's own timing views.
 Release 1.4 is the counter revision of release 1.3
 (``sundress_tpd_counter``, specification section 14). It is made as a
 functional ECO on release 1.3's routed layout, so every cell of release 1.3
-keeps its place, and the change adds 652 cells, removes 105 dead gates of
-the replaced cones and routes 952 nets again (run 29). The chip takes it in
+keeps its place, and the change adds 664 cells, removes 105 dead gates of
+the replaced cones and routes 964 nets again (run 29). The chip takes it in
 release 1.3's place with the same clock, outline, pins and supply. It is
 compared with release 1.3 in the table below.
 
@@ -1199,7 +1199,7 @@ compared with release 1.3 in the table below.
      - release 1.3's, cycle for cycle
      - section 12.1
    * - Setup and hold slack
-     - +0.211 and +0.035 ns (run 29)
+     - +0.290 and +0.053 ns (run 29)
      - +0.420 and +0.053 ns (run 24)
    * - Scan flip-flops and chains
      - 5,922, with 721 on each chain of ``clk`` and 154 on ``ring_clk``
@@ -1263,7 +1263,7 @@ budget it.
 =============  ================  ====================  ===============
 Release        Power, sign-off   Power, corrected      Worst drop
 =============  ================  ====================  ===============
-1.4, 118 MHz   92.90 mW          CORRECTED mW          1.92 mV (0.16%)
+1.4, 118 MHz   92.87 mW          103.01 mW             1.88 mV (0.16%)
 1.3, 118 MHz   92.77 mW          102.91 mW             1.89 mV (0.16%)
 =============  ================  ====================  ===============
 

@@ -261,3 +261,62 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - 842, 1,449, 999, 999, 850
      - 0
      - 735,347 (low-power)
+   * - `26 <26_release_1_3_rebuild.rst>`_
+     - a032ca3
+     - release 1.3 rebuilt from a clean checkout as the counter ECO's
+       start, checksums recorded
+     - +0.420 (run 24)
+     - 0
+     - +0.053 (run 24)
+     - 842
+     - 0
+     - 735,347
+   * - `27 <27_counter_eco.rst>`_
+     - 022fd6d
+     - counter ECO on release 1.3's routed layout: patch, two repair
+       rounds, routing pass 1, repair on sign-off's parasitics, pass 2
+     - +0.290
+     - 0
+     - +0.053
+     - 842 (release 1.3's)
+     - 0
+     - 744,619
+   * - `28 <28_counter_verification.rst>`_
+     - 022fd6d
+     - counter revision's function sign-off, unit testbench, proof against
+       release 1.3, mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `29 <29_counter_signoff.rst>`_
+     - 022fd6d
+     - full sign-off of the counter revision with --record, own scripts,
+       --release
+     - +0.290
+     - 0
+     - +0.053
+     - 842 (release 1.3's)
+     - 0
+     - 744,619
+   * - `30 <30_extra_drc.rst>`_
+     - a032ca3, 022fd6d
+     - extra DRC rules on the GDS of releases 1.3 and 1.4
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+   * - `31 <31_clean_checkouts.rst>`_
+     - CLEANCOMMIT
+     - full sign-off of the six levels from clean checkouts, and CI alone
+       on the machine
+     - T31_SETUP
+     - 0
+     - T31_HOLD
+     - 842, 842, 1,449, 999, 999, 850
+     - 0
+     - 744,619 (counter)
