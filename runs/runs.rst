@@ -311,12 +311,12 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - 0
      - not run
    * - `31 <31_clean_checkouts.rst>`_
-     - CLEANCOMMIT
+     - 022fd6d
      - full sign-off of the six levels from clean checkouts, and CI alone
        on the machine
-     - T31_SETUP
+     - +0.290, +0.420, +0.124, +0.106, +0.105, +0.141
      - 0
-     - T31_HOLD
+     - +0.053, +0.053, +0.079, +0.035, +0.035, +0.038
      - 842, 842, 1,449, 999, 999, 850
      - 0
      - 744,619 (counter)
