@@ -138,8 +138,8 @@ picture:   $(FLOW_DIR)/sundress_tpd.png
 # stamp is rewritten only when its content differs.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 $(FLOW_DIR)/synth.hash: tools/synth.tcl $(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES) FORCE
@@ -497,8 +497,8 @@ handoff: $(HANDOFF_DIR)/check.log
 
 $(HANDOFF_DIR)/layout.hash: FORCE
 	@mkdir -p $(@D)/reports $(@D)/sdc
-	@sha256sum $(HANDOFF_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(HANDOFF_INPUTS) > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(HANDOFF_DIR)/sundress_tpd.gds: $(HANDOFF_DIR)/layout.hash
 	cp $(HANDOFF_FOLDER)/6_final.gds $@

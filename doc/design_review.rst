@@ -441,7 +441,7 @@ names are those of the top-level testbench (``+test=NAME``) or of the flow.
        routing, every net outside the change is held as special wiring while
        the change is routed, and the splice checks every other net against
        release 1.3's.
-     - the splice and held-net checks of the ECO (46,122 nets equal to
+     - the splice and held-net checks of the ECO (46,121 nets equal to
        release 1.3's), sign-off's routing and DRC checks, and the run
        record's nets against ``nets_rerouted`` (runs 27 and 29)
    * - 37

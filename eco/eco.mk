@@ -30,8 +30,8 @@ drop-synth: $(DROP_NETLIST)
 # inputs changes, so a touched file alone reruns nothing.
 define drop_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 $(DROP_DIR)/rtl.hash: eco/drop.patch $(DROP_BASE_RTL) FORCE

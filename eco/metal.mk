@@ -18,8 +18,8 @@ metal-rtl: $(METAL_DIR)/rtl.applied
 
 define metal_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 $(METAL_DIR)/rtl.hash: eco/metal.patch design_drop.json $(METAL_SRC_FILES) FORCE

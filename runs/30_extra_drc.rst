@@ -47,7 +47,15 @@ wall time with other runs on the machine:
         note: density was not checked
 
 Its report gives ``ran 862 KLayout rules`` and 0 shapes missing from the
-GDS. RESULT_1_4
+GDS. Release 1.4's run passed in the same way, with 862 rules, 0 markers
+and 0 shapes missing, in 50 min 49 s beside the clean-checkout sign-offs
+of run 31:
+
+::
+
+  PASS  drc          3 of 3 items passed, 3047 s
+        note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+        note: density was not checked
 
 3. Not run
 ==========
