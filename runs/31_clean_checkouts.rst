@@ -54,4 +54,18 @@ the grade's and the base revision's DEFs run 25's (f9fe09d6..., 04e67d4a...,
 3. CI
 =====
 
-CI_RESULT
+CI (``.ci/run``) ran three times on clean clones with an empty home folder
+and nothing else on the machine. The first run, of 392d1fd, failed
+``lowpower_proofs`` and ``counter_proofs`` in 0 s: the background steps
+stamp the same RTL copies at once, and two of them raced on one temporary
+stamp file (``mv: cannot stat 'build/metal/rtl.hash.new'``). Commit 19dc0e5
+gives each stamp a temporary file of its own. The second run, of 19dc0e5,
+passed 47 of 48 steps in 16 min 16 s; ``fast_signoff_function`` failed
+inside sign-off's mutant runner, which could not start its own bench script
+(``Text file busy``), a step that passed in the first run and in every
+sign-off of run 31. It is listed here as a miss of that run. The third run
+was started on the same commit; its result is given in the closing note of
+the issue, not here, since it ended after these documents. The counter
+revision's chain (release 1.3's rebuild, the ECO through placement, its
+equivalence, early sign-off, frozen and scan-shift checks) took 16 min in
+both complete runs, the longest step, so CI stays within 20 minutes.
