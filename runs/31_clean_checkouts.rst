@@ -63,9 +63,8 @@ gives each stamp a temporary file of its own. The second run, of 19dc0e5,
 passed 47 of 48 steps in 16 min 16 s; ``fast_signoff_function`` failed
 inside sign-off's mutant runner, which could not start its own bench script
 (``Text file busy``), a step that passed in the first run and in every
-sign-off of run 31. It is listed here as a miss of that run. The third run
-was started on the same commit; its result is given in the closing note of
-the issue, not here, since it ended after these documents. The counter
+sign-off of run 31. It is listed here as a miss of that run. The third run,
+of 19dc0e5 again, passed 48 of 48 steps in 15 min 57 s. The counter
 revision's chain (release 1.3's rebuild, the ECO through placement, its
 equivalence, early sign-off, frozen and scan-shift checks) took 16 min in
 both complete runs, the longest step, so CI stays within 20 minutes.
