@@ -14,7 +14,9 @@ include tools/tools.mk
 # (release 1.0), REVISION=metal the metal revision (release 1.1) and
 # REVISION=fast the 125 MHz speed grade (release 1.2), REVISION=lowpower
 # the low-power revision (release 1.3) and REVISION=counter the counter
-# revision (release 1.4), an ECO on release 1.3's routed layout. Each has its own
+# revision (release 1.4), an ECO on release 1.3's routed layout, and
+# REVISION=square the square derivative (release 2.0), release 1.4's RTL
+# laid out anew in a square outline. Each has its own
 # design file, build folder, sign-off configuration and sign-off folder. The
 # first two share the flow's scripts and settings; the metal revision is an
 # ECO on release 1.0's routed layout; the speed grade and the low-power
@@ -84,14 +86,41 @@ FLOORPLAN_BASE :=
 FLOW_SETTINGS  := flow/lowpower_settings.tcl
 CONSTRAINTS    := constraints/lowpower
 JUDGED_NAME    := 9_counter
+else ifeq ($(REVISION),square)
+# The square derivative: release 1.4's RTL laid out anew in a square outline
+# with a floorplan of its own, by the low-power revision's flow. A candidate
+# arrangement other than the chosen one builds in a folder of its own.
+SQUARE_CHOSEN      := pinwheel
+SQUARE_ARRANGEMENT ?= $(SQUARE_CHOSEN)
+export SQUARE_ARRANGEMENT
+DESIGN_FILE    := design_square.json
+FLOW_DIR       := build/flow_square$(if $(filter-out $(SQUARE_CHOSEN),$(SQUARE_ARRANGEMENT)),_$(SQUARE_ARRANGEMENT))
+SIGNOFF_CONFIG := signoff/sundress_tpd_square.toml
+SIGNOFF_OUT    := build/signoff/full_square
+HANDOFF_DIR    := build/handoff_square
+PICTURE_ROUTED := doc/layout_routed_square.png
+FLOORPLAN_PINS := build/flow/pins.tcl
+FLOORPLAN_BASE :=
+FLOORPLAN_TCL  := flow/square_floorplan.tcl flow/square_pdn.tcl
+FLOW_SETTINGS  := flow/square_settings.tcl flow/lowpower_settings.tcl
+CONSTRAINTS    := constraints/lowpower
+CTS_INPUT      := $(FLOW_DIR)/3_3_reset.odb
+JUDGED_NAME    := 8_power
+POWER_SOURCES_DEF := $(FLOW_DIR)/1_floorplan.def
+POWER_SOURCES  := signoff/power_sources_square.toml
 else
-$(error REVISION must be base, drop, metal, fast, lowpower or counter, not $(REVISION))
+$(error REVISION must be base, drop, metal, fast, lowpower, counter or square, not $(REVISION))
 endif
 # The released revisions keep the shared settings and constraints, and build
 # the clock trees on the placed design
 FLOW_SETTINGS ?=
 CONSTRAINTS   ?= constraints
 CTS_INPUT     ?= $(FLOW_DIR)/3_place.odb
+# The floorplan script and its grid, and the floorplan whose grid gives the
+# chip's feed points
+FLOORPLAN_TCL ?= flow/floorplan.tcl flow/pdn.tcl
+POWER_SOURCES_DEF ?= build/flow/1_floorplan.def
+POWER_SOURCES ?= signoff/power_sources.toml
 # Stage whose folder sign-off judges: the timing ECO's, or for the low-power
 # revision the power recovery's after it
 JUDGED_NAME   ?= 7_eco
@@ -108,7 +137,7 @@ export NETLIST := $(FLOW_DIR)/synth/sundress_tpd.v
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed eco eco-check clock-report signoff signoff-drop signoff-metal signoff-fast signoff-lowpower signoff-counter signoff-scripts worst-paths picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
+.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed eco eco-check clock-report signoff signoff-drop signoff-metal signoff-fast signoff-lowpower signoff-counter signoff-square signoff-scripts worst-paths picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -145,7 +174,7 @@ endef
 $(FLOW_DIR)/synth.hash: tools/synth.tcl $(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES) FORCE
 	$(call stamp)
 
-$(FLOW_DIR)/floorplan.hash: $(NETLIST) flow/floorplan.tcl flow/pdn.tcl $(FLOW_TCL) $(SDC_FILES) $(FLOORPLAN_PINS) FORCE
+$(FLOW_DIR)/floorplan.hash: $(NETLIST) $(FLOORPLAN_TCL) $(FLOW_TCL) $(SDC_FILES) $(FLOORPLAN_PINS) FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/scan.hash: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_TCL) FORCE
@@ -191,11 +220,11 @@ $(NETLIST): $(FLOW_DIR)/synth.hash
 	@grep -E "FLOW-040|^area|^wns|^tns" $(@D)/synth.log
 
 $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/pins.tcl &: $(FLOW_DIR)/floorplan.hash
-	STAGE_INPUT= $(call pnr_run,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+	STAGE_INPUT= $(call pnr_run,$(firstword $(FLOORPLAN_TCL)),$(FLOW_DIR)/1_floorplan.log)
 
 # The final revision, the speed grade and the low-power revision start from
 # the base revision's floorplan, which the base's own rules build.
-ifneq ($(filter drop fast lowpower,$(REVISION)),)
+ifneq ($(filter drop fast lowpower square,$(REVISION)),)
 build/flow/pins.tcl build/flow/1_floorplan.def build/flow/1_floorplan.odb &: FORCE
 	$(MAKE) REVISION=base floorplan
 endif
@@ -377,7 +406,7 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def flow/gds.py
 # Cells are downsized and buffers removed on paths with slack, keeping the
 # ECO's margins, and the changed nets are routed again. Only the low-power
 # revision runs it.
-ifeq ($(REVISION),lowpower)
+ifneq ($(filter lowpower square,$(REVISION)),)
 POWER_INPUT := build/signoff/power_input_$(REVISION)
 POWER_SPEFS := $(addprefix $(POWER_INPUT)/parasitics/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)
 POWER_DIR   := $(FLOW_DIR)/8_power
@@ -440,10 +469,14 @@ $(FLOW_DIR)/sundress_tpd.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+ifeq ($(REVISION),square)
+check-floorplan: check-square-floorplan
+else
 check-floorplan: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/2_scan.odb $(FLOW_DIR)/scan_chains.txt $(FLOORPLAN_BASE)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings $(or $(FLOW_SETTINGS_FILE),flow/settings.tcl) \
 	  --chains $(FLOW_DIR)/scan_chains.txt --start-def $(FLOW_DIR)/2_scan.def \
 	  $(if $(FLOORPLAN_BASE),--base-def $(FLOORPLAN_BASE))
+endif
 
 equiv: $(FLOW_DIR)/3_place.odb
 	$(call equiv_run,$(FLOW_DIR)/equiv)
@@ -454,7 +487,7 @@ ifeq ($(REVISION),metal)
 CLOCK_LAYOUT := $(FLOW_DIR)/7_eco.odb
 else ifeq ($(REVISION),counter)
 CLOCK_LAYOUT := $(FLOW_DIR)/9_counter.odb
-else ifeq ($(REVISION),lowpower)
+else ifneq ($(filter lowpower square,$(REVISION)),)
 CLOCK_LAYOUT := $(FLOW_DIR)/8_power.odb
 else
 CLOCK_LAYOUT := $(FLOW_DIR)/6_final.odb
@@ -542,16 +575,16 @@ $(HANDOFF_DIR)/check.log: $(HANDOFF_VIEWS) flow/handoff_check.py
 # Feed points of the chip's TopMetal2 straps, from the base floorplan's grid,
 # which both revisions share. The file is committed, and the check holds it
 # equal to what the floorplan gives.
-POWER_SOURCES := signoff/power_sources.toml
+# The square derivative has its own floorplan and feed points.
 
 .PHONY: power-sources power-sources-check
-power-sources: build/flow/1_floorplan.def scripts/feed_points.py
-	python3 scripts/feed_points.py --def build/flow/1_floorplan.def --out $(POWER_SOURCES)
+power-sources: $(POWER_SOURCES_DEF) scripts/feed_points.py
+	python3 scripts/feed_points.py --def $(POWER_SOURCES_DEF) --out $(POWER_SOURCES)
 
-power-sources-check: build/flow/1_floorplan.def scripts/feed_points.py
+power-sources-check: $(POWER_SOURCES_DEF) scripts/feed_points.py
 	@mkdir -p build/signoff
-	python3 scripts/feed_points.py --def build/flow/1_floorplan.def --out build/signoff/power_sources.toml
-	@cmp $(POWER_SOURCES) build/signoff/power_sources.toml \
+	python3 scripts/feed_points.py --def $(POWER_SOURCES_DEF) --out build/signoff/$(notdir $(POWER_SOURCES))
+	@cmp $(POWER_SOURCES) build/signoff/$(notdir $(POWER_SOURCES)) \
 	  || (echo "$(POWER_SOURCES) differs from the floorplan's feed points: run make power-sources"; false)
 	@echo "power sources match the floorplan"
 
@@ -570,6 +603,9 @@ SIGNOFF_SCRIPTS ?= clock-report scan-shift reset-xcheck loop-latency utilization
 else ifeq ($(REVISION),lowpower)
 SIGNOFF_SCRIPTS ?= check-floorplan clock-report scan-shift reset-xcheck loop-latency utilization groute-overflow \
                    power-corrected power-corrected-bad
+else ifeq ($(REVISION),square)
+SIGNOFF_SCRIPTS ?= check-floorplan square-floorplan-bad clock-report scan-shift reset-xcheck loop-latency utilization \
+                   groute-overflow power-corrected power-corrected-bad
 else
 SIGNOFF_SCRIPTS ?= check-floorplan clock-report scan-shift reset-xcheck loop-latency utilization groute-overflow
 endif
@@ -610,6 +646,10 @@ signoff-scripts:
 signoff-counter:
 	$(MAKE) REVISION=counter signoff
 
+# The square derivative's sign-off, laid out anew in its own floorplan
+signoff-square:
+	$(MAKE) REVISION=square signoff
+
 # The final revision's sign-off, from the same flow
 signoff-drop:
 	$(MAKE) REVISION=drop signoff
@@ -645,5 +685,6 @@ include counter/counter.mk
 include counter/tests.mk
 include lowpower/proof.mk
 include counter/proof.mk
+include square/square.mk
 include scripts/own.mk
 include tests/proof/mutants.mk

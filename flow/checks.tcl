@@ -32,7 +32,10 @@ proc check_macros {} {
     }
     lassign [$inst getOrigin] x y
     if {$x % $grid || $y % $grid} { error "macro $name is off the manufacturing grid" }
-    if {[$inst getOrient] ni {R0 MX MY R180}} { error "macro $name is rotated ([$inst getOrient])" }
+    # Only a floorplan that sets macro_rotation to 1 may turn a macro.
+    if {[$inst getOrient] ni {R0 MX MY R180} && !([info exists ::macro_rotation] && $::macro_rotation)} {
+      error "macro $name is rotated ([$inst getOrient])"
+    }
     foreach {other other_box} $boxes {
       if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
         error "macros $name and $other overlap"

@@ -28,19 +28,26 @@ proc report_stage {stage} {
   set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 
   # SISO region density
+  # over all of the region's boxes
   set region [$block findRegion siso_region]
-  set box [lindex [$region getBoundaries] 0]
+  set boxes [$region getBoundaries]
   set region_cells 0.0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set bounds [$inst getBBox]
     set x [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
     set y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      set region_cells [expr {$region_cells + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+    foreach box $boxes {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set region_cells [expr {$region_cells + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+        break
+      }
     }
   }
-  set region_area [expr {[$box dx] * [$box dy] / double($dbu * $dbu)}]
+  set region_area 0.0
+  foreach box $boxes {
+    set region_area [expr {$region_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+  }
 
   set handle [open $base.summary.rpt a]
   puts $handle [format "instances            %d" [llength [$block getInsts]]]

@@ -56,7 +56,7 @@ power-corrected: build/activity/$(REVISION)/register_activity.rst scripts/macro_
 	@mkdir -p build/own/$(REVISION)
 	python3 scripts/macro_energy.py --vcd build/activity/$(REVISION)/workload.vcd --lib $(SRAM_TYP_LIB) \
 	    --period-ns 8.47 --activity $(SIGNOFF_OUT)/activity/activity.tcl --report $(SIGNOFF_OUT)/report.json \
-	    $(if $(filter lowpower counter,$(REVISION)),--limits signoff/sundress_tpd_$(REVISION).limits.toml) \
+	    $(if $(filter lowpower counter square,$(REVISION)),--limits signoff/sundress_tpd_$(REVISION).limits.toml) \
 	    --title "SRAM access energy of the $(REVISION) revision" --out build/own/$(REVISION)/power_corrected.rst
 
 # The count on a handmade dump of known energy, and the corrected figure held

@@ -96,6 +96,14 @@ background_step counter_proofs make -j4 -O counter-proofs counter-proofs-bad
 background_step counter_unit make ring-counter ring-counter-bad
 background_step counter_eco bash scripts/ci_counter.sh
 
+# Square derivative: function sign-off, and the flow through placement with
+# its floorplan checks, early sign-off, equivalence of the placed netlist
+# and own checks
+step square_design make square-design-check
+background_step square_signoff_function signoff run signoff/sundress_tpd_square.toml \
+    --only lock,design,bench,coverage,mutants --out "$out/square_signoff_function"
+background_step square_flow bash scripts/ci_square.sh
+
 # Both revisions: function sign-off, flow through global placement with its
 # checks, early sign-off, equivalence of the placed netlist, own checks
 for revision in base drop; do

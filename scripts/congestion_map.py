@@ -77,9 +77,11 @@ def main():
     pixels[hot] = numpy.stack([255 - 40 * share[hot], 200 * (1 - share[hot]), 200 * (1 - share[hot])], axis=-1)
 
     # Macro outlines in grey
-    for found in re.finditer(r"- \S+ RM_IHPSG13\S+ .*?\+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", text):
+    # A macro turned a quarter (E, W, FE, FW) swaps its width and height
+    for found in re.finditer(r"- \S+ RM_IHPSG13\S+ .*?\+ (?:FIXED|PLACED) \( (\d+) (\d+) \) (\S+)", text):
         left, bottom = float(found.group(1)) / dbu * SCALE, float(found.group(2)) / dbu * SCALE
-        right, top = left + MACRO_SIZE[0] * SCALE, bottom + MACRO_SIZE[1] * SCALE
+        size = MACRO_SIZE[::-1] if found.group(3) in ("E", "W", "FE", "FW") else MACRO_SIZE
+        right, top = left + size[0] * SCALE, bottom + size[1] * SCALE
         block = pixels[int(bottom):int(top), int(left):int(right)]
         block[(overflow[int(bottom):int(top), int(left):int(right)] == 0)] = (190, 190, 190)
 

@@ -219,7 +219,14 @@ def spans(rects):
 
 
 def feed_points(units, die, pins, wires):
-    straps = chip_straps(die, units)
+    # The chip's straps are laid over the height of the block's supply pins,
+    # centred on them, so that none crosses a pin's end.
+    upright = [rect for net in NETS for rect in pins[net]
+               if rect[0] == PIN_LAYER and rect[4] - rect[2] > rect[3] - rect[1]]
+    if not upright:
+        raise DefError(f"no upright {PIN_LAYER} supply pin")
+    span = (die[0], min(rect[2] for rect in upright), die[2], max(rect[4] for rect in upright))
+    straps = chip_straps(span, units)
     half = round(CHIP_STRAP_WIDTH * units / 2.0)
     points = {}
     for net in NETS:
@@ -255,7 +262,7 @@ def feed_points(units, die, pins, wires):
 def write_sources(path, def_path, units, straps, points):
     lines = [
         "# " + "-" * 76,
-        "# power_sources.toml",
+        f"# {os.path.basename(path)}",
         "# Supply feed points of the chip's TopMetal2 straps",
         "# " + "-" * 76,
         "",

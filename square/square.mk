@@ -1,0 +1,69 @@
+# ============================================================================
+# square.mk
+# Square derivative: candidate floorplans and the floorplan check's bad
+# copies
+# ============================================================================
+# The derivative (REVISION=square, release 2.0) builds release 1.4's RTL,
+# the counter revision's copy as a whole, with the low-power revision's
+# flow in a square outline.
+
+.PHONY: square-design-check
+
+# design_square.json lists the counter revision's copy, unit for unit
+square-design-check:
+	@python3 -c "import json,sys; a=json.load(open('design_counter.json')); b=json.load(open('design_square.json')); \
+	  sys.exit(0 if a['files'] == b['files'] and a['bench'] == b['bench'] else 'design_square.json differs from release 1.4\'s files or bench')"
+	@echo "design_square.json lists release 1.4's $(words $(COUNTER_RTL_FILES)) RTL files and bench"
+
+# ----------------------------------------------------------------------------
+# Power read before routing
+# ----------------------------------------------------------------------------
+# The flow's power at the typical corner on a stage's wire estimates, with
+# the workload activity of release 1.4's last full sign-off (the same RTL):
+# at placement with ideal clocks, and after the repair with the tree.
+SQUARE_ACTIVITY ?= build/signoff/full_counter/activity/activity.tcl
+
+$(SQUARE_ACTIVITY):
+	@echo "$@ is missing: make signoff-counter writes it"; false
+
+ifeq ($(REVISION),square)
+$(FLOW_DIR)/reports/place_read.power.rpt: $(FLOW_DIR)/3_place.odb flow/power_read.tcl $(SQUARE_ACTIVITY) $(FLOW_TCL)
+	POWER_READ_NAME=place_read POWER_ACTIVITY=$(SQUARE_ACTIVITY) STAGE_INPUT=$(FLOW_DIR)/3_place.odb \
+	  $(call pnr_run,flow/power_read.tcl,$(FLOW_DIR)/place_read.log)
+
+$(FLOW_DIR)/reports/repair_read.power.rpt: $(FLOW_DIR)/4_2_repair.odb flow/power_read.tcl $(SQUARE_ACTIVITY) $(FLOW_TCL)
+	POWER_READ_NAME=repair_read POWER_READ_PROPAGATED=1 POWER_ACTIVITY=$(SQUARE_ACTIVITY) STAGE_INPUT=$(FLOW_DIR)/4_2_repair.odb \
+	  $(call pnr_run,flow/power_read.tcl,$(FLOW_DIR)/repair_read.log)
+
+# ----------------------------------------------------------------------------
+# Candidate floorplans
+# ----------------------------------------------------------------------------
+# One candidate (SQUARE_ARRANGEMENT) through global route, with its power
+# reads
+.PHONY: square-candidate
+square-candidate: $(FLOW_DIR)/5_1_groute.odb $(FLOW_DIR)/reports/place_read.power.rpt \
+                  $(FLOW_DIR)/reports/repair_read.power.rpt
+endif
+
+# Both candidates side by side
+SQUARE_CANDIDATES := pinwheel columns
+.PHONY: square-candidates
+square-candidates: scripts/square_candidates.py
+	for arrangement in $(SQUARE_CANDIDATES); do \
+	  $(MAKE) REVISION=square SQUARE_ARRANGEMENT=$$arrangement square-candidate || exit 1; \
+	done
+	@mkdir -p build/square
+	python3 scripts/square_candidates.py build/flow_square build/flow_square_columns --out build/square/candidates.rst
+
+# ----------------------------------------------------------------------------
+# Workload activity
+# ----------------------------------------------------------------------------
+# The RTL workload run of the derivative, dumped for the corrected power
+.PHONY: register-activity-square
+register-activity-square: $(ACTIVITY_DIR)/square/register_activity.rst
+
+$(ACTIVITY_DIR)/square/register_activity.rst: $(COUNTER_DIR)/rtl.applied design_square.json tb/sundress_tpd_tb.sv \
+                                              scripts/register_activity.py tools/activity.mk
+	$(call activity_run,design_square.json)
+	python3 scripts/register_activity.py --design design_square.json --vcd $(@D)/workload.vcd \
+	    --title "Register activity of the square derivative" --rst $@ --csv $(@D)/register_activity.csv
