@@ -67,3 +67,4 @@ $(ACTIVITY_DIR)/square/register_activity.rst: $(COUNTER_DIR)/rtl.applied design_
 	$(call activity_run,design_square.json)
 	python3 scripts/register_activity.py --design design_square.json --vcd $(@D)/workload.vcd \
 	    --title "Register activity of the square derivative" --rst $@ --csv $(@D)/register_activity.csv
+include square/floorplan_check.mk
