@@ -16,6 +16,33 @@ set macro_pins [macro_clock_pins $macro_clock_pins]
 set_clock_latency [expr {-$macro_clock_advance}] $macro_pins
 
 build_clock_trees $cts_cluster_size $cts_max_skew $cts_max_slew
+
+# Clock gates that the tree builder leaves on a port's net beside its own
+# buffers can take the net over the library's fanout of 8, so a revision
+# that sets clock_root_split puts them behind one buffer of the tree's kind.
+if {[info exists clock_root_split] && $clock_root_split} {
+  foreach clock_port {clk ring_clk} {
+    set net   [get_nets -of_objects [get_ports $clock_port]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] <= $cts_cluster_size} continue
+    set gates {}
+    foreach pin $loads {
+      if {![string match clkbuf_* [get_full_name [get_cells -of_objects $pin]]]} { lappend gates $pin }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $gates {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set where [list [expr {$sum_x / [llength $gates] / $dbu}] [expr {$sum_y / [llength $gates] / $dbu}]]
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins $gates -location $where \
+      -buffer_name clkbuf_gates_$clock_port -net_name clknet_gates_$clock_port
+    puts "cts: [llength $gates] clock gate pins of $clock_port's net, of [llength $loads] loads, put behind one $clock_root_buffer"
+  }
+}
 join_siso_group
 detailed_placement
 estimate_parasitics -placement

@@ -60,6 +60,15 @@ set port_layers_ver      {Metal2 Metal4}
 set sram_stripe_width    4.42
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The counter's two CORRECTED_BITS_HI gates were left on ring_clk's port net
+# beside its seven tree buffers, nine loads against the fanout limit of 8
+# (run 33), so the clock tree stage puts them behind a buffer of their own.
+set clock_root_split     1
+set clock_root_buffer    sg13g2_buf_4
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 # The same 55 spare groups on a square grid over the core

@@ -95,3 +95,19 @@ sundress_tpd_metal,setup_slack_ns,0.105623
 sundress_tpd_metal,synth_cells,36659
 sundress_tpd_metal,timed_endpoints,24497
 sundress_tpd_metal,wire_length_um,3.21884e+06
+sundress_tpd_square,bench_pair_cycles,6281
+sundress_tpd_square,bench_pair_latency_cycles,6291
+sundress_tpd_square,bench_pair_latency_spread_cycles,0
+sundress_tpd_square,cell_area_um2,732321
+sundress_tpd_square,core_area_um2,2.89116e+06
+sundress_tpd_square,die_area_um2,2.96445e+06
+sundress_tpd_square,excepted_endpoints,348
+sundress_tpd_square,exceptions,18
+sundress_tpd_square,hold_slack_ns,0.067302
+sundress_tpd_square,max_delays_ns,58.47
+sundress_tpd_square,period_ns,8.47
+sundress_tpd_square,power_mw,90.9194
+sundress_tpd_square,setup_slack_ns,0.513968
+sundress_tpd_square,synth_cells,38058
+sundress_tpd_square,timed_endpoints,25234
+sundress_tpd_square,wire_length_um,2.70768e+06

@@ -68,3 +68,21 @@ $(ACTIVITY_DIR)/square/register_activity.rst: $(COUNTER_DIR)/rtl.applied design_
 	python3 scripts/register_activity.py --design design_square.json --vcd $(@D)/workload.vcd \
 	    --title "Register activity of the square derivative" --rst $@ --csv $(@D)/register_activity.csv
 include square/floorplan_check.mk
+
+# ----------------------------------------------------------------------------
+# Corrected power before routing
+# ----------------------------------------------------------------------------
+# The same reads with the derivative's own workload activity, from its last
+# full sign-off, and the macro clock correction of that sign-off's corrected
+# power added, for the run record
+ifeq ($(REVISION),square)
+.PHONY: square-power-reads
+square-power-reads: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/4_2_repair.odb flow/power_read.tcl scripts/power_reads.py
+	POWER_READ_NAME=place_own POWER_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl STAGE_INPUT=$(FLOW_DIR)/3_place.odb \
+	  $(call pnr_run,flow/power_read.tcl,$(FLOW_DIR)/place_own_read.log)
+	POWER_READ_NAME=repair_own POWER_READ_PROPAGATED=1 POWER_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
+	  STAGE_INPUT=$(FLOW_DIR)/4_2_repair.odb $(call pnr_run,flow/power_read.tcl,$(FLOW_DIR)/repair_own_read.log)
+	python3 scripts/power_reads.py --corrected build/own/square/power_corrected.rst \
+	  --read placement=$(FLOW_DIR)/reports/place_own.power.rpt --read "before routing=$(FLOW_DIR)/reports/repair_own.power.rpt" \
+	  --out $(FLOW_DIR)/reports/power_reads.rst
+endif
