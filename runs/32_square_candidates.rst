@@ -27,12 +27,12 @@ given in the table below.
 ======================================  ==========================
 Item                                    Value
 ======================================  ==========================
-Cell area, flip-flops as scan twins     664,634 um2 (floorplan), 663,276 um2 (scan stage)
+Cell area, flip-flops as scan twins     663,276 um2
 Macro area                              1,506,501 um2
 Core                                    1,699.68 x 1,701.00 um
 Die                                     1,719.84 x 1,723.68 um, 2,964,454 um2
 Width over height                       0.998
-Start utilization                       47.9% (floorplan check, scan stage's cells)
+Start utilization                       47.9%, the core rounded up to 450 rows
 ======================================  ==========================
 
 2. Candidates
