@@ -44,9 +44,8 @@ set pair_west_channel    150.0
 # over this density, which the other levels' region held at the start of
 # placement (73% in release 1.3's placement, with the other cells in it)
 set siso_region_density  0.72
-# Ports stand on both layers of their edge, alternately, at this pitch
-# along the edge, starting this far from the window's pinless end
-set port_pitch           0.50
+# Ports stand on both layers of their edge in turn, one track apart along
+# the edge, starting this far from the window's pinless end
 set port_start_gap       2.0
 set port_layers_hor      {Metal3 Metal5}
 set port_layers_ver      {Metal2 Metal4}
