@@ -24,7 +24,10 @@ low-power revision's plan, in which its power budget, first-pass write,
 clock gates, timing and proof method were worked. Cases 33 to 38 came from
 a reading of the counter revision's plan (the review's findings 26 to 31),
 in which its testbench reach, scan chains, trees, placement under held
-wiring, proof and resized cells were worked.
+wiring, proof and resized cells were worked. Cases 39 to 44 came from a
+reading of the square derivative's plan (the review's findings 32 to 37),
+in which its input path, windows, inside pair, power, grid and smaller
+faults were worked.
 
 2. Findings
 ===========
@@ -466,3 +469,83 @@ names are those of the top-level testbench (``+test=NAME``) or of the flow.
      - the frozen placement check (no cell of release 1.3 moved, resized or
        removed but the listed dead gates), and the ``writes`` case of
        ``make ring-counter`` (runs 28 and 29)
+   * - 39
+     - The plan put the input logic in a channel west of the LLR column,
+       whose pins face east. The column blocks Metal1 to Metal4 from the
+       south edge to y = 1,386 um, so the 84 write nets leave at its north
+       end and run down its east face, about 2,400 um to ``u_llr_ram_1``'s
+       far bits against under 700 um in release 1.4.
+     - serious
+     - The column stands against the west core edge with its pins east,
+       and the LLR ports sit in the west window just north of it, where the
+       input logic is placed on the pin side.
+     - the candidates' write nets (86 nets, the longest 905 um) and placed
+       timing (run 32), and the floorplan check's pin sides on the signed-off
+       layout (run 33)
+   * - 40
+     - Each window was 104 um between footprints and 74 um after the
+       halos, and one side of each is a macro's pin edge whose last 220 um
+       of pins leave through it. The plan put the ring logic and the output
+       stage on those pin strips, and the north window held about 400 cells
+       against the ring copies' 97 flip-flops alone.
+     - serious
+     - The windows are taken from the placed footprints less the halos
+       (89 to 90 um), and the ports stand one track apart on the edge's two
+       layers from the pinless end, so the logic behind them stays off the
+       pin strip.
+     - the floorplan stage, which stops when a window cannot hold its
+       ports, the floorplan check's sides, layers and order with
+       ``square-floorplan-bad``, and the global-route overflow (82 tracks
+       in run 32, 114 in run 33)
+   * - 41
+     - The inside pair's halo box is 695.5 by 459.5 um. South-west of the
+       centre it overlaps the LLR column's halo or ``u_bank_5``'s, so its
+       nearest legal place crosses the centre, and the channel where
+       ``u_bank_7`` faces ``u_bank_5`` is 68 to 158 um for about 190 nets.
+     - serious
+     - The pair's place is derived from channels of at least 100 um between
+       facing pin edges and 50 um beside a pin strip, the SISO region is
+       the L that remains, each bank is mirrored for the shortest gather of
+       a data bit's pins, and a second arrangement is judged against it.
+       The channel beside the LLR column was widened to 150 um.
+     - the pinwheel and columns candidates through global route and the
+       five pinwheel floorplans (3,974 tracks of overflow at 50 um, 82 at
+       150 um) (run 32), and the floorplan stage's channel check
+   * - 42
+     - Release 1.4's corrected power is at the goal of 103.0 mW, the clock
+       trunk from the south window is about 1 mm longer, and the plan's
+       tree rules left out release 1.3's power-built clock tree and power
+       recovery stage.
+     - serious
+     - The derivative runs release 1.3's low-power flow with its power
+       recovery stage, the power is read at each candidate's placement and
+       before routing, and a miss after three attempts stays listed.
+     - the power reads of run 32 and run 33 (90.20 mW corrected at
+       placement, 95.91 mW before routing), and ``power-corrected`` with its
+       bad copy on the signed-off layout (101.06 mW, run 33)
+   * - 43
+     - A rotated macro's Metal4 supply stripes run horizontally, parallel
+       to the Metal5 straps, which then miss them. An unrotated column of
+       two overlaps the rows, so the rotation cannot be avoided.
+     - serious
+     - A Metal5 strap of the stripe's width lies over each stripe of the
+       rotated macros, the core has no Metal5 straps to cut over the
+       columns, and the core's TopMetal1 straps cross them at 75.6 um.
+     - sign-off's seven grid checks and its IR drop (2.08 mV, run 33)
+   * - 44
+     - Smaller faults. The clock and reset pins cannot stand at the middle
+       of the south edge, which the south row covers. Chains in strips of
+       equal width cannot balance. The die range lets the start utilization
+       run from 47.1% to 49.1%. The plan did not say why the outline
+       departs from the requirements' or why both parts may read IDENT
+       0x7D04, and a value of the constraints might rest on release 1.4's
+       layout.
+     - minor
+     - The derivative has its own pin map with the released edges and
+       order, chains balanced by length and a core derived from the 48%
+       rule with the area it counts named. The specification states the
+       outline's scope and why IDENT is shared. The port budgets count from
+       the arrival that the constraints measure on the layout being timed.
+     - the floorplan check (pin edges and order, chains of 721 and 154),
+       the utilization check (47.9%) and sign-off's port budgets (run 33),
+       and the specification's section 15

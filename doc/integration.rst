@@ -1278,7 +1278,184 @@ is the revision's own, with the new flip-flops in their chains. The chip
 balances its clocks to the insertion delays of release 1.4's own timing
 views.
 
-14. Points for the chip
+14. Square derivative (release 2.0)
+====================================
+
+14.1 Part
+---------
+
+Release 2.0 is the square derivative of release 1.4
+(``sundress_tpd_square``, specification section 15) for chips that give the
+block a square slot of the same area. It has release 1.4's RTL and function,
+with the same clocks, modes, port budgets and register map, and it is laid
+out anew in a square outline, so its masks, netlist, timing views, pin
+positions, supply straps and scan chains are its own. Release 1.4 stays the
+part for a chip with the rectangular slot. The two are compared in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 2.0
+     - Release 1.4
+   * - ``clk`` in the functional mode
+     - 8.47 ns (118 MHz)
+     - 8.47 ns (118 MHz)
+   * - Outline
+     - square, 2.964 mm2 (section 14.2)
+     - about 1.6:1, 2.944 mm2 (section 2.1)
+   * - Pin edges and order along each edge
+     - release 1.4's
+     - section 2.4
+   * - Pin positions
+     - the derivative's own (section 14.3)
+     - section 2.4
+   * - Supply pins
+     - TopMetal1 straps of its own grid (section 14.4)
+     - section 3
+   * - Ports, output beats, register map and IDENT
+     - release 1.4's, IDENT 0x7D04
+     - section 13.1, IDENT 0x7D04
+   * - Pair period and latency
+     - 6,281 and 6,291 cycles
+     - 6,281 and 6,291 cycles
+   * - Setup and hold slack
+     - +0.514 and +0.067 ns (run 33)
+     - +0.290 and +0.053 ns (run 29)
+   * - Scan flip-flops and chains
+     - 5,922, with 721 on each chain of ``clk`` and 154 on ``ring_clk``
+     - 5,922, with 721 and 154
+   * - Masks
+     - every mask new
+     - release 1.3's with the ECO's layers changed (section 13.4)
+   * - Hand-off views
+     - ``build/handoff_square``
+     - ``build/handoff_counter``
+
+Both parts read IDENT 0x7D04. They never share a chip, and software sees the
+same registers on either, so it has no need to tell them apart. The chip
+takes the views of the part whose slot it has.
+
+14.2 Footprint
+--------------
+
+The footprint is given in the table below. Coordinates are in um from the
+lower left corner of the die, with the block unrotated.
+
+======================================  ======================================
+Figure                                  Value
+======================================  ======================================
+Die                                     1,719.84 by 1,723.68 (2.964 mm2)
+Core                                    1,699.68 by 1,701.00, from
+                                        (10.08, 11.34)
+Rows                                    450, of 3.78 um on sites of 0.48 um
+Signal routing                          Metal1 to Metal5
+Supply pins                             TopMetal1 (section 14.4)
+Left free for the chip                  TopMetal2
+======================================  ======================================
+
+The ten macros stand as a pinwheel, a row or a column of two on each edge
+and one back-to-back pair inside, and the four at the west and east edges
+are turned a quarter (specification section 15.3). The abstract blocks
+Metal1 to Metal5 over the whole die, as for the other releases.
+
+14.3 Pins
+---------
+
+The 158 signal pins keep the edges of the other releases and the order
+along each edge. Each edge holds its pins in one window between two macros,
+as given in the table below. Each pin is 0.20 um wide and reaches 0.72 um in
+from the die edge. Neighbouring pins alternate between the edge's two
+layers, one track apart, so the pitch is 0.42 um on the west and east edges
+and 0.48 um on the north and south edges. Spans are of the pin centres.
+
+=====  ===============================  ==============  =====  ======================  ======================
+Edge   Ports                            Layers          Pins   Window (um)             Span (um)
+=====  ===============================  ==============  =====  ======================  ======================
+West   ``llr_in_valid``,                Metal3, Metal5  35     y 1,397.32 to 1,487.57  y 1,399.44 to 1,413.72
+       ``llr_in_first``,
+       ``llr_in_data``,
+       ``llr_in_ready``
+North  ``ring_clk``, ``ring_rst_n``,    Metal2, Metal4  68     x 1,396.06 to 1,484.99  x 1,398.24 to 1,430.40
+       ``ring_in_*``, ``ring_out_*``
+East   ``hd_out_valid``,                Metal3, Metal5  33     y 236.11 to 326.36      y 310.80 to 324.24
+       ``hd_out_data``
+South  ``clk``, ``rst_n``,              Metal2, Metal4  22     x 234.85 to 323.78      x 311.52 to 321.60
+       ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+=====  ===============================  ==============  =====  ======================  ======================
+
+The LLR input enters just north of the LLR column, the ring between the
+north row and the east column, the decisions between the south row and the
+east column, and the clock, reset and scan pins between the LLR column and
+the south row. ``clk`` stands at x = 311.52 um on Metal2. The abstract
+(``sundress_tpd.lef`` of the hand-off) gives the exact shapes, and
+``make REVISION=square floorplan`` writes every pin as a ``place_pin``
+command into ``build/flow_square/pins.tcl``. The pin tables of section 2.4
+do not apply to this release.
+
+14.4 Supplies and IR drop
+-------------------------
+
+The block has one supply net and one ground net, as in section 3. Their pins
+are the upright TopMetal1 straps of the block's grid, 2.2 um wide at a
+pitch of 75.6 um per net over the core's height. The chip joins them from
+its own TopMetal2 straps with TopVia2 cuts at every crossing of the same
+net, as section 3 requires. The block is verified with the same assumed chip
+grid of horizontal TopMetal2 straps 10 um wide at 200 um per net, which
+gives 176 feed points on ``VDD`` and 184 on ``VSS``, on eight straps of each
+net. They are listed in ``signoff/power_sources_square.toml``.
+
+The power and static drop in the testbench's workload at the typical corner
+are given in the table below beside release 1.4's. The corrected figure
+counts the macros' clock-pin energy edge by edge (section 12.3), and the
+chip should budget it.
+
+=============  ================  ====================  ===============
+Release        Power, sign-off   Power, corrected      Worst drop
+=============  ================  ====================  ===============
+2.0, 118 MHz   90.92 mW          101.06 mW             2.08 mV (0.17%)
+1.4, 118 MHz   92.87 mW          103.01 mW             1.88 mV (0.16%)
+=============  ================  ====================  ===============
+
+The drop lies within the block's share of 1% (12 mV).
+
+14.5 Clock trees
+----------------
+
+The clock enters at the south window, near the core's south-west corner, so
+the ``clk`` trunk is longer than in release 1.4. The insertion delays of
+``clk`` measured with ``make REVISION=square clock-report`` on the routed
+layout are given in the table below.
+
+==================================================  =================
+Figure                                              Value
+==================================================  =================
+``clk`` insertion delay, slow corner, mean          2.101 ns
+``clk`` insertion delay, slow corner, range         1.932 to 2.257 ns
+``clk`` insertion delay, fast corner, mean          0.920 ns
+==================================================  =================
+
+In sign-off the mean arrival of ``clk`` at the registers is 2.20 ns at the
+slow corner, against 2.05 ns in release 1.4, and the skew of the port
+registers is 0.19 ns (run 33). The chip balances its clocks to the insertion
+delays of release 2.0's own timing views.
+
+14.6 Hand-off
+-------------
+
+``make REVISION=square handoff`` writes release 2.0's views into
+``build/handoff_square``, the same files as section 1.2. They are written
+from the layout in ``build/flow_square/8_power``, the SPEF of ``make
+signoff-square`` and release 1.4's constraints (``constraints/lowpower/``).
+The checks of section 1.4 apply unchanged, so the abstract's size must equal
+the square die. They passed on all 158 ports and the three timing views with
+no fault (run 33).
+The scan chain list is the derivative's own.
+
+15. Points for the chip
 =======================
 
 The points in the table below must be confirmed or settled at the chip

@@ -1022,7 +1022,7 @@ Synthesis at 8.00 ns gave 1,656 fewer cells than release 1.0's at 8.47 ns,
 so the trial started below 48%. The grade's synthesis, with the two RTL
 changes, gave 486 cells more than the trial and started 0.4 points higher.
 The grade's starting utilization is held to at most 48.5% by the floorplan
-check and to 48 +- 0.5% by the utilization check (section 15.2), which
+check and to 48 +- 0.5% by the utilization check (section 16.2), which
 leaves it 0.6 points, about 8,200 um2, below the floorplan check's limit. After
 placement the grade's utilization is 52.0%, and 54.9% at global route. Its
 global-route overflow is an open item, and detailed routing ends with no
@@ -1413,10 +1413,250 @@ the cycle before it and in it, so that PAIR_COUNT must read 1.
 ``make ring-counter-bad`` runs every case on twelve bad copies of the RTL and
 passes only when each of them makes a case miss.
 
-15. Verification and sign-off
+15. Square derivative
+=====================
+
+15.1 Part
+---------
+
+Release 2.0 is a derivative of release 1.4 for chips that give the block a
+square slot of the same area. It is built with ``REVISION=square`` from
+``design_square.json`` and signed off as the level ``sundress_tpd_square``.
+Release 1.4 stays the part for the chip of the requirements.
+
+The derivative has release 1.4's function and RTL. ``design_square.json``
+lists the counter revision's files as a whole, and no RTL is changed, so the
+ports, output beats and registers are those of section 14 cycle for cycle,
+with IDENT 0x7D04, a pair period of 6,281 cycles, a latency of 6,291 cycles
+and loops of 15 and 11 cycles. The two parts never share a chip, and their
+registers behave alike, so software has no need to tell them apart and both
+read the same IDENT.
+
+The block is laid out anew in a square outline by release 1.3's low-power
+flow (section 13.5), with its reset tree, clock slew aim, macro clock advance
+and power recovery stage, so every mask is new. The layout settings
+(``flow/square_settings.tcl``) add only what the square needs to release
+1.3's. Every earlier level stays buildable and signed off as it is.
+
+15.2 Outline
+------------
+
+The requirements' outline, a rectangle of about 1.6:1, binds releases 1.0
+to 1.4 and is unchanged for them (section 9.4). The square is the
+derivative's own outline target. Every other target of the requirements
+holds for it, the 48% start utilization included, and so does the power goal
+of 103.0 mW of releases 1.3 and 1.4. The die must be square within 2% (width
+over height 0.98 to 1.02) and take 2,915,000 to 2,973,000 um2, which is
+release 1.4's area of 2,943,900 um2 within 1%.
+
+The core is derived from the start utilization and not frozen. Utilization
+is counted as in section 9.4, with every flip-flop taken as its scan twin,
+because the scan swap comes before placement. The floorplan stage measures
+the netlist and sets
+
+  core area = cell area / 0.48 + macro area
+            = 663,276 / 0.48 + 1,506,501 = 2,888,326 um2
+
+for a square of 1,699.51 um. Rounded to the nearest site of 0.48 um and row
+of 3.78 um, this gives the core in the table below. The margin to the die is
+the other levels' 10 um, rounded up to the site and the row. Both sides of
+the core round up, so the start utilization comes out at 47.9%.
+
+======================================  ==================================
+Figure                                  Value
+======================================  ==================================
+Cell area, flip-flops as scan twins     663,276 um2
+Macro area, ten macros                  1,506,501 um2
+Core                                    1,699.68 by 1,701.00 um, from
+                                        (10.08, 11.34), 450 rows
+Die                                     1,719.84 by 1,723.68 um,
+                                        2,964,454 um2
+Width over height                       0.998
+Start utilization                       47.9%
+======================================  ==================================
+
+15.3 Floorplan
+--------------
+
+A row of three macros is 2,056 um long and does not fit, while a row of two
+with the 10 um gap of two halos takes 1,381 um. The ten pin edges add up to
+6,855 um against a core perimeter of 6,801 um, so at least two macros stand
+inside. The floorplan is therefore a pinwheel of eight macros at the edges,
+a row of two on the north and south edges and a column of two, turned a
+quarter, on the west and east edges, each from its own corner, with one
+back-to-back pair inside. Every pin edge at the core's edge faces the
+interior. The places are given in the table below, as lower left corners
+of the footprints and in the DEF's orientations.
+
+=====================================  ==================  ===========  =========
+Instance                               Lower left (um)     Orientation  Pins face
+=====================================  ==================  ===========  =========
+``u_input_buffer/u_llr_ram_1/u_sram``  10.08, 11.34        FE           east
+``u_input_buffer/u_llr_ram_0/u_sram``  10.08, 706.86       FE           east
+``u_cube_store/u_bank_0/u_sram``       10.08, 1,489.32     N            south
+``u_cube_store/u_bank_1/u_sram``       705.60, 1,489.32    N            south
+``u_cube_store/u_bank_2/u_sram``       1,489.92, 1,024.38  FW           west
+``u_cube_store/u_bank_6/u_sram``       1,489.92, 332.64    E            west
+``u_cube_store/u_bank_5/u_sram``       1,023.84, 11.34     FS           north
+``u_cube_store/u_bank_4/u_sram``       328.80, 11.34       FS           north
+``u_cube_store/u_bank_7/u_sram``       379.68, 332.64      N            south
+``u_cube_store/u_bank_3/u_sram``       379.68, 559.44      FS           north
+=====================================  ==================  ===========  =========
+
+The LLR macros' one pin edge carries both the input's writes and the first
+pass's reads. Their column therefore stands against the west core edge with
+its pins east, and the LLR ports enter just north of the column on its pin
+side, where the input logic is placed, so no write net wraps the column. The
+86 write nets from the input logic to the LLR macros measure 49,108 um in
+all, the longest 905 um (run 32).
+
+Where two pin edges face each other across a channel it is at least 100 um
+wide, and beside a pin strip at least 50 um, and the floorplan stage stops on
+a narrower channel. The inside pair stands 150 um east of the LLR column's
+pin edge and 100 um north of the south row's. With a channel of 50 um
+beside the column, global routing overflowed by 3,974 tracks, the tightest
+area at 137% in that channel where the lower LLR macro's nets turn north,
+and with 100 um by 1,147 tracks (run 32), so the channel was widened. Each
+bank takes whichever of its two orientations for the wanted pin side brings
+the eight banks' pins of one data bit closest together. A bit's pins are
+then 1,182 um apart on the mean and 2,276 um at most.
+
+The SISO region is an L north and east of the pair, off the pin strips. It
+is drawn in from the strips by one band until its area is the SISO's cells
+over 72%, the density that release 1.3's region held at the start of
+placement. The SISO's 434,064 um2 of cells then take a region of
+603,426 um2, which is 72.7% full after placement.
+
+A second arrangement, with two back-to-back pairs stacked against the east
+edge, was taken through global routing beside the pinwheel. It missed setup
+by 0.23 ns with 321 tracks of overflow, where the pinwheel met setup with
+0.68 ns to spare and 82 tracks, so the pinwheel was chosen (run 32).
+
+The scan chains are balanced by length, the eight ``clk`` chains within two
+flip-flops, because strips of equal width hold unequal numbers of
+flip-flops where a strip is mostly macro. The 55 spare groups stand on a
+grid of 14 by 14 points over the core.
+
+15.4 Windows and pins
+---------------------
+
+Each edge keeps one window for its ports, between a macro's pinless short
+end and the next macro, less the 5 um halos. The other side of each window
+is a macro's pin edge, whose last pins leave through the window. The ports
+therefore start at the pinless end, so that the logic behind them can stand
+beside that end and off the pin strip.
+
+The ports keep the edges of the other levels and their order along each
+edge, taken from the base revision's pin map. They stand from the window's
+pinless end, one track apart, on the two layers of their edge in turn. The
+windows and the spans of the pin centres are given in the table below,
+along the edge from the die's lower left corner.
+
+=====  ====================  ==============  =====  ======================  ======================
+Edge   Ports                 Layers          Pins   Window (um)             Span (um)
+=====  ====================  ==============  =====  ======================  ======================
+West   ``llr_in_*``          Metal3, Metal5  35     y 1,397.32 to 1,487.57  y 1,399.44 to 1,413.72
+North  ``ring_*``            Metal2, Metal4  68     x 1,396.06 to 1,484.99  x 1,398.24 to 1,430.40
+East   ``hd_out_*``          Metal3, Metal5  33     y 236.11 to 326.36      y 310.80 to 324.24
+South  ``clk``, ``rst_n``,   Metal2, Metal4  22     x 234.85 to 323.78      x 311.52 to 321.60
+       ``scan_*``,
+       ``test_mode``
+=====  ====================  ==============  =====  ======================  ======================
+
+The pitch is 0.42 um on the west and east edges and 0.48 um on the north and
+south edges.
+
+15.5 Power grid
+---------------
+
+The grid keeps the layers, supply pins and IR drop shares of section 7.2. The
+core has Metal1 rails and TopMetal1 straps, and no Metal5 straps over the
+standard cells, so no core strap crosses a macro column. The rows at the
+north and south edges and the inside pair are unrotated, and Metal5 straps
+cross their upright Metal4 stripes as in the other levels. A rotated
+macro's Metal4 stripes run horizontally, parallel to Metal5, alternating
+between ``VDD`` and ``VSS`` every 8.84 um. A Metal5 strap of the stripe's
+width therefore lies over each stripe, at offsets read from the macro's pin
+shapes as the instance turns them. The core's TopMetal1 straps, 75.6 um
+apart per net and so under 100 um, cross the columns and join every macro
+strap. The shapes are given in the table below.
+
+=========  =========================================  =======  =============  ==========================
+Layer      Shapes                                     Width    Pitch per net  Joined to
+=========  =========================================  =======  =============  ==========================
+Metal1     rails along every row                      0.44 um  7.56 um        TopMetal1, by via stacks
+Metal5     horizontal straps across each unrotated    3.0 um   40 um          macro pins on Metal4,
+           macro's upright stripes                                            TopMetal1
+Metal5     horizontal straps over each stripe of the  4.42 um  17.68 um       macro pins on Metal4,
+           rotated macros (LLR column, ``u_bank_2``,                          TopMetal1
+           ``u_bank_6``)
+TopMetal1  upright straps over the core's height      2.2 um   75.6 um        Metal1, Metal5, the chip's
+                                                                              TopMetal2
+=========  =========================================  =======  =============  ==========================
+
+The grid passes sign-off's seven grid checks (run 33), and its static drop
+is given in section 15.8.
+
+15.6 Clock
+----------
+
+The clock enters at the south window, at x = 311.52 um near the core's
+south-west corner, about 1,500 um from the centre of the ``clk`` sinks
+(run 32). The trunk is therefore longer than in release 1.4, and the mean
+clock arrival at the registers at the slow corner is 2.20 ns against release
+1.4's 2.05 ns in sign-off (run 33). The skew of the port registers is
+0.19 ns, against 0.55 ns in release 1.4.
+
+The tree builder left the two clock gates of CORRECTED_BITS_HI on the
+``ring_clk`` port net beside its seven tree buffers, nine loads against the
+library's fanout limit of 8, and sign-off failed the first layout on it. The
+clock tree stage therefore puts such gates behind one ``sg13g2_buf_4`` of
+their own (``clock_root_split``, in the derivative's settings only).
+
+15.7 Constraints
+----------------
+
+The derivative keeps release 1.4's constraints (``constraints/lowpower/``)
+with their clocks, modes and port budgets, and adds no timing exception. The
+port budgets count from the mean clock arrival at the registers, which the
+constraints take from ``at_mean_arrival``. That call measures the arrival on
+the layout being timed, so the budgets count from the square's own layout,
+at 2.20 ns for ``clk`` and 0.57 ns for ``ring_clk`` at the slow corner and
+0.95 ns for ``clk`` at the fast corner. The derates and uncertainties are
+those of the limits. No value in the constraints was derived from release
+1.4's layout, and none had to be derived again.
+
+15.8 Sign-off figures
+---------------------
+
+The derivative gave SIGNOFF PASS with ``--record`` and then with
+``--release`` on the layout of commit 7de5556 (run 33). Its figures are
+given in the table below beside release 1.4's, in the testbench's workload
+at the typical corner for the power and the drop.
+
+=================================  ======================  ======================
+Figure                             Release 2.0 (run 33)    Release 1.4 (run 29)
+=================================  ======================  ======================
+Setup slack, worst                 +0.514 ns               +0.290 ns
+Hold slack, worst                  +0.067 ns               +0.053 ns
+Power, sign-off                    90.92 mW                92.87 mW
+Power, corrected                   101.06 mW               103.01 mW
+Static IR drop, worst              2.08 mV (0.17%)         1.88 mV (0.16%)
+Cell area                          732,321 um2             744,619 um2
+Wire length                        2.71 m                  3.25 m
+Global-route overflow              114 tracks              842 tracks
+=================================  ======================  ======================
+
+The corrected power counts the macros' clock pins edge by edge (section
+13.2), 65.05 mW against sign-off's 54.91 mW, and meets the goal of
+103.0 mW. The corrected figure read 90.20 mW at placement and 95.91 mW
+before routing (``make REVISION=square square-power-reads``). The power
+recovery stage removed 221 buffers and routed 217 nets again.
+
+16. Verification and sign-off
 =============================
 
-15.1 Testbench and model
+16.1 Testbench and model
 ------------------------
 
 The reference model (``model/``) implements sections 1 to 4 bit for bit and
@@ -1425,7 +1665,7 @@ revision (sections 5.2, 10.2, 11 and 14). The top-level testbench (``tb/``)
 compares every output beat with the model's and checks the port rules of the
 interface document. Its runs are listed in its own README.
 
-15.2 Checks beside the sign-off command
+16.2 Checks beside the sign-off command
 ---------------------------------------
 
 The sign-off command judges function, logic, timing, layout and the decks.
