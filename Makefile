@@ -605,7 +605,7 @@ SIGNOFF_SCRIPTS ?= check-floorplan clock-report scan-shift reset-xcheck loop-lat
                    power-corrected power-corrected-bad
 else ifeq ($(REVISION),square)
 SIGNOFF_SCRIPTS ?= check-floorplan square-floorplan-bad clock-report scan-shift reset-xcheck loop-latency utilization \
-                   groute-overflow power-corrected power-corrected-bad
+                   groute-overflow power-corrected power-corrected-bad square-workload-equal square-workload-equal-bad
 else
 SIGNOFF_SCRIPTS ?= check-floorplan clock-report scan-shift reset-xcheck loop-latency utilization groute-overflow
 endif

@@ -320,3 +320,23 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - 842, 842, 1,449, 999, 999, 850
      - 0
      - 744,619 (counter)
+   * - `32 <32_square_candidates.rst>`_
+     - b8c7aaa
+     - global route of the square derivative's pinwheel and columns
+       candidates, and four more pinwheel floorplans
+     - +0.678, -0.230
+     - 0, -0.338
+     - -0.002, -0.011
+     - 82, 321
+     - not run
+     - not run
+   * - `33 <33_square_signoff.rst>`_
+     - 7de5556
+     - full sign-off of the square derivative with --record, own scripts,
+       --release, hand-off
+     - +0.514
+     - 0
+     - +0.067
+     - 114
+     - 0
+     - 732,321

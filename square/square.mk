@@ -86,3 +86,23 @@ square-power-reads: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/4_2_repair.odb flow/powe
 	  --read placement=$(FLOW_DIR)/reports/place_own.power.rpt --read "before routing=$(FLOW_DIR)/reports/repair_own.power.rpt" \
 	  --out $(FLOW_DIR)/reports/power_reads.rst
 endif
+
+# ----------------------------------------------------------------------------
+# Workload equal to release 1.4's
+# ----------------------------------------------------------------------------
+# The pair period, fixed latency and spread of the last full sign-off against
+# release 1.4's recorded row; the bad copy changes that row's latency by one
+# cycle and must fail.
+.PHONY: square-workload-equal square-workload-equal-bad
+square-workload-equal: scripts/workload_equal.py
+	python3 scripts/workload_equal.py --report build/signoff/full_square/report.json \
+	  --recorded runs/signoff.csv --level sundress_tpd_counter
+
+square-workload-equal-bad: scripts/workload_equal.py
+	@mkdir -p build/square
+	awk -F, -v OFS=, '$$1 == "sundress_tpd_counter" && $$2 == "bench_pair_latency_cycles" { $$3 = $$3 + 1 } { print }' \
+	  runs/signoff.csv > build/square/signoff_bad.csv
+	! cmp -s runs/signoff.csv build/square/signoff_bad.csv
+	! python3 scripts/workload_equal.py --report build/signoff/full_square/report.json \
+	  --recorded build/square/signoff_bad.csv --level sundress_tpd_counter
+	@echo "square-workload-equal-bad: a latency one cycle off release 1.4's fails"
