@@ -1508,7 +1508,8 @@ level.
    * - Extra DRC rules
      - The chip's run of the kit's extra DRC rules covers the block once
        fill is added. The block alone, without fill, passed them on the
-       layouts of releases 1.0 to 1.4 (runs 07, 16 and 30, section 4).
+       layouts of releases 1.0 to 1.4 and 2.0 (runs 07, 16, 30 and 33,
+       section 4).
    * - Clock insertion
      - The chip balances its clocks to the insertion delays of the timing
        views of the signed-off layout of the release it takes (sections 5.2

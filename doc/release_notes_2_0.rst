@@ -89,7 +89,10 @@ with its bad copy. ``make REVISION=square equiv`` found the placed netlist
 equivalent. ``groute-overflow`` fails and stands in ``signoff/pending``, as
 for every level. The power recovery stage removed 221 buffers and routed
 217 nets again. The hand-off check passed on all 158 ports and the three
-timing views.
+timing views. The workload's pair period, latency and spread equal release
+1.4's recorded figures (``square-workload-equal``, with a bad copy one cycle
+off that fails). The kit's extra DRC rules ran on the GDS in a run of their
+own and found no marker in 862 rules (run 33).
 
 3. Open items
 =============

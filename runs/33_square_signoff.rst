@@ -166,9 +166,30 @@ timed, so on the square they count from its own mean arrival (2.20 ns for
 was derived from release 1.4's layout: the derates and uncertainties are
 the limits', and the bounds of the crossings and resets are periods.
 
-7. Not run
+7. Extra DRC rules
+==================
+
+The kit's extra DRC rules are left out of every sign-off run of this size,
+so they ran on a copy of the layout folder in a run of their own, as in
+run 30:
+
+::
+
+  signoff run signoff/sundress_tpd_square.toml -j 4 -D decks=extra \
+      -D layout=COPY_OF_build/flow_square/8_power --only drc --out OUT
+
+It passed in 43 min 34 s with other runs on the machine, with 862 KLayout
+rules run, 0 markers and 0 shapes of the database missing from the GDS:
+
+::
+
+  PASS  drc          3 of 3 items passed, 2610 s
+        note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+        note: density was not checked
+
+8. Not run
 ==========
 
-The kit's extra DRC rules ran outside this run, on a copy of the layout
-folder (see the release notes of release 2.0). The global-route overflow
-stays listed with the other levels' in ``signoff/pending``.
+The own check ``square-workload-equal`` was added after this run; it ran in
+run 34. The global-route overflow stays listed with the other levels' in
+``signoff/pending``, and the density rules are left to the chip.
