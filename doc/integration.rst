@@ -20,7 +20,10 @@ constraints. The base revision is described beside the final one wherever
 they differ. Release 1.1, the metal revision, changes release 1.0's layout
 in the metal and via layers alone, and section 10 gives what differs.
 Release 1.2 is a speed grade of release 1.1 at 125 MHz, laid out anew in the
-same outline and pins, and section 11 gives what differs.
+same outline and pins, and section 11 gives what differs. Releases 1.3
+and 1.4 follow in sections 12 and 13. Release 2.0 is release 1.4 laid out
+anew in a square outline of the same area, with its own pin positions on
+the same edges, and section 14 gives what differs.
 
 Where no other run is named, the layout figures of this note come from the
 signed-off layouts of both revisions, built from the flow of commit e5657f3:

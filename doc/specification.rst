@@ -19,7 +19,8 @@ macros, and the core clock is 118 MHz (8.47 ns) at the slow corner. Release
 1.2 is a speed grade with the metal revision's function at 125 MHz (section
 12), release 1.3 a low-power revision of it at 118 MHz (section 13), and
 release 1.4 the counter revision of release 1.3, with a 32-bit held
-CORRECTED_BITS and IDENT 0x7D04 (section 14).
+CORRECTED_BITS and IDENT 0x7D04 (section 14). Release 2.0 is release 1.4
+laid out anew in a square outline of the same area (section 15).
 
 1. Function
 ===========
