@@ -16,14 +16,16 @@ mkdir -p "$tree" "$out"
 git ls-files -z | tar --null -cf - -T - | tar -xf - -C "$tree"
 cd "$tree"
 
+# Each part logs to a file of its own, apart from the log of the CI step
+# that runs this script.
 part() {
     local name=$1
     shift
     local start=$SECONDS
     echo "=== counter $name: $*"
-    if ! "$@" > "$out/counter_$name.log" 2>&1; then
+    if ! "$@" > "$out/counter_part_$name.log" 2>&1; then
         echo "--- counter $name FAILED in $((SECONDS - start)) s; last lines:"
-        tail -40 "$out/counter_$name.log"
+        tail -40 "$out/counter_part_$name.log"
         exit 1
     fi
     echo "--- counter $name passed in $((SECONDS - start)) s"

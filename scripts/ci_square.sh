@@ -15,14 +15,16 @@ mkdir -p "$tree" "$out"
 git ls-files -z | tar --null -cf - -T - | tar -xf - -C "$tree"
 cd "$tree"
 
+# Each part logs to a file of its own, apart from the log of the CI step
+# that runs this script.
 part() {
     local name=$1
     shift
     local start=$SECONDS
     echo "=== square $name: $*"
-    if ! "$@" > "$out/square_$name.log" 2>&1; then
+    if ! "$@" > "$out/square_part_$name.log" 2>&1; then
         echo "--- square $name FAILED in $((SECONDS - start)) s; last lines:"
-        tail -40 "$out/square_$name.log"
+        tail -40 "$out/square_part_$name.log"
         exit 1
     fi
     echo "--- square $name passed in $((SECONDS - start)) s"
