@@ -155,6 +155,29 @@ equiv`` found the placed netlist equivalent to the synthesized one, and
 ``make REVISION=square handoff`` wrote the views into
 ``build/handoff_square`` with 158 ports, 3 views and 0 faults.
 
+The port windows were measured on the placed design by ``make
+REVISION=square square-windows`` (``flow/square_windows.tcl``). Each
+window's budget counts the ports on its edge and the nets of the macro pins
+that face into it, against the tracks across its width on its edge's two
+layers after the global route's adjustments. The cells that stand in a
+window on a facing macro's 20 um pin strip are counted, and of those the
+cells of another unit than the macro's own. The figures are given in the
+table below.
+
+======  ============  =====  =====  =========  ======  =====  ========  =======
+Window  Width (um)    Ports  Bank   Nets       Tracks  Cells  On strip  Foreign
+======  ============  =====  =====  =========  ======  =====  ========  =======
+West    87.0          35     117    152        279     145    83        6
+North   88.8          68     112    180        221     439    94        16
+East    91.5          33     114    147        293     216    91        12
+South   89.0          22     127    149        221     114    89        3
+======  ============  =====  =====  =========  ======  =====  ========  =======
+
+Every window holds its nets with 41 to 146 tracks to spare. The cells on
+the pin strips are the facing bank's or LLR macro's own registers but for 3
+to 16 a window, so the ring logic behind the north window and the output
+stage behind the east window stand off the strips.
+
 6. Constraints
 ==============
 

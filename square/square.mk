@@ -106,3 +106,14 @@ square-workload-equal-bad: scripts/workload_equal.py
 	! python3 scripts/workload_equal.py --report build/signoff/full_square/report.json \
 	  --recorded build/square/signoff_bad.csv --level sundress_tpd_counter
 	@echo "square-workload-equal-bad: a latency one cycle off release 1.4's fails"
+
+# ----------------------------------------------------------------------------
+# Port windows
+# ----------------------------------------------------------------------------
+# Each window's ports and facing bank nets against its tracks, and its cells
+# on the facing pin strips, on the placed design
+ifeq ($(REVISION),square)
+.PHONY: square-windows
+square-windows: $(FLOW_DIR)/3_place.odb flow/square_windows.tcl
+	STAGE_INPUT=$(FLOW_DIR)/3_place.odb $(call pnr_run,flow/square_windows.tcl,$(FLOW_DIR)/windows.log)
+endif
