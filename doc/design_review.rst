@@ -495,8 +495,10 @@ names are those of the top-level testbench (``+test=NAME``) or of the flow.
        pin strip.
      - the floorplan stage, which stops when a window cannot hold its
        ports, the floorplan check's sides, layers and order with
-       ``square-floorplan-bad``, and the global-route overflow (82 tracks
-       in run 32, 114 in run 33)
+       ``square-floorplan-bad``, the global-route overflow (82 tracks in
+       run 32, 114 in run 33), and ``square-windows``: 147 to 180 nets of
+       ports and facing banks against 221 to 293 tracks, and 3 to 16 cells
+       of other units on the facing pin strips (run 33)
    * - 41
      - The inside pair's halo box is 695.5 by 459.5 um. South-west of the
        centre it overlaps the LLR column's halo or ``u_bank_5``'s, so its
