@@ -1682,15 +1682,19 @@ Check                  Rule
 ``loop-latency``       the write-back delay at the bank pins is constant per pass
                        type and at most 20 cycles
 ``utilization``        utilization at the start of placement (sections 9.4,
-                       12.6 and 13.5)
+                       12.6, 13.5 and 15.2)
 ``scan-shift``         a pattern shifts through every chain of the stitched
                        netlist with the length of the chain list
 ``check-floorplan``    macro places and orientation, pin sides, keep-outs,
-                       routing layers and scan cells of the placed design
+                       routing layers and scan cells of the placed design; for
+                       the square derivative also the square outline, the 48%
+                       start, the channels and the pin order (section 15)
 ``clock-report``       skew at the port registers, insertion delay and the
                        macro clock advance at the slow and fast corners
 ``power-corrected``    the low-power revision's power with the macros' clock pin
                        energy counted edge by edge meets the goal (section 13.2)
+``square-workload-``   the square derivative's pair period, latency and spread
+``equal``              equal release 1.4's recorded figures
 =====================  ============================================================
 
 The block is implemented flat, so flat timing across a hierarchy does not
