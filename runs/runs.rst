@@ -340,3 +340,13 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - 114
      - 0
      - 732,321
+   * - `34 <34_clean_checkouts.rst>`_
+     - 331c2b6, b97b496, 7681c19
+     - full sign-off of the seven levels from clean checkouts (twice), and
+       CI alone on the machine
+     - +0.514, +0.290, +0.420, +0.124, +0.106, +0.105, +0.141
+     - 0
+     - +0.067, +0.053, +0.053, +0.079, +0.035, +0.035, +0.038
+     - 114, 842, 842, 1,449, 999, 999, 850
+     - 0
+     - 732,321 (square)
