@@ -26,7 +26,7 @@ signoff``, ``make signoff-drop`` and ``make signoff-fast``. At most four ran
 side by side on the 15-core machine, the first batch beside the extra DRC
 run of run 33, so the times are those of a shared machine.
 
-CI (``.ci/run``) ran alone on the machine from clean checkouts of b97b496
+CI (``.ci/run``) ran alone on the machine from clean checkouts of b97b496 and 7681c19
 with an empty home folder.
 
 2. Results
