@@ -18,6 +18,15 @@ rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('${EQUIV_DESI
 lib_ref=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_lib=$lib_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram_lib=$lib_ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+# Other SRAM masters that SRAM_MASTERS names
+extra_libs=
+job_libs="'$cell_lib', '$sram_lib'"
+for master in ${SRAM_MASTERS:-}; do
+  [ "$master" = RM_IHPSG13_2P_512x32_c2_bm_bist ] && continue
+  lib=$lib_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  extra_libs="$extra_libs --lib $lib"
+  job_libs="$job_libs, '$lib'"
+done
 
 # The checker refuses paths through links and inputs in its own folder.
 mkdir -p "$1/in"
@@ -29,7 +38,7 @@ cp -r "$stages" "$work/in/stages"
 # Reference and candidate
 # ----------------------------------------------------------------------------
 # scan_out leaves both sides, because the chains drive it only in the layout.
-gatesyn ref --top $top --lib "$cell_lib" --lib "$sram_lib" --remove-port scan_out \
+gatesyn ref --top $top --lib "$cell_lib" --lib "$sram_lib" $extra_libs --remove-port scan_out \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" $rtl_files
 
 python3 - "$netlist" "$work/in/net.v" <<'EDIT'
@@ -51,7 +60,7 @@ input_paths:
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
-liberty_files: ['$cell_lib', '$sram_lib']
+liberty_files: [$job_libs]
 mode: ${EQUIV_MODE:-replace}
 golden_x: free
 coarse_cells: true

@@ -37,6 +37,15 @@ sources=(+define+FUNCTIONAL
          -v "$sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
          -v "$cell_dir/sg13g2_udp.v"
          -v "$cell_dir/sg13g2_stdcell.v")
+# Other SRAM masters that SRAM_MASTERS names, with the single-port core model
+for master in ${SRAM_MASTERS:-}; do
+    case $master in
+        RM_IHPSG13_2P_512x32_c2_bm_bist) ;;
+        RM_IHPSG13_1P_*) sources+=(-v "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+                                   -v "$sram_dir/$master.v") ;;
+        *) sources+=(-v "$sram_dir/$master.v") ;;
+    esac
+done
 options=(--threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify)
 
 mkdir -p "$(dirname "$log")"

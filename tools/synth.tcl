@@ -20,11 +20,21 @@ set_thread_count 4
 # The SRAM view comes last because the first Liberty file sets the units.
 read_liberty $cell_lib
 read_liberty $sram_lib
+set extra_masters {}
+if {[info exists ::env(SRAM_MASTERS)]} {
+  set extra_masters [lsearch -all -inline -not -exact $::env(SRAM_MASTERS) RM_IHPSG13_2P_512x32_c2_bm_bist]
+}
+foreach master $extra_masters {
+  read_liberty $pdk_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
 
 # Layout figures from the LEF keep the library's wire load model out.
 read_lef -tech $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef -library $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef -library $pdk_ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+foreach master $extra_masters {
+  read_lef -library $pdk_ref/sg13g2_sram/lef/$master.lef
+}
 
 # Clock gates come only from the wrapper, scan flops only from the scan swap,
 # and delay cells only from hold repair.
