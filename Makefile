@@ -16,7 +16,9 @@ include tools/tools.mk
 # the low-power revision (release 1.3) and REVISION=counter the counter
 # revision (release 1.4), an ECO on release 1.3's routed layout, and
 # REVISION=square the square derivative (release 2.0), release 1.4's RTL
-# laid out anew in a square outline. Each has its own
+# laid out anew in a square outline, and REVISION=compact the compact
+# derivative (release 3.0), release 1.4's function with single-port frame
+# RAMs in a smaller outline. Each has its own
 # design file, build folder, sign-off configuration and sign-off folder. The
 # first two share the flow's scripts and settings; the metal revision is an
 # ECO on release 1.0's routed layout; the speed grade and the low-power
@@ -108,8 +110,32 @@ CTS_INPUT      := $(FLOW_DIR)/3_3_reset.odb
 JUDGED_NAME    := 8_power
 POWER_SOURCES_DEF := $(FLOW_DIR)/1_floorplan.def
 POWER_SOURCES  := signoff/power_sources_square.toml
+else ifeq ($(REVISION),compact)
+# The compact derivative: release 1.4's RTL with single-port frame RAMs,
+# laid out anew in a smaller outline by the low-power revision's flow. A
+# candidate arrangement other than the chosen one builds in a folder of its
+# own.
+COMPACT_CHOSEN      := backtoback
+COMPACT_ARRANGEMENT ?= $(COMPACT_CHOSEN)
+export COMPACT_ARRANGEMENT
+DESIGN_FILE    := design_compact.json
+FLOW_DIR       := build/flow_compact$(if $(filter-out $(COMPACT_CHOSEN),$(COMPACT_ARRANGEMENT)),_$(COMPACT_ARRANGEMENT))
+SIGNOFF_CONFIG := signoff/sundress_tpd_compact.toml
+SIGNOFF_OUT    := build/signoff/full_compact
+HANDOFF_DIR    := build/handoff_compact
+PICTURE_ROUTED := doc/layout_routed_compact.png
+FLOORPLAN_PINS := build/flow/pins.tcl
+FLOORPLAN_BASE :=
+FLOORPLAN_TCL  := flow/compact_floorplan.tcl flow/compact_pdn.tcl
+FLOW_SETTINGS  := flow/compact_settings.tcl flow/lowpower_settings.tcl
+CONSTRAINTS    := constraints/lowpower
+CTS_INPUT      := $(FLOW_DIR)/3_3_reset.odb
+JUDGED_NAME    := 8_power
+POWER_SOURCES_DEF := $(FLOW_DIR)/1_floorplan.def
+POWER_SOURCES  := signoff/power_sources_compact.toml
+SRAM_MASTERS   := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 else
-$(error REVISION must be base, drop, metal, fast, lowpower, counter or square, not $(REVISION))
+$(error REVISION must be base, drop, metal, fast, lowpower, counter, square or compact, not $(REVISION))
 endif
 # The released revisions keep the shared settings and constraints, and build
 # the clock trees on the placed design
@@ -121,6 +147,10 @@ CTS_INPUT     ?= $(FLOW_DIR)/3_place.odb
 FLOORPLAN_TCL ?= flow/floorplan.tcl flow/pdn.tcl
 POWER_SOURCES_DEF ?= build/flow/1_floorplan.def
 POWER_SOURCES ?= signoff/power_sources.toml
+# SRAM masters of the netlist, whose views synthesis, simulation,
+# equivalence and the layout read
+SRAM_MASTERS  ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+export SRAM_MASTERS
 # Stage whose folder sign-off judges: the timing ECO's, or for the low-power
 # revision the power recovery's after it
 JUDGED_NAME   ?= 7_eco
@@ -224,7 +254,7 @@ $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/pins.tcl &: $(FLOW_DIR)/floorplan.hash
 
 # The final revision, the speed grade and the low-power revision start from
 # the base revision's floorplan, which the base's own rules build.
-ifneq ($(filter drop fast lowpower square,$(REVISION)),)
+ifneq ($(filter drop fast lowpower square compact,$(REVISION)),)
 build/flow/pins.tcl build/flow/1_floorplan.def build/flow/1_floorplan.odb &: FORCE
 	$(MAKE) REVISION=base floorplan
 endif
@@ -274,6 +304,8 @@ GDS_LEFS  = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
             $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
             $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+GDS_LEFS  += $(foreach master,$(filter-out RM_IHPSG13_2P_512x32_c2_bm_bist,$(SRAM_MASTERS)),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
+GDS_CELLS += $(foreach master,$(filter-out RM_IHPSG13_2P_512x32_c2_bm_bist,$(SRAM_MASTERS)),$(KIT_REF)/sg13g2_sram/gds/$(master).gds)
 
 # $(1): routed DEF, $(2): log
 define merge_gds
@@ -686,5 +718,8 @@ include counter/tests.mk
 include lowpower/proof.mk
 include counter/proof.mk
 include square/square.mk
+include compact/compact.mk
+include compact/tests.mk
+include compact/power.mk
 include scripts/own.mk
 include tests/proof/mutants.mk

@@ -22,8 +22,10 @@ set corner_name  [dict get $corner_names $corner]
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
+foreach lef $extra_lefs { read_lef $lef }
 read_liberty [dict get $corner_cell_libs $corner]
 read_liberty [dict get $corner_sram_libs $corner]
+foreach lib [extra_sram_libs $corner] { read_liberty $lib }
 read_db $::env(HANDOFF_LAYOUT)
 
 # ----------------------------------------------------------------------------

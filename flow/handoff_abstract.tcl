@@ -11,6 +11,7 @@ set handoff_dir $::env(HANDOFF_DIR)
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
+foreach lef $extra_lefs { read_lef $lef }
 read_db  $::env(HANDOFF_LAYOUT)
 
 # ----------------------------------------------------------------------------

@@ -13,10 +13,12 @@ set mode        $::env(HANDOFF_MODE)
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
+foreach lef $extra_lefs { read_lef $lef }
 define_corners {*}$timing_corners
 foreach corner $timing_corners {
   read_liberty -corner $corner [dict get $corner_cell_libs $corner]
   read_liberty -corner $corner [dict get $corner_sram_libs $corner]
+  foreach lib [extra_sram_libs $corner] { read_liberty -corner $corner $lib }
 }
 read_db $::env(HANDOFF_LAYOUT)
 

@@ -8,6 +8,7 @@ source flow/settings.tcl
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
+foreach lef $extra_lefs { read_lef $lef }
 read_def $::env(FLOW_DIR)/3_place.def
 
 gui::set_display_controls "Nets/*" visible false

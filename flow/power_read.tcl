@@ -20,8 +20,10 @@ set_thread_count $thread_count
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
+foreach lef $extra_lefs { read_lef $lef }
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+foreach lib [extra_sram_libs typ] { read_liberty $lib }
 read_db $::env(STAGE_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists wire_rc_fit] && $wire_rc_fit ne ""} { source $wire_rc_fit }

@@ -28,6 +28,17 @@ set corner_cell_libs [dict create \
 set corner_sram_libs [dict create \
   slow $sram_lib \
   fast $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+
+# Other SRAM masters of the netlist, which the Makefile names in SRAM_MASTERS
+set extra_masters {}
+if {[info exists ::env(SRAM_MASTERS)]} {
+  set extra_masters [lsearch -all -inline -not -exact $::env(SRAM_MASTERS) $sram_master]
+}
+set extra_lefs [lmap master $extra_masters { string cat $pdk_ref/sg13g2_sram/lef/ $master .lef }]
+proc extra_sram_libs {corner} {
+  set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
+  lmap master $::extra_masters { string cat $::pdk_ref/sg13g2_sram/lib/ $master _ $suffix .lib }
+}
 set site_name    CoreSite
 set sdc_file     constraints/func.sdc
 

@@ -19,16 +19,19 @@ set_thread_count $thread_count
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
+foreach lef $extra_lefs { read_lef $lef }
 # Stages after the clock tree set timing_corners first and time both corners.
 if {[info exists ::timing_corners]} {
   define_corners {*}$::timing_corners
   foreach corner $::timing_corners {
     read_liberty -corner $corner [dict get $corner_cell_libs $corner]
     read_liberty -corner $corner [dict get $corner_sram_libs $corner]
+    foreach lib [extra_sram_libs $corner] { read_liberty -corner $corner $lib }
   }
 } else {
   read_liberty $cell_lib
   read_liberty $sram_lib
+  foreach lib [extra_sram_libs slow] { read_liberty $lib }
 }
 
 # ----------------------------------------------------------------------------

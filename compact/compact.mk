@@ -1,0 +1,44 @@
+# ============================================================================
+# compact.mk
+# Compact derivative: RTL copy and design check
+# ============================================================================
+# The derivative (REVISION=compact, release 3.0) is release 1.4's RTL, the
+# counter revision's copy as a whole, with the input buffer of compact/rtl/
+# in place of its own and the single-port frame RAM wrapper added.
+
+COMPACT_DIR       := build/compact
+COMPACT_RTL       := $(COMPACT_DIR)/rtl
+COMPACT_OWN_FILES := $(sort $(wildcard compact/rtl/*.sv))
+COMPACT_NEW_UNITS := sram_1p_256x64.sv
+COMPACT_RTL_FILES_FROM_COUNTER := $(addprefix $(COMPACT_RTL)/,$(notdir $(COUNTER_RTL_FILES)))
+COMPACT_RTL_FILES := $(sort $(COMPACT_RTL_FILES_FROM_COUNTER) $(addprefix $(COMPACT_RTL)/,$(notdir $(COMPACT_OWN_FILES))))
+
+.PHONY: compact-rtl compact-design-check
+
+compact-rtl: $(COMPACT_DIR)/rtl.applied
+
+$(COMPACT_DIR)/rtl.hash: $(COUNTER_DIR)/rtl.applied $(COUNTER_RTL_FILES) $(COMPACT_OWN_FILES) design_compact.json FORCE
+	$(call metal_stamp)
+
+# A fresh copy every time. A unit of the derivative replaces one of the
+# counter copy, except the new wrapper, so that no file is left out.
+$(COMPACT_DIR)/rtl.applied $(COMPACT_RTL_FILES) &: $(COMPACT_DIR)/rtl.hash
+	rm -rf $(COMPACT_RTL)
+	mkdir -p $(COMPACT_RTL)
+	cp $(COUNTER_RTL_FILES) $(COMPACT_RTL)/
+	@for file in $(COMPACT_OWN_FILES); do \
+	  name=$$(basename $$file); \
+	  if ! test -f $(COUNTER_RTL)/$$name && ! echo " $(COMPACT_NEW_UNITS) " | grep -qF " $$name "; then \
+	    echo "$$file replaces no unit of the counter copy"; exit 1; fi; \
+	  cp $$file $(COMPACT_RTL)/; echo "compact-rtl: $$name from compact/rtl"; \
+	done
+	touch $(COMPACT_DIR)/rtl.applied
+
+# design_compact.json lists the derivative's copy: release 1.4's files with
+# the new wrapper ahead of the two-port one, and release 1.4's bench
+compact-design-check:
+	@python3 -c "import json,sys; a=json.load(open('design_counter.json')); b=json.load(open('design_compact.json')); \
+	  files=[f.replace('$(COUNTER_RTL)/','$(COMPACT_RTL)/') for f in a['files']]; \
+	  files.insert(files.index('$(COMPACT_RTL)/sram_2p_512x32.sv'), '$(COMPACT_RTL)/sram_1p_256x64.sv'); \
+	  sys.exit(0 if b['files'] == files and b['bench'] == a['bench'] else 'design_compact.json differs from release 1.4\'s files and bench')"
+	@echo "design_compact.json lists release 1.4's $(words $(COUNTER_RTL_FILES)) RTL files, the new wrapper and release 1.4's bench"
