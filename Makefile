@@ -119,7 +119,9 @@ COMPACT_CHOSEN      := backtoback
 COMPACT_ARRANGEMENT ?= $(COMPACT_CHOSEN)
 export COMPACT_ARRANGEMENT
 DESIGN_FILE    := design_compact.json
-FLOW_DIR       := build/flow_compact$(if $(filter-out $(COMPACT_CHOSEN),$(COMPACT_ARRANGEMENT)),_$(COMPACT_ARRANGEMENT))
+COMPACT_TRIAL  ?=
+export COMPACT_TRIAL_SETTINGS
+FLOW_DIR       := build/flow_compact$(if $(filter-out $(COMPACT_CHOSEN),$(COMPACT_ARRANGEMENT)),_$(COMPACT_ARRANGEMENT))$(if $(COMPACT_TRIAL),_$(COMPACT_TRIAL))
 SIGNOFF_CONFIG := signoff/sundress_tpd_compact.toml
 SIGNOFF_OUT    := build/signoff/full_compact
 HANDOFF_DIR    := build/handoff_compact
@@ -167,7 +169,7 @@ export NETLIST := $(FLOW_DIR)/synth/sundress_tpd.v
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed eco eco-check clock-report signoff signoff-drop signoff-metal signoff-fast signoff-lowpower signoff-counter signoff-square signoff-scripts worst-paths picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
+.PHONY: synth floorplan scan gplace stitch place cts repair groute route routed-repair final gds picture-routed eco eco-check clock-report signoff signoff-drop signoff-metal signoff-fast signoff-lowpower signoff-counter signoff-square signoff-compact signoff-scripts worst-paths picture early-def check-floorplan equiv ci print-tools clean-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -438,7 +440,7 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def flow/gds.py
 # Cells are downsized and buffers removed on paths with slack, keeping the
 # ECO's margins, and the changed nets are routed again. Only the low-power
 # revision runs it.
-ifneq ($(filter lowpower square,$(REVISION)),)
+ifneq ($(filter lowpower square compact,$(REVISION)),)
 POWER_INPUT := build/signoff/power_input_$(REVISION)
 POWER_SPEFS := $(addprefix $(POWER_INPUT)/parasitics/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)
 POWER_DIR   := $(FLOW_DIR)/8_power
@@ -503,6 +505,8 @@ $(FLOW_DIR)/sundress_tpd.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 # ----------------------------------------------------------------------------
 ifeq ($(REVISION),square)
 check-floorplan: check-square-floorplan
+else ifeq ($(REVISION),compact)
+check-floorplan: check-compact-floorplan
 else
 check-floorplan: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/2_scan.odb $(FLOW_DIR)/scan_chains.txt $(FLOORPLAN_BASE)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings $(or $(FLOW_SETTINGS_FILE),flow/settings.tcl) \
@@ -519,7 +523,7 @@ ifeq ($(REVISION),metal)
 CLOCK_LAYOUT := $(FLOW_DIR)/7_eco.odb
 else ifeq ($(REVISION),counter)
 CLOCK_LAYOUT := $(FLOW_DIR)/9_counter.odb
-else ifneq ($(filter lowpower square,$(REVISION)),)
+else ifneq ($(filter lowpower square compact,$(REVISION)),)
 CLOCK_LAYOUT := $(FLOW_DIR)/8_power.odb
 else
 CLOCK_LAYOUT := $(FLOW_DIR)/6_final.odb
@@ -638,6 +642,9 @@ SIGNOFF_SCRIPTS ?= check-floorplan clock-report scan-shift reset-xcheck loop-lat
 else ifeq ($(REVISION),square)
 SIGNOFF_SCRIPTS ?= check-floorplan square-floorplan-bad clock-report scan-shift reset-xcheck loop-latency utilization \
                    groute-overflow power-corrected power-corrected-bad square-workload-equal square-workload-equal-bad
+else ifeq ($(REVISION),compact)
+SIGNOFF_SCRIPTS ?= check-floorplan compact-floorplan-bad clock-report scan-shift reset-xcheck loop-latency utilization \
+                   groute-overflow power-corrected compact-power-corrected-bad compact-workload-equal compact-workload-equal-bad
 else
 SIGNOFF_SCRIPTS ?= check-floorplan clock-report scan-shift reset-xcheck loop-latency utilization groute-overflow
 endif
@@ -681,6 +688,10 @@ signoff-counter:
 # The square derivative's sign-off, laid out anew in its own floorplan
 signoff-square:
 	$(MAKE) REVISION=square signoff
+
+# The compact derivative's sign-off, laid out anew in its own outline
+signoff-compact:
+	$(MAKE) REVISION=compact signoff
 
 # The final revision's sign-off, from the same flow
 signoff-drop:

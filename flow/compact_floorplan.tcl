@@ -183,7 +183,7 @@ foreach {x1 y1 x2 y2} $blocked {
 # RAMs are wider and the core lower, so boxes in the channels above and
 # below the frame RAMs join it from the west, as far as the region needs
 # for its start density. They leave a strip beside each frame RAM edge that
-# has pins and the pin strip of the banks.
+# has pins, and a corridor beside the banks' pin strip for the crossbar.
 set siso_cell_area 0.0
 foreach inst [$block getInsts] {
   set name [string map {\\/ /} [$inst getName]]
@@ -208,8 +208,8 @@ if {$compact_arrangement eq "backtoback"} {
 } else {
   set outer_keep $macro_halo
 }
-set north_box_y [list [expr {$frame_top + $outer_keep}] $main_y2]
-set south_box_y [list $main_y1 [expr {$frame_bottom - $outer_keep}]]
+set north_box_y [list [expr {$frame_top + $outer_keep}] [expr {$main_y2 - $siso_corridor}]]
+set south_box_y [list [expr {$main_y1 + $siso_corridor}] [expr {$frame_bottom - $outer_keep}]]
 set main_area [expr {($main_x2 - $main_x1) * ($main_y2 - $main_y1)}]
 set channel_height [expr {[lindex $north_box_y 1] - [lindex $north_box_y 0] + [lindex $south_box_y 1] - [lindex $south_box_y 0]}]
 set reach [expr {max(0.0, ($siso_target - $main_area) / $channel_height)}]

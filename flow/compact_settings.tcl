@@ -18,9 +18,30 @@ set compact_arrangement backtoback
 if {[info exists ::env(COMPACT_ARRANGEMENT)] && $::env(COMPACT_ARRANGEMENT) ne ""} {
   set compact_arrangement $::env(COMPACT_ARRANGEMENT)
 }
+# The crossbar's and cube store's nets between the north and south channels
+# pass the frame RAMs on the west, 70 um from the edge. The SISO region's
+# boxes beside the frame RAMs keep 60 um from a pin edge and a 100 um
+# corridor along the banks' pin strip, through which the crossbar reaches
+# the SISO (run 35).
 set facing_channel   100.0
+set edge_channel_west 70.0
 set frame_pin_keep   60.0
+set siso_corridor    100.0
 set siso_region_density 0.72
+
+# A trial of the floorplan names the values that it changes in
+# COMPACT_TRIAL_SETTINGS, as name value pairs
+if {[info exists ::env(COMPACT_TRIAL_SETTINGS)]} {
+  foreach {name value} $::env(COMPACT_TRIAL_SETTINGS) { set $name $value }
+}
 
 # Metal5 straps over the frame RAMs
 set frame_m5_pitch   40.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The banks keep their advance. The frame RAMs' clock-to-output is 1.41 ns
+# shorter than the banks', which leaves their reads over 0.8 ns of slack
+# without one, so they get none and their inputs take hold cells instead.
+set frame_clock_advance 0.0

@@ -13,6 +13,15 @@ source flow/clock_measure.tcl
 # latency, which the tree builder turns into skew of its own. A latency left
 # on the pins would be timed as ideal.
 set macro_pins [macro_clock_pins $macro_clock_pins]
+# A revision whose frame RAMs are a faster macro gives them an advance of
+# their own (frame_clock_advance); none leaves them with a free arrival.
+set frame_pins {}
+if {[info exists frame_clock_advance]} {
+  set frame_pins [get_pins -quiet u_input_buffer/u_llr_ram_*/u_sram/A_CLK]
+  set frame_names [lmap pin $frame_pins { get_full_name $pin }]
+  set macro_pins [lmap pin $macro_pins { if {[get_full_name $pin] in $frame_names} continue; set pin }]
+  if {$frame_clock_advance != 0.0} { set_clock_latency [expr {-$frame_clock_advance}] $frame_pins }
+}
 set_clock_latency [expr {-$macro_clock_advance}] $macro_pins
 
 build_clock_trees $cts_cluster_size $cts_max_skew $cts_max_slew
@@ -61,6 +70,10 @@ puts $report [format "macro_mean_ns        %.3f" [mean $macro_arrivals]]
 puts $report [format "macro_min_ns         %.3f" [tcl::mathfunc::min {*}$macro_arrivals]]
 puts $report [format "macro_max_ns         %.3f" [tcl::mathfunc::max {*}$macro_arrivals]]
 puts $report [format "macro_advance_ns     %.3f" [expr {$register_mean - [mean $macro_arrivals]}]]
+if {[llength $frame_pins]} {
+  puts $report [format "frame_mean_ns        %.3f" [mean [arrivals $frame_pins]]]
+  puts $report [format "frame_advance_ns     %.3f" [expr {$register_mean - [mean [arrivals $frame_pins]]}]]
+}
 close $report
 puts [exec cat $flow_dir/reports/cts.clock.rpt]
 

@@ -50,13 +50,15 @@ lowpower-design-check:
 # estimate; the low-power revision's corrected figure must meet the power
 # goal. The RTL runs of the metal and low-power revisions are dumped.
 SRAM_TYP_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+# A level with a master beside the banks' gives each master's view by name
+SRAM_TYP_VIEWS = $(if $(filter-out RM_IHPSG13_2P_512x32_c2_bm_bist,$(SRAM_MASTERS)),$(foreach master,$(SRAM_MASTERS),--lib $(master)=$(dir $(SRAM_TYP_LIB))$(master)_typ_1p20V_25C.lib),--lib $(SRAM_TYP_LIB))
 
 .PHONY: power-corrected
 power-corrected: build/activity/$(REVISION)/register_activity.rst scripts/macro_energy.py
 	@mkdir -p build/own/$(REVISION)
-	python3 scripts/macro_energy.py --vcd build/activity/$(REVISION)/workload.vcd --lib $(SRAM_TYP_LIB) \
+	python3 scripts/macro_energy.py --vcd build/activity/$(REVISION)/workload.vcd $(SRAM_TYP_VIEWS) \
 	    --period-ns 8.47 --activity $(SIGNOFF_OUT)/activity/activity.tcl --report $(SIGNOFF_OUT)/report.json \
-	    $(if $(filter lowpower counter square,$(REVISION)),--limits signoff/sundress_tpd_$(REVISION).limits.toml) \
+	    $(if $(filter lowpower counter square compact,$(REVISION)),--limits signoff/sundress_tpd_$(REVISION).limits.toml) \
 	    --title "SRAM access energy of the $(REVISION) revision" --out build/own/$(REVISION)/power_corrected.rst
 
 # The count on a handmade dump of known energy, and the corrected figure held

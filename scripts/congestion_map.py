@@ -4,15 +4,16 @@
 # Global-route overflow drawn over the macro outlines
 # ============================================================================
 import argparse
+import os
 import re
 import struct
 import zlib
 
 import numpy
 
-from check_floorplan import CELL_LEF, lef_sizes
+from check_floorplan import CELL_LEF, PDK_REF, lef_sizes
 
-MACRO_SIZE = (685.49, 219.77)
+SRAM_LEF_DIR = os.path.join(PDK_REF, "sg13g2_sram/lef")
 SCALE = 0.4
 DENSITY_BIN = 20.0
 
@@ -78,9 +79,14 @@ def main():
 
     # Macro outlines in grey
     # A macro turned a quarter (E, W, FE, FW) swaps its width and height
-    for found in re.finditer(r"- \S+ RM_IHPSG13\S+ .*?\+ (?:FIXED|PLACED) \( (\d+) (\d+) \) (\S+)", text):
-        left, bottom = float(found.group(1)) / dbu * SCALE, float(found.group(2)) / dbu * SCALE
-        size = MACRO_SIZE[::-1] if found.group(3) in ("E", "W", "FE", "FW") else MACRO_SIZE
+    # The size of each macro comes from its master's LEF in the kit
+    macro_sizes = {}
+    for found in re.finditer(r"- \S+ (RM_IHPSG13\S+) .*?\+ (?:FIXED|PLACED) \( (\d+) (\d+) \) (\S+)", text):
+        master = found.group(1)
+        if master not in macro_sizes:
+            macro_sizes.update(lef_sizes(os.path.join(SRAM_LEF_DIR, master + ".lef")))
+        left, bottom = float(found.group(2)) / dbu * SCALE, float(found.group(3)) / dbu * SCALE
+        size = macro_sizes[master][::-1] if found.group(4) in ("E", "W", "FE", "FW") else macro_sizes[master]
         right, top = left + size[0] * SCALE, bottom + size[1] * SCALE
         block = pixels[int(bottom):int(top), int(left):int(right)]
         block[(overflow[int(bottom):int(top), int(left):int(right)] == 0)] = (190, 190, 190)
