@@ -42,3 +42,23 @@ compact-design-check:
 	  files.insert(files.index('$(COMPACT_RTL)/sram_2p_512x32.sv'), '$(COMPACT_RTL)/sram_1p_256x64.sv'); \
 	  sys.exit(0 if b['files'] == files and b['bench'] == a['bench'] else 'design_compact.json differs from release 1.4\'s files and bench')"
 	@echo "design_compact.json lists release 1.4's $(words $(COUNTER_RTL_FILES)) RTL files, the new wrapper and release 1.4's bench"
+
+# ----------------------------------------------------------------------------
+# Workload equal to release 1.4's
+# ----------------------------------------------------------------------------
+# The pair period, fixed latency and spread of the last full sign-off against
+# release 1.4's recorded row; the bad copy changes that row's period by one
+# cycle and must fail.
+.PHONY: compact-workload-equal compact-workload-equal-bad
+compact-workload-equal: scripts/workload_equal.py
+	python3 scripts/workload_equal.py --report build/signoff/full_compact/report.json \
+	  --recorded runs/signoff.csv --level sundress_tpd_counter
+
+compact-workload-equal-bad: scripts/workload_equal.py
+	@mkdir -p $(COMPACT_DIR)
+	awk -F, -v OFS=, '$$1 == "sundress_tpd_counter" && $$2 == "bench_pair_cycles" { $$3 = $$3 - 1 } { print }' \
+	  runs/signoff.csv > $(COMPACT_DIR)/signoff_bad.csv
+	! cmp -s runs/signoff.csv $(COMPACT_DIR)/signoff_bad.csv
+	! python3 scripts/workload_equal.py --report build/signoff/full_compact/report.json \
+	  --recorded $(COMPACT_DIR)/signoff_bad.csv --level sundress_tpd_counter
+	@echo "compact-workload-equal-bad: a pair period one cycle off release 1.4's fails"
