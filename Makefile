@@ -306,13 +306,15 @@ GDS_LEFS  = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
             $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
             $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+# The SRAM views hold bit cells with no layout of their own
+GDS_ALLOW_EMPTY := $(if $(filter RM_IHPSG13_1P_%,$(SRAM_MASTERS)),RM_IHPSG13_[12]P_BITKIT_16x2_.*,RM_IHPSG13_2P_BITKIT_16x2_.*)
 GDS_LEFS  += $(foreach master,$(filter-out RM_IHPSG13_2P_512x32_c2_bm_bist,$(SRAM_MASTERS)),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
 GDS_CELLS += $(foreach master,$(filter-out RM_IHPSG13_2P_512x32_c2_bm_bist,$(SRAM_MASTERS)),$(KIT_REF)/sg13g2_sram/gds/$(master).gds)
 
 # $(1): routed DEF, $(2): log
 define merge_gds
 	klayout -zz -rd def_file=$(1) -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt \
-	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='RM_IHPSG13_2P_BITKIT_16x2_.*' \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -rd top=sundress_tpd -rd out=$@ -r flow/gds.py > $(2) 2>&1 \
 	  || (grep -v "No mapping" $(2); false)
 endef
@@ -732,5 +734,6 @@ include square/square.mk
 include compact/compact.mk
 include compact/tests.mk
 include compact/power.mk
+include compact/candidates.mk
 include scripts/own.mk
 include tests/proof/mutants.mk

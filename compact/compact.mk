@@ -34,6 +34,8 @@ $(COMPACT_DIR)/rtl.applied $(COMPACT_RTL_FILES) &: $(COMPACT_DIR)/rtl.hash
 	done
 	touch $(COMPACT_DIR)/rtl.applied
 
+include compact/floorplan_check.mk
+
 # design_compact.json lists the derivative's copy: release 1.4's files with
 # the new wrapper ahead of the two-port one, and release 1.4's bench
 compact-design-check:
@@ -62,3 +64,43 @@ compact-workload-equal-bad: scripts/workload_equal.py
 	! python3 scripts/workload_equal.py --report build/signoff/full_compact/report.json \
 	  --recorded $(COMPACT_DIR)/signoff_bad.csv --level sundress_tpd_counter
 	@echo "compact-workload-equal-bad: a pair period one cycle off release 1.4's fails"
+
+# ----------------------------------------------------------------------------
+# Power read before routing
+# ----------------------------------------------------------------------------
+# The flow's power at the typical corner on a stage's wire estimates, with
+# the workload activity of the derivative's last full sign-off: at placement
+# with ideal clocks, and after the repair with the tree. The corrected
+# power's macro count is added for the run record.
+COMPACT_ACTIVITY ?= build/signoff/full_compact/activity/activity.tcl
+
+$(COMPACT_ACTIVITY):
+	@echo "$@ is missing: make signoff-compact writes it"; false
+
+ifeq ($(REVISION),compact)
+$(FLOW_DIR)/reports/place_read.power.rpt: $(FLOW_DIR)/3_place.odb flow/power_read.tcl $(COMPACT_ACTIVITY) $(FLOW_TCL)
+	POWER_READ_NAME=place_read POWER_ACTIVITY=$(COMPACT_ACTIVITY) STAGE_INPUT=$(FLOW_DIR)/3_place.odb \
+	  $(call pnr_run,flow/power_read.tcl,$(FLOW_DIR)/place_read.log)
+
+$(FLOW_DIR)/reports/repair_read.power.rpt: $(FLOW_DIR)/4_2_repair.odb flow/power_read.tcl $(COMPACT_ACTIVITY) $(FLOW_TCL)
+	POWER_READ_NAME=repair_read POWER_READ_PROPAGATED=1 POWER_ACTIVITY=$(COMPACT_ACTIVITY) \
+	  STAGE_INPUT=$(FLOW_DIR)/4_2_repair.odb $(call pnr_run,flow/power_read.tcl,$(FLOW_DIR)/repair_read.log)
+
+.PHONY: compact-power-reads
+compact-power-reads: $(FLOW_DIR)/reports/place_read.power.rpt $(FLOW_DIR)/reports/repair_read.power.rpt scripts/power_reads.py
+	python3 scripts/power_reads.py --corrected build/own/compact/power_corrected.rst \
+	  --read placement=$(FLOW_DIR)/reports/place_read.power.rpt \
+	  --read "before routing=$(FLOW_DIR)/reports/repair_read.power.rpt" --out $(FLOW_DIR)/reports/power_reads.rst
+
+# The candidates' placed databases are read as they stand, without their
+# stages' rules, which would build them again with the chosen settings
+COMPACT_CANDIDATE_FOLDERS ?= build/flow_compact_c100 build/flow_compact_facing_c100
+
+.PHONY: compact-candidate-power
+compact-candidate-power: flow/power_read.tcl $(COMPACT_ACTIVITY)
+	for folder in $(COMPACT_CANDIDATE_FOLDERS); do \
+	  FLOW_DIR=$$folder POWER_READ_NAME=place_read POWER_ACTIVITY=$(COMPACT_ACTIVITY) STAGE_INPUT=$$folder/3_place.odb \
+	    $(PNR) -exit flow/power_read.tcl > $$folder/place_read.log 2>&1 || { tail -20 $$folder/place_read.log; exit 1; }; \
+	  tools/log_hook.sh $$folder/place_read.log || exit 1; \
+	done
+endif

@@ -64,6 +64,9 @@ initialize_floorplan -site $site_name \
 
 set report [open $flow_dir/reports/outline.rpt w]
 puts $report [format "arrangement          %s" $compact_arrangement]
+if {[info exists ::env(COMPACT_TRIAL_SETTINGS)] && $::env(COMPACT_TRIAL_SETTINGS) ne ""} {
+  puts $report [format "trial_settings       %s" $::env(COMPACT_TRIAL_SETTINGS)]
+}
 puts $report [format "cell_area_um2        %.0f" $cell_area]
 puts $report [format "macro_area_um2       %.0f" $macro_area]
 puts $report [format "core_width_um        %.2f" $core_width]
@@ -127,6 +130,12 @@ switch $compact_arrangement {
 }
 set frame_upper_y [snap_y [expr {$middle_y + $frame_gap / 2.0}]]
 set frame_lower_y [expr {[snap_y [expr {$middle_y - $frame_gap / 2.0}]] - $frame_height}]
+# Facing RAMs round outward to the rows, so that the channel keeps at least
+# its width
+if {$compact_arrangement eq "facing"} {
+  set frame_upper_y [expr {ceil(($middle_y + $frame_gap / 2.0) / $row_height - 1e-9) * $row_height}]
+  set frame_lower_y [expr {floor(($middle_y - $frame_gap / 2.0) / $row_height + 1e-9) * $row_height - $frame_height}]
+}
 set frame_top     [expr {$frame_upper_y + $frame_height}]
 set frame_bottom  $frame_lower_y
 
@@ -272,8 +281,8 @@ set handle [open $::env(FLOORPLAN_PINS)]
 while {[gets $handle line] >= 0} {
   if {[regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}} $line -> name layer x y dx dy]} {
     lappend map_pins [list $name $layer $x $y $dx $dy]
-    set map_right [expr {max($map_right, $x)}]
-    set map_top   [expr {max($map_top, $y)}]
+    set map_right [expr {max($map_right, $x + $dx / 2.0)}]
+    set map_top   [expr {max($map_top, $y + $dy / 2.0)}]
   }
 }
 close $handle

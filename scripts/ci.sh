@@ -104,6 +104,19 @@ background_step square_signoff_function signoff run signoff/sundress_tpd_square.
     --only lock,design,bench,coverage,mutants --out "$out/square_signoff_function"
 background_step square_flow bash scripts/ci_square.sh
 
+# Compact derivative: function sign-off, the lockstep simulation against
+# release 1.4's RTL and the input buffer's unit test with their bad copies,
+# the assertion's bad copy, the single-port energy count, and the flow
+# through placement with its floorplan checks, early sign-off, equivalence
+# of the placed netlist and own checks
+step compact_design make REVISION=compact compact-rtl compact-design-check
+background_step compact_signoff_function signoff run signoff/sundress_tpd_compact.toml \
+    --only lock,design,bench,coverage,mutants --out "$out/compact_signoff_function"
+background_step compact_lockstep make REVISION=compact compact-lockstep compact-lockstep-bad compact-assert-bad \
+    compact-unit compact-unit-bad
+background_step compact_power_count make power-corrected-sample-1p power-corrected-bad-1p
+background_step compact_flow bash scripts/ci_compact.sh
+
 # Both revisions: function sign-off, flow through global placement with its
 # checks, early sign-off, equivalence of the placed netlist, own checks
 for revision in base drop; do
@@ -157,6 +170,11 @@ step register_activity_bad make register-activity-bad
 step power_count_sample make power-corrected-sample
 
 collect
+
+# The new input buffer's branch count, with the locked bench's coverage data
+# from the compact derivative's function sign-off
+step compact_coverage make REVISION=compact COMPACT_COVERAGE_DATA="$out/compact_signoff_function/coverage/line0" \
+    compact-coverage
 
 echo
 for name in "${failures[@]}"; do

@@ -8,7 +8,7 @@
 # each joins the TopMetal1 straps of its net where they cross.
 
 [power]
-# VDD: 171 points, chip straps at y = 209.610, 409.610, 609.610, 809.610, 1009.610, 1209.610
+# VDD: 170 points, chip straps at y = 209.610, 409.610, 609.610, 809.610, 1009.610, 1209.610
 sources.VDD = [
   ["TopMetal1",    61.480,   209.610],
   ["TopMetal1",   137.080,   209.610],
@@ -66,7 +66,6 @@ sources.VDD = [
   ["TopMetal1",  1951.480,   409.610],
   ["TopMetal1",  2027.080,   409.610],
   ["TopMetal1",  2102.680,   409.610],
-  ["TopMetal1",    17.420,   609.610],
   ["TopMetal1",    61.480,   609.610],
   ["TopMetal1",   137.080,   609.610],
   ["TopMetal1",   212.680,   609.610],
