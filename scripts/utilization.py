@@ -12,7 +12,8 @@ from simulation import finish
 
 PDK_REF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref")
 LEF_FILES = [os.path.join(PDK_REF, "sg13g2_stdcell/lef/sg13g2_stdcell.lef"),
-             os.path.join(PDK_REF, "sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef")]
+             os.path.join(PDK_REF, "sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"),
+             os.path.join(PDK_REF, "sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef")]
 
 # Base revision range, and the final revision's tolerance around its limit
 BASE_RANGE = (43.0, 46.0)

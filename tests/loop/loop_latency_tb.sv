@@ -87,11 +87,15 @@ module loop_latency_tb;
   `BANK_PINS(6)
   `BANK_PINS(7)
 
-  // Pass 1 reads word b of both input buffer macros, and position (x, y, z)
-  // of that word lands at word b of its bank, so the buffer read stands in
-  // for a read of every bank.
-  assign buffer_read         = dut.u_input_buffer.u_llr_ram_0.u_sram.A_MEN && !dut.u_input_buffer.u_llr_ram_0.u_sram.A_WEN;
-  assign buffer_read_address = dut.u_input_buffer.u_llr_ram_0.u_sram.A_ADDR;
+  // Pass 1 reads half-row b of both frames, and position (x, y, z) of that
+  // half-row lands at word b of its bank, so the buffer read stands in for a
+  // read of every bank. The read is taken from the input buffer's read
+  // register, which drives the two-port frame RAMs' read port directly. The
+  // compact derivative's single-port frame RAMs are read only at even
+  // half-rows, with the odd half-row served a cycle later from the capture
+  // register, so their pins do not show every half-row.
+  assign buffer_read         = dut.u_input_buffer.read_q;
+  assign buffer_read_address = dut.u_input_buffer.read_address_q;
 
   // --------------------------------------------------------------------------
   // Delay per access
