@@ -27,7 +27,13 @@ in which its testbench reach, scan chains, trees, placement under held
 wiring, proof and resized cells were worked. Cases 39 to 44 came from a
 reading of the square derivative's plan (the review's findings 32 to 37),
 in which its input path, windows, inside pair, power, grid and smaller
-faults were worked.
+faults were worked. Cases 45 to 48 came from a reading of the compact
+derivative's plan (the review's findings 38 to 41) against the released
+specification, the input buffer and sequencer RTL and the kit's macro data.
+The reading traced the frame RAM schedule at full rate and at the line
+rate, the last beat of a pair, a marked beat in mid-pair, a core reset,
+scan shift and the macro sizes without a fault, and found its faults in the
+floorplan, the power budget and the grid.
 
 2. Findings
 ===========
@@ -551,3 +557,61 @@ names are those of the top-level testbench (``+test=NAME``) or of the flow.
      - the floorplan check (pin edges and order, chains of 721 and 154),
        the utilization check (47.9%) and sign-off's port budgets (run 33),
        and the specification's section 15
+   * - 45
+     - A turned single-port frame RAM is 118.78 by 784.48 um with all its
+       signal pins on one long edge. Two stacked are 1,569 um tall against a
+       core of about 1,300 um, and side by side with both pin edges east one
+       pin edge faces the other's back a halo away, with no room for its
+       140 nets or capture registers.
+     - serious
+     - The frame RAMs stand unrotated at the west of the middle band, in N
+       and FS.
+     - the floorplan check's orientations, with its turned and mirrored
+       bad copies (``compact-floorplan-bad``), and the legal placement of
+       both arrangements (run 35) and of the layouts of runs 36 and 37
+   * - 46
+     - With a core of 1,297 to 1,308 um, the channels above and below a
+       turned column of 794 um are 27 to 32 um after the halos, against at
+       least 50 um beside a pin strip, for about 130 bank nets each. A 50 um
+       channel breaks the 48% rule.
+     - serious
+     - The turned column is dropped. The frame RAMs stand back to back,
+       with pins to the north and south channels, or face each other across
+       a channel of at least 100 um that holds the input logic, and both
+       are judged at global route.
+     - both arrangements through global route with the channels' cells,
+       nets and overflow (``compact-candidates-table``): back to back 316
+       tracks and +0.195 ns, facing 1,392 tracks and +0.322 ns, so back to
+       back was chosen (run 35)
+   * - 47
+     - Release 1.3's SISO region was 73.1% full after placement. Unrotated,
+       the frame RAMs are about 100 um wider and the core 30 to 42 um lower,
+       so a region of release 1.4's shape loses about 15% of its area and
+       would be near 87% full.
+     - serious
+     - Boxes in the channels above and below the frame RAMs join the SISO
+       region, 60 um from the frame RAMs' pin edges and with a 100 um
+       corridor beside the banks' pin strips, sized for 72% at the start.
+       The frame RAMs stand 70 um from the west edge, where the nets between
+       the channels pass.
+     - the SISO region's density (71.7% at the floorplan, 73.0% after
+       placement) and global-route overflow (316 tracks, against 6,475 at
+       30 um with full-height boxes) (run 35)
+   * - 48
+     - Smaller faults. The core heights were given after rounding to rows
+       without saying so. About 160 new flip-flops would cost about 0.4 mW
+       ungated, which cancels the frame RAMs' saving. The budget left out
+       about 40 hold cells at the 64-bit data inputs. The frame RAMs'
+       ``VDD!`` stripes are only about 39 um tall, so the banks' Metal5
+       straps miss some of them.
+     - minor
+     - The rule's height (1,296.29 um) rounds up to 343 rows, so the start
+       is 47.98%. The new registers stand under gates opened by a macro
+       read and by accepted even and odd beats. The frame RAMs take no
+       clock advance, and their inputs take hold cells. Each frame RAM
+       orientation has a Metal5 grid of its own, placed from its stripes.
+     - the floorplan check's core height, with a bad copy one row taller,
+       and the utilization check. The frame RAM energy count (57.89 nJ a
+       pair against 80.21 nJ). Sign-off's power, hold slack, seven grid
+       checks and IR drop (92.75 mW, corrected 102.53 mW, +0.020 ns and
+       0.160%, run 37)

@@ -23,7 +23,9 @@ Release 1.2 is a speed grade of release 1.1 at 125 MHz, laid out anew in the
 same outline and pins, and section 11 gives what differs. Releases 1.3
 and 1.4 follow in sections 12 and 13. Release 2.0 is release 1.4 laid out
 anew in a square outline of the same area, with its own pin positions on
-the same edges, and section 14 gives what differs.
+the same edges, and section 14 gives what differs. Release 3.0 is release
+1.4 with single-port frame RAMs, laid out anew in a smaller die of the same
+width, and section 15 gives what differs.
 
 Where no other run is named, the layout figures of this note come from the
 signed-off layouts of both revisions, built from the flow of commit e5657f3:
@@ -1458,7 +1460,193 @@ the square die. They passed on all 158 ports and the three timing views with
 no fault (run 33).
 The scan chain list is the derivative's own.
 
-15. Points for the chip
+15. Compact derivative (release 3.0)
+====================================
+
+15.1 Part
+---------
+
+Release 3.0 is the compact derivative of release 1.4
+(``sundress_tpd_compact``, specification section 16) for chips that are
+short of area. Its two frame RAMs are single-port 256 x 64 macros in place
+of release 1.4's two-port 512 x 32 ones, and the block is laid out anew in a
+die 41.58 um lower than release 1.4's, with the same width, pin edges and
+pin order. Its function at the ports and registers is release 1.4's cycle
+for cycle, with the same clocks, modes, port budgets and register map.
+Release 1.4 stays the part for a chip with the released slot. The three
+parts of release 1.4's function are compared in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - Release 3.0
+     - Release 1.4
+     - Release 2.0
+   * - ``clk`` in the functional mode
+     - 8.47 ns (118 MHz)
+     - 8.47 ns (118 MHz)
+     - 8.47 ns (118 MHz)
+   * - Die
+     - 2,163.36 by 1,319.22 um, 2.854 mm2 (section 15.2)
+     - 2,163.36 by 1,360.80 um, 2.944 mm2 (section 2.1)
+     - 1,719.84 by 1,723.68 um, 2.964 mm2 (section 14.2)
+   * - Frame RAMs
+     - two single-port 256 x 64
+     - two two-port 512 x 32
+     - two two-port 512 x 32
+   * - Pin edges and order along each edge
+     - release 1.4's
+     - section 2.4
+     - release 1.4's
+   * - Pin positions
+     - release 1.4's on the south and east edges and along the north edge,
+       the west pins 124.74 um lower (section 15.3)
+     - section 2.4
+     - its own (section 14.3)
+   * - Supply pins
+     - release 1.4's TopMetal1 straps over the lower core, without the
+       strap in the west channel (section 15.4)
+     - section 3
+     - its own grid (section 14.4)
+   * - Ports, output beats, register map and IDENT
+     - release 1.4's, IDENT 0x7D04
+     - section 13.1, IDENT 0x7D04
+     - release 1.4's, IDENT 0x7D04
+   * - Pair period and latency
+     - 6,281 and 6,291 cycles
+     - 6,281 and 6,291 cycles
+     - 6,281 and 6,291 cycles
+   * - Scan flip-flops and chains
+     - 6,051, with 737 or 738 on each chain of ``clk`` and 154 on
+       ``ring_clk``
+     - 5,922, with 721 and 154
+     - 5,922, with 721 and 154
+   * - Masks
+     - every mask new
+     - release 1.3's with the ECO's layers changed (section 13.4)
+     - every mask new
+   * - Hand-off views
+     - ``build/handoff_compact``
+     - ``build/handoff_counter``
+     - ``build/handoff_square``
+
+The three parts read IDENT 0x7D04. Release 3.0 answers at every port and
+register as release 1.4 does, in the same cycles, so software sees no
+difference and has no need to tell the parts apart. The chip takes the
+views of the part whose slot it has.
+
+15.2 Footprint
+--------------
+
+The footprint is given in the table below. Coordinates are in um from the
+lower left corner of the die, with the block unrotated.
+
+======================================  ======================================
+Figure                                  Value
+======================================  ======================================
+Die                                     2,163.36 by 1,319.22 (2.854 mm2)
+Core                                    2,143.20 by 1,296.54, from
+                                        (10.08, 11.34) to (2,153.28, 1,307.88)
+Rows                                    343, of 3.78 um on sites of 0.48 um
+Signal routing                          Metal1 to Metal5
+Supply pins                             TopMetal1 (section 15.4)
+Left free for the chip                  TopMetal2
+======================================  ======================================
+
+The banks keep release 1.4's x and are placed from the outline as there, so
+the north row stands 41.58 um lower and the middle pair 22.68 um lower than
+in release 1.4. The frame RAMs stand
+unrotated and back to back at the west of the middle row, 70 um from the
+core's west edge (specification section 16.5). The abstract blocks Metal1
+to Metal5 over the whole die, as for the other releases.
+
+15.3 Pins
+---------
+
+The 158 signal pins keep the edges, the layers and the order along each
+edge of release 1.4, as given in the table below. Each pin is 0.20 um wide
+and reaches 0.72 um in from the die edge, and every pin lies wholly inside
+the die. Spans are of the pin centres.
+
+==========  ========  ================================================  =====  =====================
+Edge        Layer     Ports                                             Pins   Span (um)
+==========  ========  ================================================  =====  =====================
+West        Metal3    ``llr_in_valid``, ``llr_in_first``,               35     y 800.52 to 841.68
+                      ``llr_in_data``, ``llr_in_ready``
+East        Metal3    ``hd_out_valid``, ``hd_out_data``                 33     y 280.14 to 435.54
+North       Metal4    ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,  68     x 1,399.20 to 1,467.36
+                      ``ring_in_data``, ``ring_out_valid``,
+                      ``ring_out_data``
+South       Metal4    ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,   22     x 1,391.52 to 1,466.40
+                      ``scan_in``, ``scan_out``
+==========  ========  ================================================  =====  =====================
+
+The tables of section 2.4 give the pin map of this release with two
+changes. Every west pin stands 124.74 um lower, at the foot of the channel
+above the frame RAMs, with release 1.4's spacing. The north pins stand at
+release 1.4's x along the die's lower top edge. The south and east pins
+stand where they stand in release 1.4. ``make REVISION=compact floorplan``
+writes every pin as a ``place_pin`` command into
+``build/flow_compact/pins.tcl``, and the abstract gives the exact shapes.
+
+15.4 Supplies
+-------------
+
+The block has one supply net and one ground net, as in section 3. Their
+pins are the upright TopMetal1 straps of the block's grid, 2.2 um wide at a
+pitch of 75.6 um per net over the core's height, 28 on ``VDD`` and 29 on
+``VSS`` at release 1.4's x (section 3), and one more ``VDD`` strap in the
+east channel beside the middle row at x = 2,149.22 um. The west channel
+holds no strap. The chip joins them from its own TopMetal2 straps
+with TopVia2 cuts at every crossing of the same net, as section 3 requires.
+The block is verified with the same assumed chip grid of horizontal
+TopMetal2 straps 10 um wide at 200 um per net, placed about the block's
+mid-height with the first ``VSS`` strap at y = 109.61 um and the first
+``VDD`` strap at 209.61 um. It gives 170 feed points on ``VDD`` and 174 on
+``VSS``, on six straps of each net, listed in
+``signoff/power_sources_compact.toml``.
+
+15.5 Sign-off figures
+---------------------
+
+Release 3.0 gave SIGNOFF PASS with ``--record`` and ``--release`` (run
+37). Its figures are given in the table below beside those of releases 1.4
+and 2.0, in the testbench's workload at the typical corner for the power
+and the drop.
+
+=============================  =====================  =====================  =====================
+Figure                         Release 3.0 (run 37)   Release 1.4 (run 29)   Release 2.0 (run 33)
+=============================  =====================  =====================  =====================
+Setup slack, worst             +0.161 ns              +0.290 ns              +0.514 ns
+Hold slack, worst              +0.020 ns              +0.053 ns              +0.067 ns
+Power, sign-off                92.75 mW               92.87 mW               90.92 mW
+Power, corrected               102.53 mW              103.01 mW              101.06 mW
+Static IR drop, worst          1.92 mV (0.160%)       1.88 mV (0.16%)        2.08 mV (0.17%)
+Wire length                    3.11 m                 3.25 m                 2.71 m
+DRC and LVS                    clean                  clean                  clean
+=============================  =====================  =====================  =====================
+
+The drop lies within the block's share of 1% (12 mV). Sign-off's power
+takes the macro strobes as independent and reads low on these releases
+(section 12.3). Counted edge by edge, release 3.0's frame RAMs take 57.89 nJ
+a pair against release 1.4's 80.21 nJ, 0.42 mW less with pairs back to
+back.
+
+15.6 Hand-off
+-------------
+
+``make REVISION=compact handoff`` writes release 3.0's views into
+``build/handoff_compact``, the same files as section 1.2. They are written
+from the layout in ``build/flow_compact/8_power``, the SPEF of ``make
+signoff-compact`` and release 1.4's constraints (``constraints/lowpower/``).
+The checks of section 1.4 apply unchanged, so the abstract's size must
+equal the compact die and its pins the netlist's 158 ports. The scan chain
+list is the derivative's own, and the chip balances its clocks to the
+insertion delays of release 3.0's own timing views.
+
+16. Points for the chip
 =======================
 
 The points in the table below must be confirmed or settled at the chip
@@ -1478,8 +1666,8 @@ level.
        detect it.
    * - Revision
      - The chip reads the views of one release. Release 1.0 reads IDENT
-       0x7D02, releases 1.1, 1.2 and 1.3 all read 0x7D03, and release 1.4
-       reads 0x7D04.
+       0x7D02, releases 1.1, 1.2 and 1.3 all read 0x7D03, and releases 1.4,
+       2.0 and 3.0 read 0x7D04 (sections 14.1 and 15.1).
    * - Speed grade
      - A part clocked at 125 MHz takes release 1.2's views, and the chip
        tells it from release 1.1 by its own identity register or part

@@ -20,7 +20,9 @@ macros, and the core clock is 118 MHz (8.47 ns) at the slow corner. Release
 12), release 1.3 a low-power revision of it at 118 MHz (section 13), and
 release 1.4 the counter revision of release 1.3, with a 32-bit held
 CORRECTED_BITS and IDENT 0x7D04 (section 14). Release 2.0 is release 1.4
-laid out anew in a square outline of the same area (section 15).
+laid out anew in a square outline of the same area (section 15), and
+release 3.0 is release 1.4 with single-port frame RAMs in a smaller outline
+(section 16).
 
 1. Function
 ===========
@@ -1023,7 +1025,7 @@ Synthesis at 8.00 ns gave 1,656 fewer cells than release 1.0's at 8.47 ns,
 so the trial started below 48%. The grade's synthesis, with the two RTL
 changes, gave 486 cells more than the trial and started 0.4 points higher.
 The grade's starting utilization is held to at most 48.5% by the floorplan
-check and to 48 +- 0.5% by the utilization check (section 16.2), which
+check and to 48 +- 0.5% by the utilization check (section 17.2), which
 leaves it 0.6 points, about 8,200 um2, below the floorplan check's limit. After
 placement the grade's utilization is 52.0%, and 54.9% at global route. Its
 global-route overflow is an open item, and detailed routing ends with no
@@ -1126,7 +1128,7 @@ The changes are given in the table below with their proofs against release
 ==============================  ====================================================  ===========================================
 Change                          What it does                                          Proof or cover
 ==============================  ====================================================  ===========================================
-First-pass write                Each word is written once, on port B FIRST_WRITE       testbench; assertions first_write_channel
+First-pass write                Each word is written once, on port B FIRST_WRITE      testbench; assertions first_write_channel
                                 DELAY = 13 edges after its read, with ch, ex and      and first_write_every_word
                                 zero ey and ez of both frames and every bit
                                 enabled. Port A only reads, and is idle in the
@@ -1654,10 +1656,420 @@ The corrected power counts the macros' clock pins edge by edge (section
 before routing (``make REVISION=square square-power-reads``). The power
 recovery stage removed 221 buffers and routed 217 nets again.
 
-16. Verification and sign-off
+16. Compact derivative
+======================
+
+16.1 Part
+---------
+
+Release 3.0 is a derivative of release 1.4 with a smaller die, for chips
+that are short of area. It is built with ``REVISION=compact`` from
+``design_compact.json`` and signed off as the level
+``sundress_tpd_compact``. Release 1.4 stays the part for the chip of the
+requirements, and every earlier level stays buildable and signed off as it
+is.
+
+Release 1.4's frame RAMs are read only in pass 1, one word a cycle, so half
+of their read ports and most of their write ports sit idle. The derivative
+holds the pair in two single-port 256 x 64 macros, which take 114,939 um2
+less than the two-port ones. Its RTL is release 1.4's, with the input buffer
+of ``compact/rtl/`` in place of the counter revision's and the wrapper
+``sram_1p_256x64`` added. ``make REVISION=compact compact-design-check``
+holds ``design_compact.json`` to release 1.4's files with the new wrapper
+added, and to release 1.4's testbench.
+
+The function is release 1.4's cycle for cycle at every port and register,
+``llr_in_ready`` included, with IDENT 0x7D04, a pair period of 6,281 cycles,
+a latency of 6,291 cycles and loops of 15 and 11 cycles. The lockstep
+simulation of section 16.10 holds the two RTLs equal at every port in every
+cycle. Both parts therefore read IDENT 0x7D04. Software sees the same
+registers on either, answering in the same cycles, so it has no need to
+tell them apart, and the parts differ only in area.
+
+The block is laid out anew by release 1.3's low-power flow (section 13.5),
+with its reset tree, clock slew aim, macro clock advance and power recovery
+stage, so every mask is new. The layout settings
+(``flow/compact_settings.tcl``) add only what the derivative needs to
+release 1.3's.
+
+16.2 Frame RAMs
+---------------
+
+The frame RAMs of both releases are compared in the table below. The eight
+cube banks are unchanged.
+
+========================================  ==================================  ==================================
+Item                                      Release 1.4                         Release 3.0
+========================================  ==================================  ==================================
+Master of the frame RAMs                  RM_IHPSG13_2P_512x32_c2_bm_bist     RM_IHPSG13_1P_256x64_c2_bm_bist
+Size                                      685.49 by 219.77 um                 784.48 by 118.78 um
+Wrapper                                   ``sram_2p_512x32``                  ``sram_1p_256x64``
+Word a of frame f                         beat a                              beats 2a (bits 31 to 0) and
+                                                                              2a + 1 (bits 63 to 32)
+Accesses of each frame RAM a pair         512 writes and 512 reads            256 writes and 256 reads
+Macro area of the block                   1,506,501 um2                       1,391,562 um2
+Clock-to-output, slow corner, unloaded    6.56 ns                             5.15 ns
+========================================  ==================================  ==================================
+
+For this release the rule of section 2.2 reads as follows. Frame f of the
+pair being received goes to ``u_llr_ram_f``, with beat 2a in bits 31 to 0
+of word a and beat 2a + 1 in bits 63 to 32, each in the bit order of the
+beat. Every write sets all 64 bits of the mask.
+
+The wrapper ties the delay select (``A_DLY``) high and the BIST inputs low,
+as the two-port wrapper does. The write and read strobes are held low with
+the macro enable, because a clock edge with ``A_MEN`` low and a strobe high
+draws energy (section 13.2). The read strobe is low in a write, so the data
+outputs hold the last word read through a write. ``scan_en`` blocks every
+access.
+
+16.3 Frame RAM schedule
+-----------------------
+
+A single-port macro cannot read and write in one cycle, so pass 1 and the
+input take the frame RAMs in turns. Pass 1 issues the half-rows h = 0 to
+511 one a cycle, as in release 1.4. A half-row issued in cycle I sets
+``read_q`` in cycle I + 1. For an even h both frame RAMs are read in that
+cycle, at word h / 2 (``ram_read`` is ``read_q`` with address bit 0 low).
+At the edge that ends cycle I + 2 the low half of each word loads the frame
+register and the high half loads ``high0_q`` or ``high1_q``, under a gate
+that only a macro read opens. The frame register therefore holds half-row h
+in cycle I + 3, as in release 1.4. The odd half-row h + 1, issued in cycle
+I + 1, reads no macro. The frame register loads it from the held high half
+at the edge that ends cycle I + 3 and holds it in cycle I + 4. The pass
+keeps its read pointer, the edge table of section 4.2 and its loop delays,
+and the macro reads of pass 1 fall in every other cycle.
+
+An accepted even beat waits in ``even_data_q``. An accepted odd beat loads
+``write_data_q`` with itself in bits 63 to 32 above the even beat, together
+with the word address (beat bits 8 to 1), and sets the write flag of its
+frame RAM. The even-beat register and the write register with its address
+are each under a gate that only an accepted beat of their kind opens. The
+write goes out in the next cycle in which the frame RAMs
+are not read. Macro reads come at most every other cycle, so a write waits
+at most one cycle, and the register is free again before the next odd beat
+can be accepted, two cycles later at the soonest. Frame 0's 512 beats trail
+the reads of pass 1, so frame 1's beats are accepted only after pass 1 has
+read word 511, and only frame 0's writes can meet a read.
+
+The rules for ``llr_in_ready`` are those of section 4.3, unchanged. Word a
+is written only after pass 1 of the pair before has read half-rows 2a and
+2a + 1, which is release 1.4's rule for each beat. The last word of a pair is written at the edge after its beat is accepted, two
+edges before pass 1 of that pair samples its first read (D = 3).
+
+The cycle table below follows half-rows 2a and 2a + 1 of pass 1 and frame
+0's beats 2c and 2c + 1 (c < a), whose write meets the read of word a and
+waits one cycle. Cycle 0 is the cycle in which half-row 2a is issued, and
+each register of the fifth column is loaded at the edge that ends its
+cycle. The next half-row, 2a + 2, is issued in cycle 2 and read in cycle 3.
+
+=====  ===============  ===============  ===========================  ========================================  ===============
+Cycle  Pass 1 issues    Input accepts    Frame RAMs                   Loaded at the end of the cycle            Frame register
+=====  ===============  ===============  ===========================  ========================================  ===============
+-1                      beat 2c                                       ``even_data_q`` with beat 2c
+0      half-row 2a      beat 2c + 1                                   ``read_q`` with address 2a,
+                                                                      ``write_data_q`` with word c for
+                                                                      ``u_llr_ram_0``
+1      half-row 2a + 1                   both read word a, the        address 2a + 1
+                                         write of word c waits
+2                                        ``u_llr_ram_0`` writes       frame registers with bits 31 to 0,
+                                         word c                       ``high0_q`` and ``high1_q`` with bits
+                                                                      63 to 32
+3                                                                     frame registers with ``high0_q`` and      half-row 2a
+                                                                      ``high1_q``
+4                                                                                                               half-row 2a + 1
+=====  ===============  ===============  ===========================  ========================================  ===============
+
+The input buffer checks the schedule with the assertions given in the table
+below.
+
+=========================  ==================================================================
+Assertion                  Fails when
+=========================  ==================================================================
+``read_and_write``         a frame RAM is read and written in the same cycle
+``write_reloaded``         an odd beat is accepted while the previous write still waits
+                           behind a read
+``write_ahead_of_read``    word a is written before pass 1 has read half-row 2a + 1
+=========================  ==================================================================
+
+The new registers (64 capture bits, the 32-bit even-beat register and the
+64-bit write register with its address) would cost about 2.5 uW a
+flip-flop ungated, and they stand under the gates above to avoid that.
+Counted edge by edge in the testbench's workload, the frame RAMs take 57.89 nJ a
+pair against release 1.4's 80.21 nJ, which is 1.088 mW against 1.508 mW
+with pairs back to back (``make compact-frame-energy``).
+
+16.4 Outline
+------------
+
+The outline keeps release 1.4's core width of 2,143.20 um, so the rows of
+three banks and the ports of the north and south edges keep their places.
+The height is derived from the 48% start utilization, counted as in section
+9.4 with every flip-flop as its scan twin, because the scan swap comes
+before placement. The floorplan stage measures the netlist and sets
+
+  core height = (macro area + cell area / 0.48) / core width
+              = (1,391,562 + 665,593 / 0.48) / 2,143.20 = 1,296.29 um
+
+which rounds up to 343 rows of 3.78 um. The margin to the die is the other
+levels' 10 um, rounded up to the site and the row. The outline is given in
+the table below (run 35, from the floorplan's outline report).
+
+======================================  ==================================
+Figure                                  Value
+======================================  ==================================
+Cell area, flip-flops as scan twins     665,593 um2
+Macro area, ten macros                  1,391,562 um2
+Core                                    2,143.20 by 1,296.54 um, from
+                                        (10.08, 11.34), 343 rows
+Die                                     2,163.36 by 1,319.22 um,
+                                        2,853,948 um2
+Width over height of the core           1.653
+Start utilization                       47.98%
+======================================  ==================================
+
+The height rounds up to whole rows, so the start utilization is just under
+48%, and one row fewer would start at 48.26%. The die takes 3.06% less area
+than release 1.4's 2,943,900 um2 (release 2.0 takes 2,964,454 um2) and lies
+inside the locked range of 2,820,000 to 2,890,000 um2. The core's width over
+height must stay within 1.5 to 1.7, long in x as the requirements' outline
+is. Every other target of the requirements holds for the derivative, and so
+does the power goal of 103.0 mW of releases 1.3 and 1.4.
+
+16.5 Floorplan
+--------------
+
+A turned frame RAM is 118.78 um wide and 784.48 um tall, with all its signal
+pins on one long edge. Two stacked are 1,569 um tall against a core of
+1,296.54 um. Side by side with both pin edges east, one pin edge faces the
+other's back a halo away, and facing each other across a channel they leave
+channels of about 30 um above and below, where a pin strip needs at least
+50 um (review cases 45 and 46). The frame RAMs therefore stand unrotated at
+the west of the middle band, and the banks keep release 1.4's places,
+derived from the outline as there. The places are given in the table below,
+as lower left corners of the footprints and in the DEF's orientations.
+
+=====================================  ==================  ===========  =========
+Instance                               Lower left (um)     Orientation  Pins face
+=====================================  ==================  ===========  =========
+``u_cube_store/u_bank_0/u_sram``       10.08, 1,084.86     N            south
+``u_cube_store/u_bank_1/u_sram``       705.60, 1,084.86    N            south
+``u_cube_store/u_bank_2/u_sram``       1,467.36, 1,084.86  N            south
+``u_input_buffer/u_llr_ram_0/u_sram``  80.16, 661.50       FS           north
+``u_cube_store/u_bank_6/u_sram``       1,447.20, 662.72    FS           north
+``u_input_buffer/u_llr_ram_1/u_sram``  80.16, 535.16       N            south
+``u_cube_store/u_bank_7/u_sram``       1,447.20, 432.95    N            south
+``u_cube_store/u_bank_3/u_sram``       10.08, 11.34        FS           north
+``u_cube_store/u_bank_4/u_sram``       705.60, 11.34       FS           north
+``u_cube_store/u_bank_5/u_sram``       1,467.36, 11.34     FS           north
+=====================================  ==================  ===========  =========
+
+The frame RAMs stand back to back with their pins to the north and south
+channels, as in release 1.4, and 70 um from the core's west edge against
+release 1.4's 30 um. The crossbar's and the cube store's nets between the
+north and south channels pass the frame RAMs there, and at 30 um that edge
+channel overflowed global routing by about 2,250 tracks (run 35). The strip
+holds no cells.
+
+The SISO region's main box spans (874.56, 249.48) to (1,437.12, 1,065.96),
+between the middle row's macros and from the south row's pin strip to the
+north row's, as in release 1.4. The frame RAMs are 99 um wider and the core
+41.58 um lower than in release 1.4, so two boxes in the channels above and
+below the frame RAMs join it from the west, from x = 330.72 um, in y 839.16
+to 963.90 um in the north and 351.54 to 476.28 um in the south. They keep
+about 60 um from the frame RAMs' pin edges and leave a corridor of about
+100 um beside the banks' pin strips, through which the crossbar reaches the
+SISO. Their reach is set so that the region's area is the SISO's cells over
+72%. The SISO's 426,908 um2 of cells then take a region of 594,996 um2,
+which is 71.7% full at the floorplan and 73.0% after placement, against
+release 1.3's 73.1%.
+
+A second arrangement, with the frame RAMs facing each other across a
+channel that holds the input logic and the capture registers and the west
+ports in front of it, was taken through global routing beside the
+back-to-back pair with the same region rules (run 35). Its channel is
+105.84 um, the 100 um asked for rounded outward to the rows. The figures of
+both are given in the table below at the slow corner. The placed slack is read with ideal clocks,
+before the macro clock advance and the repair, with the scan flip-flops,
+the clock gates, the derates and the setup uncertainty. The channels run
+from the core's west edge to the frame RAMs' east end, and the lengths are
+Manhattan distances between pins
+(``make REVISION=compact compact-candidates-table``). The power is the
+flow's own at the typical corner with ideal clocks and the workload
+activity of run 36's sign-off, for the standard cells alone.
+
+======================================================  ===============  ===============
+Figure                                                  Back to back     Facing
+======================================================  ===============  ===============
+Worst slack, placed                                     -3.588 ns        -0.181 ns
+Worst slack after global route                          +0.195 ns        +0.322 ns
+Global-route overflow                                   316 tracks       1,392 tracks
+SISO region density, placed                             73.0%            73.1%
+Cells in the north and south channels                   50.2%, 44.8%     46.0%, 46.1%
+Nets in the north and south channels                    8,772, 6,511     6,621, 5,736
+Overflow in the north and south channels                33, 3 tracks     42, 65 tracks
+Input port to frame RAM pin, mean and longest           291, 460 um      302, 473 um
+Frame RAM pin edge to bank pin edge, mean and longest   1,214, 1,887 um  1,214, 1,818 um
+Power of the cells, placed                              25.01 mW         26.76 mW
+======================================================  ===============  ===============
+
+The back-to-back pair was chosen, because its overflow is 4.4 times lower
+and both meet setup after global route. Its placed slack is lost on SISO
+paths into the long, thin channel boxes, and the repair after the clock
+tree wins it back. In the first trials the frame RAMs
+stood 30 um from the west edge and the channel boxes took the channels'
+full height. After global route the pair back to back then gave -0.597 ns
+with 6,475 tracks of overflow and facing +0.282 ns with 10,340. At 70 um
+with full-height boxes they gave -0.130 ns with 2,459 tracks and -0.840 ns
+with 13,685.
+
+The scan chains are balanced as in release 1.4, with 737 or 738 of the
+6,051 scan flip-flops on each ``clk`` chain and 154 on ``ring_clk``.
+
+16.6 Pins
+---------
+
+The ports keep the sides, the order along each side and the spacing of the
+other levels' pin map, which the base revision's floorplan writes
+(integration notes, section 2.4). The core is as wide as release 1.4's, so
+the north and south ports stand at the map's x, and the east ports, which
+lie in the south channel, at the map's y. The 35 west
+ports keep the map's spacing and stand at the foot of the channel above the
+frame RAMs, 124.74 um lower than in the map, as the map has them at the
+foot of its north channel. The north ports move down with the die's top
+edge. The edges are given in the table below, with the spans of the pin
+centres along each edge.
+
+=====  ====================  ========  =====  ========================
+Edge   Ports                 Layer     Pins   Span (um)
+=====  ====================  ========  =====  ========================
+West   ``llr_in_*``          Metal3    35     y 800.52 to 841.68
+North  ``ring_*``            Metal4    68     x 1,399.20 to 1,467.36
+East   ``hd_out_*``          Metal3    33     y 280.14 to 435.54
+South  ``clk``, ``rst_n``,   Metal4    22     x 1,391.52 to 1,466.40
+       ``scan_*``,
+       ``test_mode``
+=====  ====================  ========  =====  ========================
+
+Every pin lies wholly inside the die, against its edge. The floorplan of
+run 36 had centred the north and east pins on the die's edge, so that half
+of each stood outside it. The floorplan check found this on that layout,
+and the pins were moved inside before run 37.
+
+16.7 Power grid
+---------------
+
+The core and the banks have release 1.4's grid (section 7.2), with Metal1
+rails, TopMetal1 straps 2.2 um wide at 75.6 um per net and the banks'
+Metal5 straps 3 um wide at 40 um. The frame RAMs' supply pins are upright
+Metal4 stripes as on the banks, but their ``VDD!`` stripes are only
+38.83 um tall and their ``VDDARRAY!`` stripes 73.31 um, so the banks'
+straps would miss some of them. Each orientation of the frame RAMs
+therefore has a grid of its own, with Metal5 straps 3 um wide at 40 um per
+net. The first ``VDD`` strap lies on the middle of the ``VDD!`` stripes'
+span, and each ``VSS`` strap halfway between two ``VDD`` straps, so that
+every ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripe is crossed. The spans and
+straps are given in the table below, from each frame RAM's lower edge as
+placed.
+
+===========  ===================  ===================  ===================  ==============
+Orientation  ``VDD!`` (um)        ``VDDARRAY!`` (um)   ``VDD`` straps (um)  ``VSS`` straps
+                                                                            (um)
+===========  ===================  ===================  ===================  ==============
+N            0 to 38.83           45.47 to 118.78      19.41, 59.41, 99.41  39.41, 79.41
+FS           79.95 to 118.78      0 to 73.31           19.37, 59.37, 99.37  39.37, 79.37
+===========  ===================  ===================  ===================  ==============
+
+The grid passed sign-off's seven grid checks, and the static drop was
+1.92 mV (0.160%) on the released layout (run 37).
+``scripts/feed_points.py`` writes the chip's feed points for this grid into
+``signoff/power_sources_compact.toml``, 170 on ``VDD`` and 174 on ``VSS``.
+
+16.8 Clock
+----------
+
+The banks keep release 1.4's macro clock advance of 0.35 ns, which the tree
+realizes as 0.380 ns after the tree (run 37). The frame RAMs get no
+advance (``frame_clock_advance`` 0.0 in the layout settings), and their
+clock pins arrive 0.023 ns ahead of the registers' mean. Their clock-to-output is
+1.41 ns shorter than the banks', so their reads keep over 0.8 ns of slack
+without an advance, and their inputs take hold cells instead. The capture
+registers stand at the frame RAMs' pin edges.
+
+16.9 Constraints
+----------------
+
+The derivative keeps release 1.4's constraints (``constraints/lowpower/``)
+with their clocks, modes and port budgets, and adds no timing exception.
+The port budgets count from the mean clock arrival that the constraints
+measure on the layout being timed (section 15.7), so no value was derived
+from release 1.4's layout, and none had to be derived again.
+
+16.10 Verification
+------------------
+
+The locked testbench runs unchanged on the derivative. Its results and
+those of the checks that compare the derivative with release 1.4 or test
+its input buffer alone are given in the table below. The targets run with
+``make REVISION=compact``.
+
+==========================  ===============================================================
+Check                       Result
+==========================  ===============================================================
+Locked testbench            16 of 16 runs, pair period 6,281 cycles, latency 6,291 cycles,
+                            spread 0
+``compact-lockstep``        release 1.4's RTL and the derivative's in one simulation, 21
+                            runs, 653,715 ``clk`` cycles and 69 pairs, every output port
+                            equal in every cycle
+``compact-lockstep-bad``    five bad copies of the input buffer, each caught at a port
+``compact-assert-bad``      ``read_and_write`` fails 40 times on a bad copy in the
+                            line-rate run
+``compact-unit``            unit test of the input buffer, 6 of 6 runs on release 1.4's
+                            unit and the derivative's, with the frame RAM pins checked
+``compact-unit-bad``        six bad copies, each caught
+``compact-coverage``        29 of the 29 reachable branch arms of the input buffer and the
+                            wrapper
+Mutants of sign-off         28 of 30 caught and 16 of 20 in control logic, against 26 and
+                            14, with 99.2% of lines and 97.9% of branches covered
+``compact-frame-energy``    frame RAMs 57.89 nJ a pair against release 1.4's 80.21 nJ
+==========================  ===============================================================
+
+The line-rate run catches the bad copy of ``compact-assert-bad``, because
+the workload's source is always ready, and reads and writes then alternate
+without meeting. Mutants 16 (``A_REN`` high in every write of
+``u_llr_ram_1``) and 105 (the enable of ``u_llr_ram_1`` stuck at 1) survive
+the locked testbench because they change no port, and the unit test's pin
+checks catch both. The lockstep and unit tests, their traffic and their bad
+copies are described in the Compact Derivative Tests.
+
+16.11 Sign-off figures
+----------------------
+
+The derivative gave SIGNOFF PASS with ``--record`` and with ``--release``
+on the layout of run 37. Its figures are given in the table below beside
+release 1.4's, in the testbench's workload at the typical corner for the
+power and the drop.
+
+=================================  ======================  ======================
+Figure                             Release 3.0 (run 37)    Release 1.4 (run 29)
+=================================  ======================  ======================
+Setup slack, worst                 +0.161 ns               +0.290 ns
+Hold slack, worst                  +0.020 ns               +0.053 ns
+Power, sign-off                    92.75 mW                92.87 mW
+Power, corrected                   102.53 mW               103.01 mW
+Static IR drop, worst              1.92 mV (0.160%)        1.88 mV (0.16%)
+Wire length                        3.11 m                  3.25 m
+DRC and LVS                        clean                   clean
+=================================  ======================  ======================
+
+The layout holds 46,582 cells. The locked testbench measured a pair period
+of 6,281 cycles, a latency of 6,291 cycles and a spread of 0, which are
+release 1.4's figures.
+
+17. Verification and sign-off
 =============================
 
-16.1 Testbench and model
+17.1 Testbench and model
 ------------------------
 
 The reference model (``model/``) implements sections 1 to 4 bit for bit and
@@ -1666,7 +2078,7 @@ revision (sections 5.2, 10.2, 11 and 14). The top-level testbench (``tb/``)
 compares every output beat with the model's and checks the port rules of the
 interface document. Its runs are listed in its own README.
 
-16.2 Checks beside the sign-off command
+17.2 Checks beside the sign-off command
 ---------------------------------------
 
 The sign-off command judges function, logic, timing, layout and the decks.
@@ -1682,19 +2094,28 @@ Check                  Rule
 ``loop-latency``       the write-back delay at the bank pins is constant per pass
                        type and at most 20 cycles
 ``utilization``        utilization at the start of placement (sections 9.4,
-                       12.6, 13.5 and 15.2)
+                       12.6, 13.5, 15.2 and 16.4)
 ``scan-shift``         a pattern shifts through every chain of the stitched
                        netlist with the length of the chain list
 ``check-floorplan``    macro places and orientation, pin sides, keep-outs,
-                       routing layers and scan cells of the placed design; for
-                       the square derivative also the square outline, the 48%
-                       start, the channels and the pin order (section 15)
+                       routing layers and scan cells of the placed design. The
+                       square derivative's check adds the square outline, the
+                       48% start, the channels and the pin order (section 15).
+                       The compact derivative's adds the core height from the
+                       48% rule, the aspect ratio, the die range, the frame
+                       RAMs' arrangement, release 1.4's bank places, the pin
+                       order and spacing with every pin inside the die, and
+                       the chains (section 16)
 ``clock-report``       skew at the port registers, insertion delay and the
                        macro clock advance at the slow and fast corners
 ``power-corrected``    the low-power revision's power with the macros' clock pin
                        energy counted edge by edge meets the goal (section 13.2)
 ``square-workload-``   the square derivative's pair period, latency and spread
 ``equal``              equal release 1.4's recorded figures
+``compact-workload-``  the same for the compact derivative
+``equal``
+``compact-lockstep``   release 1.4's RTL and the compact derivative's give equal
+                       outputs at every port in every cycle (section 16.10)
 =====================  ============================================================
 
 The block is implemented flat, so flat timing across a hierarchy does not
