@@ -104,3 +104,20 @@ compact-candidate-power: flow/power_read.tcl $(COMPACT_ACTIVITY)
 	  tools/log_hook.sh $$folder/place_read.log || exit 1; \
 	done
 endif
+
+# ----------------------------------------------------------------------------
+# Cells on the frame RAMs' inputs
+# ----------------------------------------------------------------------------
+# The delay cells and buffers between each frame RAM input and its driver in
+# the judged layout; the base floorplan, whose frame RAMs are two-port, must
+# be refused
+.PHONY: compact-frame-inputs compact-frame-inputs-bad
+compact-frame-inputs: scripts/frame_input_cells.py
+	@mkdir -p build/own/compact
+	python3 scripts/frame_input_cells.py --def $(FLOW_DIR)/$(JUDGED_NAME)/6_final.def \
+	  --out build/own/compact/frame_input_cells.rst
+
+compact-frame-inputs-bad: scripts/frame_input_cells.py build/flow/1_floorplan.def
+	@mkdir -p build/own/compact
+	! python3 scripts/frame_input_cells.py --def build/flow/1_floorplan.def --out build/own/compact/frame_input_cells_bad.rst
+	@echo "compact-frame-inputs-bad: a layout without single-port frame RAMs is refused"

@@ -41,7 +41,8 @@ set frame_m5_pitch   40.0
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The banks keep their advance. The frame RAMs' clock-to-output is 1.41 ns
-# shorter than the banks', which leaves their reads over 0.8 ns of slack
-# without one, so they get none and their inputs take hold cells instead.
-set frame_clock_advance 0.0
+# The frame RAMs' clock-to-output is 1.41 ns shorter than the banks', so
+# their reads need no advance. Their inputs' hold does: without one, their
+# 64-bit data inputs took 136 delay cells (run 37), so they take the banks'
+# advance, which their inputs' setup slack of over 3 ns allows.
+set frame_clock_advance 0.35
