@@ -18,19 +18,19 @@ sundress_tpd,wire_length_um,2.98474e+06
 sundress_tpd_compact,bench_pair_cycles,6281
 sundress_tpd_compact,bench_pair_latency_cycles,6291
 sundress_tpd_compact,bench_pair_latency_spread_cycles,0
-sundress_tpd_compact,cell_area_um2,755892
+sundress_tpd_compact,cell_area_um2,741895
 sundress_tpd_compact,core_area_um2,2.77874e+06
 sundress_tpd_compact,die_area_um2,2.85395e+06
 sundress_tpd_compact,excepted_endpoints,348
 sundress_tpd_compact,exceptions,18
-sundress_tpd_compact,hold_slack_ns,0.020281
+sundress_tpd_compact,hold_slack_ns,0.020186
 sundress_tpd_compact,max_delays_ns,58.47
 sundress_tpd_compact,period_ns,8.47
-sundress_tpd_compact,power_mw,92.7525
-sundress_tpd_compact,setup_slack_ns,0.160851
+sundress_tpd_compact,power_mw,92.209
+sundress_tpd_compact,setup_slack_ns,0.248964
 sundress_tpd_compact,synth_cells,36976
 sundress_tpd_compact,timed_endpoints,25802
-sundress_tpd_compact,wire_length_um,3.11323e+06
+sundress_tpd_compact,wire_length_um,3.0832e+06
 sundress_tpd_counter,bench_pair_cycles,6281
 sundress_tpd_counter,bench_pair_latency_cycles,6291
 sundress_tpd_counter,bench_pair_latency_spread_cycles,0
