@@ -568,7 +568,7 @@ names are those of the top-level testbench (``+test=NAME``) or of the flow.
        and FS.
      - the floorplan check's orientations, with its turned and mirrored
        bad copies (``compact-floorplan-bad``), and the legal placement of
-       both arrangements (run 35) and of the layouts of runs 36 and 37
+       both arrangements (run 35) and of the layouts of runs 36 to 38
    * - 46
      - With a core of 1,297 to 1,308 um, the channels above and below a
        turned column of 794 um are 27 to 32 um after the halos, against at
@@ -607,11 +607,13 @@ names are those of the top-level testbench (``+test=NAME``) or of the flow.
      - minor
      - The rule's height (1,296.29 um) rounds up to 343 rows, so the start
        is 47.98%. The new registers stand under gates opened by a macro
-       read and by accepted even and odd beats. The frame RAMs take no
-       clock advance, and their inputs take hold cells. Each frame RAM
+       read and by accepted even and odd beats. The frame RAMs take the
+       banks' clock advance, which keeps their data inputs to 38 delay
+       cells (136 without it, run 37). Each frame RAM
        orientation has a Metal5 grid of its own, placed from its stripes.
      - the floorplan check's core height, with a bad copy one row taller,
        and the utilization check. The frame RAM energy count (57.89 nJ a
        pair against 80.21 nJ). Sign-off's power, hold slack, seven grid
-       checks and IR drop (92.75 mW, corrected 102.53 mW, +0.020 ns and
-       0.160%, run 37)
+       checks and IR drop (92.21 mW, corrected 101.99 mW, +0.020 ns and
+       0.177%, run 38), and the count of cells on the frame RAMs' inputs
+       (``compact-frame-inputs``)

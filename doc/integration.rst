@@ -531,7 +531,8 @@ block's wires leave room.
 
 Every sign-off run of the block has run the kit's main DRC rules. The kit's
 extra rules ran in runs of their own on the released GDS of releases 1.0
-(run 07), 1.1 and 1.2 (run 16), 1.3 and 1.4 (run 30), and found no marker.
+(run 07), 1.1 and 1.2 (run 16), 1.3 and 1.4 (run 30), 2.0 (run 33) and
+3.0 (run 38), and found no marker.
 They were not run on the base revision.
 
 5. Clocks and resets
@@ -1612,19 +1613,19 @@ mid-height with the first ``VSS`` strap at y = 109.61 um and the first
 ---------------------
 
 Release 3.0 gave SIGNOFF PASS with ``--record`` and ``--release`` (run
-37). Its figures are given in the table below beside those of releases 1.4
+38). Its figures are given in the table below beside those of releases 1.4
 and 2.0, in the testbench's workload at the typical corner for the power
 and the drop.
 
 =============================  =====================  =====================  =====================
-Figure                         Release 3.0 (run 37)   Release 1.4 (run 29)   Release 2.0 (run 33)
+Figure                         Release 3.0 (run 38)   Release 1.4 (run 29)   Release 2.0 (run 33)
 =============================  =====================  =====================  =====================
-Setup slack, worst             +0.161 ns              +0.290 ns              +0.514 ns
+Setup slack, worst             +0.249 ns              +0.290 ns              +0.514 ns
 Hold slack, worst              +0.020 ns              +0.053 ns              +0.067 ns
-Power, sign-off                92.75 mW               92.87 mW               90.92 mW
-Power, corrected               102.53 mW              103.01 mW              101.06 mW
-Static IR drop, worst          1.92 mV (0.160%)       1.88 mV (0.16%)        2.08 mV (0.17%)
-Wire length                    3.11 m                 3.25 m                 2.71 m
+Power, sign-off                92.21 mW               92.87 mW               90.92 mW
+Power, corrected               101.99 mW              103.01 mW              101.06 mW
+Static IR drop, worst          2.13 mV (0.177%)       1.88 mV (0.16%)        2.08 mV (0.17%)
+Wire length                    3.08 m                 3.25 m                 2.71 m
 DRC and LVS                    clean                  clean                  clean
 =============================  =====================  =====================  =====================
 
@@ -1699,8 +1700,8 @@ level.
    * - Extra DRC rules
      - The chip's run of the kit's extra DRC rules covers the block once
        fill is added. The block alone, without fill, passed them on the
-       layouts of releases 1.0 to 1.4 and 2.0 (runs 07, 16, 30 and 33,
-       section 4).
+       layouts of releases 1.0 to 1.4, 2.0 and 3.0 (runs 07, 16, 30, 33
+       and 38, section 4).
    * - Clock insertion
      - The chip balances its clocks to the insertion delays of the timing
        views of the signed-off layout of the release it takes (sections 5.2

@@ -77,19 +77,19 @@ grid and clock.
 ===========
 
 The derivative gave SIGNOFF PASS with ``--record`` and with ``--release``
-(run 37). Its figures against release 1.4's are given in the table below.
+(run 38). Its figures against release 1.4's are given in the table below.
 
 ====================================  ========================  ========================
-Figure                                Release 3.0 (run 37)      Release 1.4 (run 29)
+Figure                                Release 3.0 (run 38)      Release 1.4 (run 29)
 ====================================  ========================  ========================
-Setup slack, worst                    +0.161 ns (func, slow)    +0.290 ns
+Setup slack, worst                    +0.249 ns (func, slow)    +0.290 ns
 Hold slack, worst                     +0.020 ns (func, fast)    +0.053 ns
 Pair period and latency               6,281 and 6,291 cycles    6,281 and 6,291 cycles
-Power, workload, sign-off             92.75 mW                  92.87 mW
-Power, macros counted edge by edge    102.53 mW                 103.01 mW
-Static IR drop, worst                 1.92 mV (0.160%)          1.88 mV (0.16%)
+Power, workload, sign-off             92.21 mW                  92.87 mW
+Power, macros counted edge by edge    101.99 mW                 103.01 mW
+Static IR drop, worst                 2.13 mV (0.177%)          1.88 mV (0.16%)
 Die                                   2,853,948 um2             2,943,900 um2
-Wire length                           3.11 m                    3.25 m
+Wire length                           3.08 m                    3.25 m
 DRC and LVS                           clean                     clean
 Mutants caught, all and control       93.3%, 80%                96.7%, 85%
 ====================================  ========================  ========================
@@ -102,7 +102,8 @@ the line-rate run. The input buffer's unit test passed on release 1.4's
 unit and the derivative's, caught six bad copies and reached the 29
 reachable branch arms. The frame RAMs take 57.89 nJ a pair against release
 1.4's 80.21 nJ, 1.088 mW against 1.508 mW with pairs back to back. The
-layout of run 37 holds 46,582 cells.
+layout of run 38 holds 45,777 cells, with 38 delay cells on the frame
+RAMs' data inputs.
 
 The floorplan check found the north and east pins of run 36's layout
 centred on the die's edge, half outside it, and the floorplan was fixed
@@ -118,7 +119,7 @@ The items that the release leaves open are the following:
 * Mutants 16 and 105, in the derivative's input buffer, change no port and
   survive the locked testbench. The unit test's pin checks catch both. The
   other survivors (15, 91, 96 and 102) are release 1.4's.
-* The kit's extra DRC rules have not been run on the derivative's GDS, and
-  its density rules are left to the chip, as for the other releases.
+* The kit's density rules are left to the chip, as for the other releases.
+  Its extra DRC rules passed on the derivative's GDS without fill (run 38).
 * The other known weaknesses of release 1.4 and the earlier releases stay
   (their release notes).

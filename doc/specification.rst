@@ -1981,7 +1981,7 @@ FS           79.95 to 118.78      0 to 73.31           19.37, 59.37, 99.37  39.3
 ===========  ===================  ===================  ===================  ==============
 
 The grid passed sign-off's seven grid checks, and the static drop was
-1.92 mV (0.160%) on the released layout (run 37).
+2.13 mV (0.177%) on the released layout (run 38).
 ``scripts/feed_points.py`` writes the chip's feed points for this grid into
 ``signoff/power_sources_compact.toml``, 170 on ``VDD`` and 174 on ``VSS``.
 
@@ -1989,12 +1989,14 @@ The grid passed sign-off's seven grid checks, and the static drop was
 ----------
 
 The banks keep release 1.4's macro clock advance of 0.35 ns, which the tree
-realizes as 0.380 ns after the tree (run 37). The frame RAMs get no
-advance (``frame_clock_advance`` 0.0 in the layout settings), and their
-clock pins arrive 0.023 ns ahead of the registers' mean. Their clock-to-output is
-1.41 ns shorter than the banks', so their reads keep over 0.8 ns of slack
-without an advance, and their inputs take hold cells instead. The capture
-registers stand at the frame RAMs' pin edges.
+realizes as 0.361 ns (run 38). The frame RAMs' clock-to-output is 1.41 ns
+shorter than the banks', so their reads need no advance, but their inputs'
+hold does. Without one (run 37) their 64-bit data inputs took 136 delay
+cells, so they take the banks' advance of 0.35 ns (``frame_clock_advance``
+in the layout settings), realized as 0.381 ns, which their inputs' setup
+slack of over 3 ns allows. Their data inputs then take 38 delay cells and
+their address inputs 5 (``make REVISION=compact compact-frame-inputs``).
+The capture registers stand at the frame RAMs' pin edges.
 
 16.9 Constraints
 ----------------
@@ -2046,23 +2048,23 @@ copies are described in the Compact Derivative Tests.
 ----------------------
 
 The derivative gave SIGNOFF PASS with ``--record`` and with ``--release``
-on the layout of run 37. Its figures are given in the table below beside
+on the layout of run 38. Its figures are given in the table below beside
 release 1.4's, in the testbench's workload at the typical corner for the
 power and the drop.
 
 =================================  ======================  ======================
-Figure                             Release 3.0 (run 37)    Release 1.4 (run 29)
+Figure                             Release 3.0 (run 38)    Release 1.4 (run 29)
 =================================  ======================  ======================
-Setup slack, worst                 +0.161 ns               +0.290 ns
+Setup slack, worst                 +0.249 ns               +0.290 ns
 Hold slack, worst                  +0.020 ns               +0.053 ns
-Power, sign-off                    92.75 mW                92.87 mW
-Power, corrected                   102.53 mW               103.01 mW
-Static IR drop, worst              1.92 mV (0.160%)        1.88 mV (0.16%)
-Wire length                        3.11 m                  3.25 m
+Power, sign-off                    92.21 mW                92.87 mW
+Power, corrected                   101.99 mW               103.01 mW
+Static IR drop, worst              2.13 mV (0.177%)        1.88 mV (0.16%)
+Wire length                        3.08 m                  3.25 m
 DRC and LVS                        clean                   clean
 =================================  ======================  ======================
 
-The layout holds 46,582 cells. The locked testbench measured a pair period
+The layout holds 45,777 cells. The locked testbench measured a pair period
 of 6,281 cycles, a latency of 6,291 cycles and a spread of 0, which are
 release 1.4's figures.
 

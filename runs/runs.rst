@@ -350,3 +350,43 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - 114, 842, 842, 1,449, 999, 999, 850
      - 0
      - 732,321 (square)
+   * - `35 <35_compact_floorplans.rst>`_
+     - 1d96b17, f768ea1, 9502749
+     - global route of the compact derivative's back-to-back and facing
+       frame RAMs in four trials each
+     - +0.195, +0.322
+     - 0, 0
+     - not read
+     - 316, 1,392
+     - not run
+     - not read
+   * - `36 <36_compact_first_signoff.rst>`_
+     - f768ea1
+     - full sign-off of the compact derivative, ports found half outside
+       the die
+     - +0.062
+     - 0
+     - +0.055
+     - 316
+     - 0
+     - 745,533
+   * - `37 <37_compact_no_frame_advance.rst>`_
+     - 74bdcd1, 1de7c58
+     - full sign-off with --record, own scripts, hand-off, frame RAMs
+       without a clock advance
+     - +0.161
+     - 0
+     - +0.020
+     - 316
+     - 0
+     - 755,892
+   * - `38 <38_compact_signoff.rst>`_
+     - 01382f3
+     - full sign-off of release 3.0 with --record, own scripts, --release,
+       hand-off, extra DRC rules
+     - +0.249
+     - 0
+     - +0.020
+     - 292
+     - 0
+     - 741,895
