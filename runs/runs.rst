@@ -390,3 +390,13 @@ specification's uncertainty. Area is the standard-cell area, without macros.
      - 292
      - 0
      - 741,895
+   * - `39 <39_clean_checkouts.rst>`_
+     - 01382f3, 1de7c58, 564cec2
+     - full sign-off of the eight levels from clean checkouts, and CI alone
+       on the machine
+     - +0.249, +0.290, +0.514, +0.420, +0.124, +0.106, +0.105, +0.141
+     - 0
+     - +0.020, +0.053, +0.067, +0.053, +0.079, +0.035, +0.035, +0.038
+     - 292, 842, 114, 842, 1,449, 999, 999, 850
+     - 0
+     - 741,895 (compact)
