@@ -605,8 +605,8 @@ Reset               Domain        Synchronizer           Effect of this reset al
 ==================  ============  =====================  ==================================================
 ``rst_n``           ``clk``       ``u_core_reset_sync``  aborts the pair being decoded and the pair being
                                                          received, ``llr_in_ready`` and ``hd_out_valid``
-                                                         are low, and the ring keeps forwarding and
-                                                         answering
+                                                         are low, ``hd_out_data`` is 0, and the ring
+                                                         keeps forwarding and answering
 ``ring_rst_n``      ``ring_clk``  ``u_ring_reset_sync``  returns the ring registers to their reset values,
                                                          packets are still forwarded, the node answers
                                                          no request, and decoding goes on
@@ -618,7 +618,9 @@ The chip must meet the rules in the table below (specification section 6.3).
 Rule                         Value
 ===========================  =====================================================
 Clock during reset           the domain's clock must run, because assertion and
-                             release are both synchronized
+                             release are both synchronized; a reset may fall
+                             before its clock starts, and the 510 ns then count
+                             from the clock's first rising edge
 Shortest reset pulse         510 ns for either reset
 Wire bound from the port     one period of its domain (8.47 ns and 50 ns)
 Order of the two resets      free, and each domain can be reset alone
@@ -860,8 +862,10 @@ apart.
 
 Other addresses read 0 and ignore writes. The four counters count in the
 core domain and are copied to the ring by a handshake. While the core is out
-of reset, a read returns a copy that lags the count by at most 1 us. After
-a core reset the copies read 0 from the first refresh.
+of reset, a copy includes every counted event more than 1 us before the
+``ring_clk`` edge that answers. The event is the ``clk`` edge that launches
+the counted output beat, or the edge that accepts the marked beat. After a
+core reset the copies read 0 from the first refresh.
 
 10. Metal revision (release 1.1)
 ================================

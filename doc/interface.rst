@@ -49,8 +49,9 @@ be held while ready is low.
 
 The output is a valid stream without back-pressure. During pass 12 of each
 pair ``hd_out_valid`` is high for 512 consecutive cycles, and the beats come
-in the order of the specification (section 4.4). ``hd_out_data`` holds the
-last beat while ``hd_out_valid`` is low.
+in the order of the specification (section 4.4). ``hd_out_data`` is 0 from
+the edge at which a core reset takes effect, and holds the last beat while
+``hd_out_valid`` is low.
 
 The fixed figures measured at the ports are given in the table below.
 
@@ -152,10 +153,13 @@ tells the revisions apart. Other addresses read 0 and ignore writes.
      - bits 31:16 of the count as the last request to 0x10 latched them, 0
        after a ring reset (specification section 14)
 
-The counters count in the core domain, and a read returns a copy that lags
-the count by at most 1 us while the core is out of reset. After a core reset
-the copies read 0 from the first refresh. A ring reset alone returns the
-copies to 0 until the next refresh and leaves the counts unchanged.
+The counters count in the core domain, and a read returns a copy. While the
+core is out of reset, a copy includes every counted event more than 1 us
+before the ``ring_clk`` edge that answers. The event is the ``clk`` edge that
+launches the counted output beat, or the edge that accepts the marked beat.
+After a core reset the copies read 0 from the first refresh. A ring reset
+alone returns the copies to 0 until the next refresh and leaves the counts
+unchanged.
 
 3.3 FAILED_FRAMES in the metal revision
 ---------------------------------------
@@ -217,7 +221,8 @@ in the table below.
        assertion in the input buffer checks every write.
    * - Last beat of a pair and a pair still being decoded
      - The beat waits (ready low) until the decoder can start the new pair
-       exactly three edges later.
+       exactly three edges later. Ready does not depend on the beat offered,
+       so a marked beat offered in place of the waiting last beat also waits.
    * - Marked beat in the middle of a pair
      - The partial pair is dropped and counted, and the beat starts a new
        pair.
@@ -234,7 +239,8 @@ in the table below.
        In the metal revision this holds also for a FAILED_FRAMES held at
        0xFFFF, which then reads 1.
    * - CLEAR written while a CLEAR is in progress
-     - The second CLEAR is held and runs once the first is complete.
+     - The second CLEAR is held and runs once the first is complete. A CLEAR
+       written while another is already held is merged with it.
    * - Core reset during a core-to-ring refresh
      - The held data is not reset, so the ring side loads either the old or
        the new copy in full, never a mix of bits.

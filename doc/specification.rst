@@ -289,13 +289,18 @@ for ``llr_in_ready`` are the following:
 * A beat with ``llr_in_first`` low while no pair is being received, after a
   reset or after a complete pair, is accepted and dropped. It is not counted.
 
+Ready is high in every cycle in which these rules let the next beat in
+sequence be accepted. Ready does not depend on the beat offered, so a marked
+beat offered in place of a waiting last beat also waits.
+
 4.4 Output
 ----------
 
 During pass 12 the block sends one output beat in every cycle, for 512
 cycles: for each (y, x) in that order, frame 0's z row and then frame 1's.
 ``hd_out_valid`` marks each beat and has no back-pressure. ``hd_out_data``
-is 0 after reset and holds the last beat while ``hd_out_valid`` is low.
+is 0 from the edge at which a core reset takes effect, and holds the last beat
+while ``hd_out_valid`` is low.
 
 5. Register ring
 ================
@@ -350,14 +355,18 @@ Other addresses read 0 and ignore writes, writes to RO registers are ignored,
 and CONTROL bits 15 to 1 read 0. CLEAR reads 1 from the write until the core
 has cleared the counters, and then returns to 0 by itself. Writing 0 to CLEAR
 has no effect. A CLEAR written while one is in progress is held and runs once
-more afterwards. A count in the same ``clk`` cycle as the clear is counted
-after it.
+more afterwards. A CLEAR written while another is already held is merged with
+it. CLEAR reads 0 again at most 1 us after the latest of its write, the
+completion of the CLEAR held ahead of it and the end of a core reset. A count
+in the same ``clk`` cycle as the clear is counted after it.
 
 PAIR_COUNT and DROP_COUNT are copies of core counters that are refreshed
-continuously by a handshake. While the core is out of reset the copies lag the
-counters by at most 1 us. A response carries the copy as it stood before the
-``ring_clk`` edge that answers, and SCRATCH and CONTROL answer with their value
-after the write.
+continuously by a handshake. While the core is out of reset, a copy includes
+every counted event more than 1 us before the ``ring_clk`` edge that answers.
+The event is the ``clk`` edge that launches the counted output beat, or the
+edge that accepts the marked beat. A response carries the copy as it stood
+before the ``ring_clk`` edge that answers, and SCRATCH and CONTROL answer with
+their value after the write.
 
 A request whose bits 25 and 24 are not 0 is still answered, and those bits are
 kept. In a cycle with ``ring_in_valid`` low the data bits are forwarded
@@ -415,14 +424,15 @@ third edge after it rises, and none in between. Each reset must be held low
 for at least 510 ns, which is 60 ``clk`` periods (508.2 ns) and 10
 ``ring_clk`` periods (500 ns) rounded up. This covers the synchronizers and a
 full request and acknowledge round trip of either handshake (about 6
-``ring_clk`` and 6 ``clk`` periods).
+``ring_clk`` and 6 ``clk`` periods). A reset may fall before its clock starts,
+and the 510 ns then count from the clock's first rising edge.
 
 A core reset alone aborts the pair being decoded and the pair being received.
-``llr_in_ready`` and ``hd_out_valid`` are low while it lasts, and afterwards
-input framing waits for a marked beat. The ring keeps forwarding and
-answering. PAIR_COUNT and DROP_COUNT keep their last copies during the reset
-and read 0 after the first refresh that follows it, and a pending CLEAR is
-completed.
+``llr_in_ready`` and ``hd_out_valid`` are low and ``hd_out_data`` is 0 while
+it lasts, and afterwards input framing waits for a marked beat. The ring
+keeps forwarding and answering. PAIR_COUNT and DROP_COUNT keep their last
+copies during the reset and read 0 after the first refresh that follows it,
+and a pending CLEAR is completed.
 
 A ring reset alone returns the ring registers to their reset values. Packets
 keep moving through the forwarding register unchanged, and the node answers
